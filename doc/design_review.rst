@@ -1,0 +1,166 @@
+=========================
+Wisenta-TDC design review
+=========================
+
+The plan was reviewed twice before design work, against the Wisenta-TDC requirements alone, by working concrete
+cases through it and recomputing its budgets. Every fault found is listed below with its failing case and the fix
+that the specification now holds. Rows DR-1 to DR-15 come from the plan review and rows R2-1 to R2-6 from the second
+review. The last column names the bench run or the check that shows the fix holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - DR-1
+     - A tap of one ``sg13g2_dlygate4sd2_1`` rises in 128 to 137 ps at the fast corner under its real load of about
+       8 fF, so a line is 8.2 to 8.7 ns against the 8.95 ns limit. At 8.4 ns a front in the last 0.1 ns of a cycle
+       (about 1.5% of hits) is never sampled, and calibration hides the loss.
+     - serious
+     - A tap is ``sg13g2_dlygate4sd2_1`` followed by ``sg13g2_buf_1`` (about 167 ps fast, 390 ps slow), so a line is
+       about 10.7 ns fast and 25 ns slow. Taps are sized from the timed transition at the extracted load.
+     - Line-delay script on every line at the fast corner with extracted parasitics. Bench run ``line_fast``.
+   * - DR-2
+     - A trail line fed from the inverse of ``hit`` narrows a pulse by 13 to 35 ps a tap, so a 0.5 ns pulse is gone
+       after about 39 taps (fast) or 16 (slow) and its lead has no trail. A ones-count decode also places a 3 ns pulse
+       lying inside a line at tap 25 instead of 45.
+     - serious
+     - Both lines take ``hit`` itself. The lead decoder finds the 1-to-0 boundary and the trail decoder the 0-to-1
+       boundary nearest the input, with a three-tap bubble window and no ones count.
+     - Bench runs ``line_fast`` and ``line_slow``
+   * - DR-3
+     - ``hit`` rises at 0.5 ns, falls at 65.6 ns, rises at 68.6 ns and falls at 70.6 ns. At the slow corner the
+       second trail enters while the first is still in the line. A decoder that reports only after an empty sample
+       never reports it, and the second lead is paired with a later trail.
+     - serious
+     - The nearest front is reported when the previous sample held none or held its nearest front deeper. An
+       overtaken lead is dropped and counted, a trail with no open lead is discarded and counted, and fronts of one
+       kind less than a period apart are reported once.
+     - Bench runs ``line_fast`` and ``line_slow``, that sequence at both tap delays
+   * - DR-4
+     - After reset and a calibration with N = 12, the first frame finds 64 to 160 counts a bin in bins 0 to 127 and
+       reports a false return. A frame start sent just after ``frame_done`` puts counts into bins not yet read out.
+     - serious
+     - The calibration engine clears each count behind its read. Frame and calibration starts are accepted only in
+       the banks-clear state that reset, readout and calibration all end in, and a frame start also needs valid
+       tables.
+     - Bench runs ``calibration`` and ``histogram`` (first frame after calibration, bin by bin), ``control``
+       (frame start during readout refused and flagged)
+   * - DR-5
+     - The last increments of frame 1 in bank 3 reach bin 200 (count 57), and readout clears the bank. The first
+       event of frame 2 in bin 200 forwards from the stale increment and writes 58.
+     - serious
+     - Forwarding uses only the two increments still pending, whose valid bits advance every cycle and are cleared
+       by any bank clear, readout or calibration hand-over.
+     - Bench run ``histogram``
+   * - DR-6
+     - With ``walk_base`` at 2000 ps and ``walk_shift`` at 8, a weak return 1500 ps over threshold wraps to bin 31
+       (30 if signed), so the narrowest pulses get the widest correction. Above bin 31 the fraction keeps cycling
+       (17 ns gives 52 and 20 ns gives 16).
+     - serious
+     - A width below ``walk_base`` takes bin 0 with fraction 0, and a width beyond bin 31 takes bin 31 with fraction
+       255.
+     - Bench run ``correction``
+   * - DR-7
+     - A 16 mA pad into 10 pF rises in 4.27 ns and falls in 4.05 ns at the slow corner. Late rising data against an
+       early falling ``ul_clk`` gives 0.64 ns of skew, about 0.72 ns with the DDR cells and leaves. With the link's
+       0.5 ns setup uncertainty it needs 1.22 ns of the 1.0 ns window (1.09 ns fast, 1.20 ns with 30 mA pads).
+     - serious
+     - Data and ``ul_clk`` leave on the same ``link_clk`` edge and share the host clock's jitter, so the window is a
+       skew limit judged with 50 ps on each side, and ``link_clk`` keeps 500 ps. The uplink uses 30 mA pads and DDR
+       cells beside the pads on one balanced branch, and a delay cell in ``ul_clk`` centres the window.
+     - Sign-off timing of the uplink ports, both corners
+   * - DR-8
+     - The north edge between the 560 um front-end band and the 300 um keep-out is 760 um long, and the three
+       tables side by side need 890 um (950 um with halos).
+     - minor
+     - Lead and trail tables sit side by side at the north edge (R0, pins south) and the walk table below them (MX,
+       pins north), facing one channel for the read registers.
+     - Floorplan check in CI (legal macros, orientation), placed layout picture
+   * - DR-9
+     - ``hit[0]`` (pin 2) lies at a core height of about 1,525 um, so channel 0's slice reaches the north edge and
+       the downlink planned above it had about 15 um. The downlink pads also sat above channel 0.
+     - minor
+     - The downlink pads moved to north pins 53 to 58, with ``link_rx`` between the tables and the keep-out and its
+       capture flops at the pads. ``scan_out`` moved to the north-west, and no signal pad faces the keep-out.
+     - Floorplan check in CI (pin sides, keep-out), placed layout picture
+   * - DR-10
+     - A pulse whose lead comes before a laser fire and whose trail comes after it gets a wrapped width, because the
+       coarse counter is cleared between the two fronts.
+     - minor
+     - Fronts are stamped from a free-running counter. The coarse stamp is the lead stamp minus the fire stamp, and
+       the width is the trail stamp minus the lead stamp.
+     - Bench run ``correction``
+   * - DR-11
+     - A histogram frame of about 65,900 bits is longer than the period of any 16-bit CRC, so some two-bit errors
+       pass unseen.
+     - minor
+     - Each histogram frame carries a CRC-32.
+     - Bench run ``uplink``, with a corrupted frame failing the check
+   * - DR-12
+     - In test mode the uplink DDR cells launch on the falling edge of ``core_clk``, about 24 ns after the rising
+       edge, so a 12 ns shift budget on every port fails.
+     - minor
+     - The shift budget binds the ``scan_*`` ports only. Other outputs carry no data in shift and are excepted with
+       a written reason, and the sign-off limits match.
+     - Sign-off timing in mode ``shift``
+   * - DR-13
+     - A dark channel or a comparator stuck high never reaches 2^N hits, so only ``rst_n`` ends the calibration.
+     - minor
+     - An abort command and a programmed time-out end calibration. Lines not done keep their old tables and are
+       flagged.
+     - Bench run ``calibration``, one channel dark
+   * - DR-14
+     - Unit names used clipped words (``acq_ctrl``, ``corr_pipeline``, ``cal_engine``, ``hist_bank``, ``regs``).
+     - minor
+     - Whole words, such as ``acquisition_control``, ``correction_pipeline``, ``calibration_engine``,
+       ``histogram_bank``, ``register_file``, ``synchronizer`` and ``reset_synchronizer``.
+     - None needed, a naming change
+   * - DR-15
+     - The front-end band is sized for a FIFO depth of 4. At depth 8 its contents exceed 52% utilization.
+     - minor
+     - The band and the outline are sized from the measured area once ``EVENT_FIFO_DEPTH`` is set, before the
+       outline is frozen.
+     - Trial synthesis cell count, placed utilization check in CI
+   * - R2-1
+     - A calibration that ends without draining the channels leaves events in the FIFOs and pipeline, which are then
+       counted into banks that were already cleared.
+     - serious
+     - At every calibration end the channels stop and the FIFOs, arbiter and pipeline drain. Then bins 0 to 127 of
+       every bank are cleared, and only after that is a start accepted.
+     - Bench runs ``calibration`` and ``control``
+   * - R2-2
+     - When ``shot_sync`` stops during a frame, SHOTS_PER_FRAME is never reached and the frame never ends.
+     - serious
+     - CONTROL.frame_abort ends a frame. The chip drains and reads out normally with the shots taken and sets the
+       aborted bit of the frame's status.
+     - Bench run ``control``
+   * - R2-3
+     - A hit before the first shot or between shot windows gives a lead whose 16-bit difference from the fire stamp
+       wraps, and it is counted as a return.
+     - serious
+     - A lead is accepted only inside the current shot window. Leads before the first shot and between windows are
+       rejected and counted.
+     - Bench runs ``calibration`` and ``control``
+   * - R2-4
+     - A host table read during a frame collides with the event look-ups on the single-port tables, and a host table
+       access during calibration collides with the engine's writes.
+     - serious
+     - Host table reads during a frame and every host table access during calibration are refused and flagged. A
+       refused read is answered by a readback frame with status 1.
+     - Bench runs ``calibration`` and ``control``
+   * - R2-5
+     - After a partial calibration or preload, a frame can start with correction entries that were never written.
+     - serious
+     - Each line table and each channel's walk table has a valid flag, set only when all its entries have been
+       written in order. A frame start needs the flags of every enabled channel.
+     - Bench runs ``calibration`` and ``control``
+   * - R2-6
+     - Metal fill is not kept out of the process monitor's area, where no metal below TopMetal1 may lie.
+     - serious
+     - The keep-out stays free of fill below TopMetal1 in the final GDS, and the density rules must still pass.
+     - GDS keep-out check of the final layout

@@ -1,0 +1,531 @@
+=========================
+Wisenta-TDC specification
+=========================
+
+Wisenta-TDC is an 8-channel time-to-digital converter with histogramming for a scanning lidar. It is built flat in
+IHP SG13G2 as the chip ``tdc_chip``, which holds a 64-pad ring and the core ``tdc_core``. Each comparator pulse on
+``hit[c]`` runs down two 64-tap delay lines that the 117.5 MHz core clock samples. The fronts of the pulse become one
+event, which waits in the channel's FIFO. One shared pipeline converts the event's codes to picoseconds, corrects the
+arrival for walk and for the laser-fire offset, and counts it into the channel's histogram bank. You configure the
+chip and read its histograms over a 50 MHz DDR link that the host clocks. The ports, registers and link formats are
+given in the Wisenta-TDC interface.
+
+The design holds about 31,800 cells, about 6,900 of them flip-flops (2,048 in the lines), and 11 SRAMs.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Unit
+     - Instances in ``tdc_core``
+     - Function
+   * - ``tdc_line``
+     - ``channel[c].u_lead_line``, ``channel[c].u_trail_line``
+     - Delay line, sample and resample ranks, front decode
+   * - ``channel_frontend``
+     - ``channel[c].u_frontend``
+     - Pairs fronts into events, stamps them
+   * - ``event_fifo``
+     - ``channel[c].u_fifo``
+     - Event queue of ``EVENT_FIFO_DEPTH`` entries
+   * - ``event_arbiter``
+     - ``u_arbiter``
+     - Round-robin grant into the pipeline
+   * - ``correction_pipeline``
+     - ``u_correction``
+     - Lead, trail and walk tables, arithmetic, binning
+   * - ``histogram_bank``
+     - ``channel[c].u_bank``
+     - Read-modify-write of one two-port bank
+   * - ``calibration_engine``
+     - ``u_calibration``
+     - Code-density tables from ambient hits
+   * - ``acquisition_control``
+     - ``u_acquisition``
+     - Shots, laser fire, frame sequencing, readout
+   * - ``register_file``
+     - ``u_registers``
+     - Registers, table access, readback
+   * - ``link_rx``, ``link_tx``
+     - ``u_link_rx``, ``u_link_tx``
+     - Downlink packets, uplink frames
+
+Operation
+=========
+
+A session runs as follows.
+
+#. After ``rst_n`` rises, the core writes zero to all 512 bins of the eight banks in parallel (512 core cycles, about
+   4.4 us) and enters the banks-clear state, called idle below.
+#. You write the acquisition registers. You then preload the lead, trail and walk tables over the link, or preload the
+   walk table and calibrate the lead and trail tables from ambient hits.
+#. You send a frame start. On each synchronized rising edge of ``shot_sync`` the chip fires ``laser_fire`` and opens a
+   shot window, and every return inside a window is counted into its channel's histogram.
+#. After SHOTS_PER_FRAME shots the channels stop, the pipeline drains and ``frame_done`` rises. The chip sends the
+   histogram frame up the link and clears each bin behind its read. ``frame_done`` then falls and the chip is idle.
+
+A frame start and a calibration start are accepted only in idle, so every frame begins with clear banks.
+
+Delay lines and decode
+======================
+
+Both lines of channel *c* are driven by ``hit[c]`` itself. A tap is ``sg13g2_dlygate4sd2_1`` followed by
+``sg13g2_buf_1``, and the buffer output of tap *k* is line node *k*, which drives tap *k*\ +1 and sample flop *k*.
+The sample rank takes the nodes with no logic in front of it. A resample rank follows, and the decode from the
+resample rank to the registered ``front_valid`` and ``front_code`` takes one cycle, so a front first seen by sampling
+edge T is reported at edge T+2.
+
+The tap is sized from the transition that its line times, at its extracted load of about 8 fF (next tap, scan flop D
+pin and wire). Because the cell falls more slowly than it rises, a pulse widens as it travels and no front is lost
+inside the line. One ``sg13g2_dlygate4sd2_1`` alone rises in about 130 ps at the fast corner, which gives a line of
+8.4 ns and leaves fronts in the last 0.1 ns of a cycle unsampled.
+
+.. list-table:: Line sizing
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Fast corner
+     - Slow corner
+   * - Tap delay
+     - about 167 ps
+     - about 390 ps
+   * - Line delay, 64 taps
+     - about 10.7 ns
+     - about 25.0 ns
+   * - Required line delay (period plus 5%)
+     - 8.95 ns
+     -
+   * - Margin
+     - about 1.75 ns
+     -
+   * - Codes in one 8.51 ns period
+     - about 51
+     - about 22
+   * - Consecutive samples that see one front
+     - 1 or 2
+     - 2 or 3
+
+Only codes of the first period occur, so the table entries above about 50 (fast) or 21 (slow) get no calibration
+counts. The line-delay script measures the timed transition of every line with extracted parasitics.
+
+The decoder works on the resample rank *s*, where *s[k]* is 1 when node *k* was high at the sampling edge. For each
+position *p* from 0 to 62 it sets a marker as follows.
+
+* Lead line (``TRAIL`` = 0): *s[p]* is 1 and *s[p+1]*, *s[p+2]* are 0, with *s[64]* read as 0.
+* Trail line (``TRAIL`` = 1): *s[p]* is 0 and *s[p+1]*, *s[p+2]* are 1, with *s[64]* read as 1.
+
+The current front is the smallest marked position, the front nearest the input. The decoder keeps the front of the
+previous sample, reported or not, and reports the current one when the previous sample held none or held its front
+deeper than the current one. Old fronts only move deeper between samples, so a front is reported once, in the first
+sample that sees it, and a second front entering behind an old one is still reported. Two fronts of one kind less
+than one period apart are reported once. A ones count is not used, because a line can hold a whole pulse. Fine code
+*p* means that the front has passed nodes 0 to *p* at the sampling edge.
+
+Events
+======
+
+``channel_frontend`` pairs the fronts of its channel. Fronts are stamped from the free-running 16-bit cycle counter
+of ``acquisition_control``, corrected for the decode latency, so a stamp is the count at the sampling edge that first
+saw the front. An event is 38 bits.
+
+.. list-table:: Event
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Bits
+     - Field
+     - Value
+   * - 37:22
+     - ``lead_coarse``
+     - Lead stamp minus the stamp of the last laser fire, modulo 2^16
+   * - 21:16
+     - ``lead_fine``
+     - Lead fine code
+   * - 15:10
+     - ``trail_fine``
+     - Trail fine code
+   * - 9:0
+     - ``width_cycles``
+     - Trail stamp minus lead stamp, saturating at 1023
+
+A channel accepts fronts while it is enabled in CHANNEL_ENABLE and a frame is taking shots or a calibration is
+counting. During a frame a lead opens an event only inside a shot window. In calibration every lead is accepted. The
+next trail closes the event, which enters the FIFO in the following cycle. Because the window compares stamps, an
+accepted lead has a coarse stamp below RANGE_CYCLES and the 16-bit difference never wraps into a false return. A pulse
+that spans a laser fire keeps its width, because both stamps come from the free-running counter.
+
+The special cases are handled as follows. Every event counter of a channel (the three below, ``overflow_count`` and
+``out_of_range_count``) is 16 bits wide, saturates and is cleared at frame start.
+
+* A lead before the first shot or between windows is ignored and counted in ``window_reject_count``. Its trail then
+  finds no open lead.
+* A second lead while an event is open drops the open event and is counted in ``lead_drop_count``. The new lead opens
+  an event.
+* A trail with no open lead is discarded and counted in ``orphan_trail_count``.
+* When a lead and a trail are reported in the same cycle and the trail code is the larger, the trail is the older
+  front. It closes the open event or is an orphan, and then the lead opens a new event. Otherwise the trail is the
+  younger front. An open event is dropped and counted, and the lead opens an event that the trail closes at once with
+  width 0.
+* While the channel is not accepting, no event is opened, an open lead is discarded without a count, and trails are
+  not counted.
+
+Hits on one channel closer than 8 cycles (68 ns), and pulses narrower than 1 ns at the pad, are out of specification.
+They may be merged or dropped, but never corrupt another event.
+
+FIFOs and arbiter
+=================
+
+Each channel's ``event_fifo`` holds ``EVENT_FIFO_DEPTH`` events (2 to 8, set to 4). An event pushed while the FIFO is
+full is dropped and counted in ``overflow_count``. ``event_arbiter`` grants one FIFO head a cycle, round robin. After
+it grants channel *c*, priority starts at *c*\ +1. Its output is registered.
+
+The pipeline takes one event a cycle, which is the full load of 8 channels at one pulse every 8 cycles. The bench
+run ``workload`` must report ``events_per_1000_cycles`` of at least 1000. When all 8 channels return in one cycle, the
+8 events are granted in 8 consecutive cycles, and ``burst_drain_cycles`` must be at most 8 with nothing lost. Depth 4
+holds that burst with room for the next pulse of every channel. In calibration the arbiter grants every other cycle.
+
+Correction
+==========
+
+``correction_pipeline`` reads the lead and trail tables at ``{channel, fine}``, registers the data at the macro pins,
+and computes exactly, in signed arithmetic wide enough never to wrap:
+
+* ``lead_ps = lead_coarse * period_ps - lead_t`` and ``tot_ps = width_cycles * period_ps + lead_t - trail_t``, where
+  ``lead_t`` and ``trail_t`` are the unsigned table entries.
+* ``d = tot_ps - walk_base``. For ``d < 0`` the walk bin and fraction are 0. Otherwise ``q = d >> walk_shift`` is the
+  bin and ``((d << 8) >> walk_shift) & 255`` the fraction, and for ``q > 31`` the bin is 31 and the fraction 255.
+* The walk entry at ``{channel, bin}`` holds a signed offset in bits 31:16 and a signed slope in bits 15:0, and
+  ``correction = offset + ((slope * fraction) >>> 8)``, an arithmetic shift that rounds toward minus infinity.
+* ``arrival = lead_ps - correction - laser_offset_ps`` and ``rel = arrival - window_start``.
+* For ``rel < 0`` or ``(rel >> bin_shift) > 511`` the event is discarded and counted in the channel's
+  ``out_of_range_count``. Otherwise bin ``rel >> bin_shift`` of bank ``channel`` is incremented.
+
+The variables are the registers of the same names. The pipeline has no back-pressure and never stalls. In
+calibration it reads no table. Each granted event then increments bin ``lead_fine`` of its bank in one cycle and bin
+``64 + trail_fine`` in the next, and skips the increment of a line that is done.
+
+Histogram
+=========
+
+Each ``histogram_bank`` drives one two-port 512 x 16 SRAM, reading through port A and writing through port B. Bin *b*
+is read at edge *t*, its data is registered at *t+1*, and the count plus one, saturating at 65535, is written at
+*t+2*. The SRAM has no collision handling, so an increment whose bin matches one of the two pending operations (read
+at *t-1* and *t-2*) takes the newest pending value in place of the SRAM data. The pending entries carry valid bits that
+advance every cycle and are cleared by any bank clear, readout or calibration hand-over, so no count crosses a clear.
+
+Readout and calibration use the bank's side port, which is granted in cycles with no increment. Every granted side
+read returns the count one cycle after its read edge and writes zero behind it, and it stands as a pending entry of
+value 0 for forwarding. The path from the registered data through the add and the forwarding multiplexer to port B
+is one cycle (about 2.5 to 3 ns).
+
+Calibration
+===========
+
+CONTROL.calibration_start in idle starts a calibration of both lines of every enabled channel, with
+N = CAL_CONTROL.cal_log2_hits clamped into 10 to 15. You must keep the laser off, because the engine does not change
+LASER. The channels accept every front and the pipeline counts lead codes into bins 0 to 63 and trail codes into bins
+64 to 127 of the channel's bank. Each line counts its increments and is done when it reaches 2^N.
+
+Lines are built one at a time, lowest line number first (line 2\ *c* is the lead line and 2\ *c*\ +1 the trail line
+of channel *c*). After a done line's last increment is written, the engine reads its 64 bins through the side port,
+clearing each, and writes entry ``{channel, k}`` of the line's table for *k* = 0 to 63::
+
+   t(k) = (period_ps * (2 * C(k-1) + n(k))) >> (N + 1)
+   C(k-1) = n(0) + ... + n(k-1),  C(-1) = 0
+
+Entry *k* is thus the mid-point of code *k* in picoseconds from the sampling edge. Writing the 64th entry sets the
+line's valid flag. Because the line under build is done, its bank sees at most one increment every other cycle and
+the side reads always find free cycles.
+
+Calibration ends when every enabled line is done and built, on CONTROL.calibration_abort (which sets
+FLAGS.calibration_aborted), or when CAL_CONTROL.cal_timeout expires (units of 1024 cycles, 0 for none, setting
+FLAGS.calibration_timed_out). At every end the channels stop accepting, the FIFOs, arbiter and pipeline drain, the
+pending increments are written, and bins 0 to 127 of every bank are swept to zero (128 cycles). Only then is idle
+entered, so no event of the calibration reaches a later frame. A line that is not built keeps its old table and valid
+flag, and its bit is set in CAL_INCOMPLETE. A line that is being built when an abort or time-out arrives is either
+finished or not written at all, never left half written.
+
+Acquisition
+===========
+
+``acquisition_control`` keeps the free-running 16-bit cycle counter, which starts at core reset. ``shot_sync`` passes
+a two-flop ``synchronizer``, so you must hold it high and low for at least 2 core cycles each. A rising edge fires
+when a frame is taking shots, no window is open, and fewer than SHOTS_PER_FRAME shots have been taken. ``laser_fire``
+then rises for LASER.fire_cycles cycles (0 acts as 1), the count at the fire is recorded as the fire stamp, and a shot
+window opens. It accepts leads whose stamp lies in [fire stamp, fire stamp + RANGE_CYCLES). An edge while a window is
+open is ignored and counted in ``shot_ignored_count``, and an edge at any other time is ignored without a count. With
+LASER.laser_en at 0 an edge still opens a window, but ``laser_fire`` stays low. ``laser_en`` follows LASER.laser_en.
+Both laser outputs are low in reset and while ``test_mode`` is high.
+
+A frame has three phases.
+
+#. Shots. It starts with an accepted frame start, which clears every event, shot and drop counter.
+#. Drain. After SHOTS_PER_FRAME shots with the last window closed, or on CONTROL.frame_abort, the channels stop
+   accepting. The FIFOs, arbiter and pipeline drain in a fixed number of cycles, and the last increments are written.
+#. Readout. ``frame_done`` rises and the chip sends the histogram frame, reading banks 0 to 7 in bin order and writing
+   zero behind each read. ``frame_done`` falls and idle is entered once the last word has been passed to the uplink.
+   The frame takes at least 4,134 link cycles (82.7 us) at the pads.
+
+A frame start is refused outside idle, and also when the lead table, trail table or walk table of an enabled channel
+is not valid. With SHOTS_PER_FRAME at 0 a frame drains at once and sends an empty histogram. An aborted frame is read
+out normally with the shots taken so far, and bit 0 of its status word is set. A frame start that you send after you
+have received the previous frame's CRC is always accepted.
+
+Link
+====
+
+The link domain, clocked by ``link_clk`` from ``dl_clk``, captures the downlink in DDR cells beside the north pads,
+deframes each packet and checks its CRC-8. A packet with an error is dropped whole and counted, so nothing is applied
+before its CRC passes. A good packet crosses to the core as one word through a ``cdc_fifo`` of 4 packets, and the core
+executes the commands one at a time in arrival order. On the way back, the histogram readout and the readback of
+``register_file`` share ``link_tx`` through one arbiter, and a frame that has begun owns the link until its last
+word. ``link_tx`` appends the CRC-32 and drives the uplink DDR cells and ``ul_clk``. The formats are given in
+the Wisenta-TDC interface.
+
+Crossings and resets
+====================
+
+.. list-table:: Clock domains
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Domain
+     - Clock
+     - Contents
+   * - Core
+     - ``core_clk``
+     - Everything but the link domain
+   * - Link
+     - ``link_clk`` (``dl_clk``, or ``core_clk`` in ``test_mode``)
+     - Downlink capture, deframer and CRC-8 check, write side of the downlink ``cdc_fifo``, read side of the uplink
+       ``cdc_fifo``, uplink DDR outputs and ``ul_clk``
+
+Packets and uplink words cross in Gray-pointer FIFOs behind the ``cdc_fifo`` wrapper. ``shot_sync``, the reset state
+of each domain as seen by the other, and status bits pass two-flop ``synchronizer`` cells.
+
+``rst_n`` is asserted asynchronously in both domains, and it is released in each domain by its own
+``reset_synchronizer`` (``u_core_reset``, ``u_link_reset``) on the second edge of that domain's clock. You must hold
+``rst_n`` low for at least 100 ns with both clocks running. That gives at least five edges of ``link_clk`` and eleven
+of ``core_clk`` inside the reset, which covers the two stages of each reset synchronizer and of every pointer and
+status synchronizer in the crossing FIFOs, with a cycle to spare. A reset during a transfer discards every packet and
+word in flight in both crossing FIFOs. A packet is never executed in part, and an uplink frame that is cut short
+fails the receiver's length or CRC check.
+
+Both domains take their reset from ``rst_n``, so a domain is in reset alone only while its own clock has not yet
+given the two edges that release it. That is the case when ``dl_clk`` is absent or starts late, or when ``core_clk``
+is stopped. No port accepts a transfer while the logic behind it is in reset.
+
+* With the core domain alone in reset, the link domain drops every downlink packet without counting it, and
+  ``ul_frame`` stays low. Hits and ``shot_sync`` are ignored, and ``laser_fire``, ``laser_en`` and ``frame_done`` are
+  low.
+* With the link domain alone in reset, nothing is captured from the downlink. The core writes no uplink word, so a
+  readout or a readback waits, with ``frame_done`` high in a readout, until the link domain is out of reset. Shots,
+  events and calibration go on.
+
+After ``rst_n`` rises with both clocks running, the core leaves reset within 2 core cycles and the link domain within
+2 link cycles, and the link domain sees the core out of reset 2 link cycles later. Every packet that starts 100 ns
+or more after ``rst_n`` rises is therefore received. A packet that starts earlier is either executed whole or dropped
+whole without a count. After reset the registers hold their reset values, every flag and counter is 0,
+``frame_number`` is 0, and the table contents are undefined with every valid flag clear. The core then sweeps the
+banks and enters idle. While the sweep runs (STATUS.clearing), register and table accesses are accepted, and frame
+and calibration starts are refused.
+
+Test
+====
+
+Every flop is a scan flop on one of 4 chains of about 1,750 flops, with ``scan_in`` on the south pads and
+``scan_out`` on the north pads. The chains are stitched by location after global placement. Link-domain and
+negative-edge flops sit at the head of one chain behind a lockup latch (``sg13g2_dllrq_1``). Clock gates are
+``sg13g2_slgcp_1`` cells behind the ``clock_gate`` wrapper, with ``scan_en`` on their test enable, so every gate is
+open during shift.
+
+.. list-table:: Test modes
+   :header-rows: 1
+   :widths: 25 15 15 45
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Behaviour
+   * - Functional
+     - 0
+     - 0
+     - Normal operation, calibration included
+   * - Scan shift
+     - 1
+     - 1
+     - Chains shift on ``core_clk`` at 25 MHz
+   * - Scan capture
+     - 1
+     - 0
+     - Flops capture on ``core_clk``
+
+While ``test_mode`` is high, the reset synchronizers are bypassed so that ``rst_n`` acts directly,
+``u_link_clock_mux`` clocks the link domain from ``core_clk``, and both laser outputs are low. In shift only the
+``scan_*`` ports carry data, and the other outputs are excepted from the shift budget for that reason. A shift
+simulation through every chain and a four-state simulation, in which no control output is unknown after reset, are run
+by the project's own scripts.
+
+Floorplan
+=========
+
+The die is square and core-limited. The outline is estimated below and fixed at RTL freeze from the measured cell
+area, at 52% utilization of the core left after the SRAMs, their halos and the keep-out.
+
+.. list-table:: Outline, first estimate
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Size
+   * - Standard cells, about 0.74 mm2 at 52%
+     - 1.42 mm2
+   * - 11 SRAMs, 0.848 mm2, with 20 um halos
+     - 1.12 mm2
+   * - Keep-out, 300 x 300 um
+     - 0.09 mm2
+   * - Core
+     - 2.63 mm2, about 1,620 x 1,620 um
+   * - Die, 250 um a side for the 180 um pad row and the core ring
+     - about 2,120 x 2,120 um
+   * - Side needed by 16 pads of 80 um, corner cells and seal ring
+     - about 1,740 um
+
+Pads on the west and south sides are spread evenly (110 um pitch on the first outline), which puts ``hit[0]``
+(pin 2) at a core height of about 1,525 um. Pads on the north and east sides sit at 80 um pitch from their west and
+south ends, so the ring's spare length lies at the north-east corner and no signal pad faces the keep-out. Core
+coordinates below are from the core's south-west corner.
+
+.. list-table:: Regions
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Region
+     - Place
+   * - Keep-out
+     - 300 x 300 um at the north-east corner of the core (x and y from 1,320 to 1,620 um on the first outline). No
+       cells, and a routing blockage on Metal1 to Metal5, so only TopMetal1 and TopMetal2 cross it. It holds the
+       process monitor that is added at assembly.
+   * - Channel front ends
+     - West band about 560 um deep, one slice of about 160 um a channel, channel 0 at the north edge, so each slice
+       faces its hit pad. The two lines of a channel are regular rows at the band's west edge, with the decoders,
+       event logic and FIFO east of them.
+   * - Lead and trail tables
+     - Side by side at the north edge east of the band, R0 with pins south, about 554 um wide with halos
+   * - Walk table
+     - Below the lead and trail tables, MX with pins north, facing them across one channel for the read registers
+   * - Downlink
+     - ``link_rx`` between the tables and the keep-out. Its capture flops sit in rows along the north edge beside
+       the ``dl_*`` pads (pins 53 to 58).
+   * - Arbiter and correction pipeline
+     - Centre, between the front-end band and the banks
+   * - Histogram banks
+     - East half, two columns of four. Each pair of rows is an R0 bank over an MX bank around a logic channel that
+       holds both banks' read-modify-write logic.
+   * - Uplink
+     - A strip along the east edge holds the uplink DDR output cells beside the ``ul_*`` pads
+   * - Acquisition control
+     - South-west, below channel 7's slice, between ``core_clk`` (pin 23) and ``laser_fire`` (pin 14)
+
+Macros are placed R0 or MX, never rotated. Signals route on Metal1 to Metal5.
+
+Clocking
+========
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 15 20 20 45
+
+   * - Clock
+     - Source
+     - Period
+     - Uncertainty (setup, hold)
+   * - ``core_clk``
+     - Port ``core_clk``, pin 23
+     - 8.51 ns (func), 40 ns (shift)
+     - 250 ps, 50 ps
+   * - ``link_clk``
+     - Port ``dl_clk``, pin 55
+     - 20 ns, asynchronous to ``core_clk``
+     - 500 ps, 50 ps
+   * - ``ul_clk``
+     - Generated on port ``ul_clk``
+     - 20 ns
+     - 50 ps, 50 ps
+
+``core_clk`` has one tree from its south pad. Its insertion from the pad is at most 3.5 ns and its skew at most 0.6 ns.
+Each line's 64 sample flops hang on a local balanced branch placed in the line's rows, with at most 50 ps of skew at
+both corners. That is well under one fast tap (167 ps), so neighbouring flops never sample out of order and the code
+density stays monotonic for calibration. ``link_clk`` passes ``u_link_clock_mux`` and has a short branch to the
+downlink capture flops beside the north pads, a balanced branch to the uplink DDR cells beside the east pads, and a
+branch to the rest of the link domain.
+
+The SRAMs set the core period. Clock to read data at the slow corner is set against 8.51 ns less 0.25 ns of
+uncertainty (8.26 ns), with 5% OCV on the read.
+
+.. list-table:: SRAM read budget, slow corner
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Macro
+     - Clock to read data
+     - With 5% OCV
+     - Left for the read register
+   * - ``RM_IHPSG13_1P_512x16_c2_bm_bist`` (lead, trail)
+     - 6.25 ns
+     - 6.56 ns
+     - 1.70 ns
+   * - ``RM_IHPSG13_1P_256x32_c2_bm_bist`` (walk)
+     - 5.13 ns
+     - 5.39 ns
+     - 2.87 ns
+   * - ``RM_IHPSG13_2P_512x16_c2_bm_bist`` (banks)
+     - 6.36 ns
+     - 6.68 ns
+     - 1.58 ns
+
+The remainder must hold the register's setup, its wire and the clock skew between macro and register. Read data is
+therefore registered beside the pins with no logic in front, and each SRAM clock arrives no later than its read
+register's clock. The same rule helps address hold into the macros, which is 0.85 ns at the slow corner.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - Interface
+     - Limit
+     - Derivation
+   * - ``dl_data``, ``dl_frame``
+     - Valid 1.0 to 4.5 ns after each ``dl_clk`` edge
+     - Each nibble is captured on the opposite edge 10 ns later, which leaves about 4 ns of setup slack after the
+       500 ps uncertainty. The input pad falls about 0.55 ns more slowly than it rises, so a rising nibble against a
+       falling ``dl_clk`` keeps only part of the 1.0 ns for hold, and delay cells in the data paths close it.
+   * - ``ul_data``, ``ul_frame``
+     - Within 1.0 ns of each ``ul_clk`` edge, 50 ps uncertainty
+     - Data and ``ul_clk`` leave on the same ``link_clk`` edge through identical DDR cells on one branch, so the
+       host clock's jitter is common and the window is a skew limit. Pad rise and fall differ by about 0.2 ns, OCV
+       adds about 0.4 ns and the cells and leaves about 0.1 ns, about 0.70 ns with the 30 mA pads at the slow corner.
+       With 50 ps that is 0.75 ns, and about 0.25 ns is left. The delay cell ``u_ul_clk_delay`` centres the window.
+   * - ``laser_fire``, ``laser_en``, ``frame_done``
+     - At most 12 ns from the ``core_clk`` pad, 10 pF
+     - 3.5 ns insertion, about 1 ns for the flop and its wire, and about 4.1 to 4.3 ns for the output pad into
+       10 pF give about 9 ns, about 3 ns inside the limit.
+   * - ``scan_out``
+     - 2 to 12 ns after the ``core_clk`` pad, shift
+     - The same path with 16 mA pads gives about 9 ns.
+   * - ``scan_in``, ``scan_en``
+     - Held 2 ns and valid 12 ns after the ``core_clk`` pad, shift
+     - The clock reaches a chain's first flop up to 3.5 ns after the pad, so the input paths need hold padding of
+       up to about 1.5 ns less the pad's own delay. Setup has over 20 ns of slack.
+
+Power
+=====
+
+The core ring is fed from the 6 VDD and 6 VSS pads, and the grid uses Metal5 (horizontal), TopMetal1 (vertical) and
+TopMetal2 (horizontal) above the standard-cell rails. The macros' vertical Metal4 supply pins cross the Metal5
+straps, which is why the macros are never rotated. Over the keep-out only the TopMetal1 and TopMetal2 straps pass.
+Static IR drop must stay within 2% on each rail (24 mV of the 1.2 V supply on VDD and on VSS), with the pads as the
+only sources and the activity of the bench run ``workload``. The design is flat, so the whole 2% belongs to this one
+level. The plan review estimated a drop of a few mV. The kit's seal ring and metal fill are added to the GDS, and no
+fill is placed in the keep-out below TopMetal1, while the density rules must still pass.

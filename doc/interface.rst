@@ -518,7 +518,7 @@ The uplink carries 16-bit words. Bits 15:8 of a word are launched on ``ul_data[7
 ``ul_frame`` is high with both halves of every word of a frame and low otherwise. Words of one frame may have gaps
 with ``ul_frame`` low, so you count the words by the frame's type. Frames are never interleaved.
 
-.. list-table:: Histogram frame, 4,134 words
+.. list-table:: Histogram frame, 4,142 words
    :header-rows: 1
    :widths: 15 85
 
@@ -534,10 +534,10 @@ with ``ul_frame`` low, so you count the words by the frame's type. Frames are ne
      - Status, bit 0 set when the frame was aborted
    * - 4 to 4099
      - Banks 0 to 7, bins 0 to 511 of each, bank 0 first
-   * - 4100 to 4131
-     - For each channel 0 to 7 in turn, ``overflow_count``, ``lead_drop_count``, ``orphan_trail_count`` and
-       ``out_of_range_count``
-   * - 4132, 4133
+   * - 4100 to 4139
+     - For each channel 0 to 7 in turn, ``overflow_count``, ``lead_drop_count``, ``orphan_trail_count``,
+       ``out_of_range_count`` and ``window_reject_count``
+   * - 4140, 4141
      - CRC-32 bits 31:16, then bits 15:0
 
 .. list-table:: Readback frame, 7 words
@@ -563,8 +563,7 @@ over every word before the CRC, bit 15 of each word first. It equals CRC-32/BZIP
 high byte of each word first (check value 0xFC891918 over ``123456789``). A readback of ID is
 ``A502 0000 0000 5444 4301 3B82 DA49``.
 
-The channel's ``window_reject_count`` and SHOT_COUNT.shot_ignored_count are not carried in the histogram frame.
-Only the second can be read through a register.
+SHOT_COUNT.shot_ignored_count is not carried in the histogram frame. You read it through its register.
 
 Registers
 =========

@@ -265,7 +265,7 @@ A frame has three phases.
    accepting. The FIFOs, arbiter and pipeline drain in a fixed number of cycles, and the last increments are written.
 #. Readout. ``frame_done`` rises and the chip sends the histogram frame, reading banks 0 to 7 in bin order and writing
    zero behind each read. ``frame_done`` falls and idle is entered once the last word has been passed to the uplink.
-   The frame takes at least 4,134 link cycles (82.7 us) at the pads.
+   The frame takes at least 4,142 link cycles (82.8 us) at the pads.
 
 A frame start is refused outside idle, and also when the lead table, trail table or walk table of an enabled channel
 is not valid. With SHOTS_PER_FRAME at 0 a frame drains at once and sends an empty histogram. An aborted frame is read

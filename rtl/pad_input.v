@@ -1,0 +1,25 @@
+// Input pad
+
+module pad_input (
+    input  wire pad,
+    output wire to_core
+);
+
+    // Pass the pad through a wire, because the kit's model declares this pin inout and a simulator
+    // refuses an input port wired straight to it
+    wire pad_pin;
+
+    assign pad_pin = pad;
+
+    // Leave the supply pins open, because the layout's global connection joins them to the rings by name
+    (* keep *)
+    sg13g2_IOPadIn u_pad (
+        .iovdd (),
+        .iovss (),
+        .vdd   (),
+        .vss   (),
+        .pad   (pad_pin),
+        .p2c   (to_core)
+    );
+
+endmodule

@@ -1,0 +1,33 @@
+// Single-port SRAM, 512 x 16
+
+module sram_1p_512x16 (
+    input  wire        clk,
+    input  wire        enable,
+    input  wire        write,
+    input  wire [8:0]  address,
+    input  wire [15:0] write_data,
+    output wire [15:0] read_data
+);
+
+    // Read only when not writing, so read data holds through a write
+    RM_IHPSG13_1P_512x16_c2_bm_bist u_macro (
+        .A_CLK       (clk),
+        .A_MEN       (enable),
+        .A_WEN       (write),
+        .A_REN       (~write),
+        .A_ADDR      (address),
+        .A_DIN       (write_data),
+        .A_DLY       (1'b1),
+        .A_DOUT      (read_data),
+        .A_BM        ({16{1'b1}}),
+        .A_BIST_CLK  (1'b0),
+        .A_BIST_EN   (1'b0),
+        .A_BIST_MEN  (1'b0),
+        .A_BIST_WEN  (1'b0),
+        .A_BIST_REN  (1'b0),
+        .A_BIST_ADDR (9'b0),
+        .A_BIST_DIN  (16'b0),
+        .A_BIST_BM   (16'b0)
+    );
+
+endmodule

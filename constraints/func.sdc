@@ -63,17 +63,17 @@ set core_outputs [get_ports {laser_fire laser_en frame_done scan_out[*]}]
 set_output_delay -clock core_clk -max -3.49 $core_outputs
 set_output_delay -clock core_clk -min 0.0 $core_outputs
 
-# Scan inputs carry no data here; they are timed as in shift.
-set_input_delay -clock core_clk -max 12.0 [get_ports {scan_in[*]}]
+# Scan inputs carry no data here; keep their first scan flops timed within half a core period.
+set_input_delay -clock core_clk -max 4.0 [get_ports {scan_in[*]}]
 set_input_delay -clock core_clk -min 2.0 [get_ports {scan_in[*]}]
 
 # Asynchronous inputs
 # Give them a reference edge so that the bounds below time them; none of them has a clock.
 set asynchronous [get_ports {hit[*] shot_sync rst_n}]
 set_input_delay -clock core_clk 0.0 $asynchronous
-# hit starts a delay line whose last tap is about 25 ns from the pad at the slow corner, and only the
-# sample flops time it, so bound the whole line with margin.
-set_max_delay 32.0 -ignore_clock_latency -from [get_ports {hit[*]}]
+# hit starts a delay line whose last tap is 25 to 33 ns from the pad at the slow corner (rising and
+# falling fronts), and only the sample flops time it, so bound the whole line with margin.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports {hit[*]}]
 # hit has no clock, so no hold requirement applies.
 set_false_path -hold -from [get_ports {hit[*]}]
 # shot_sync reaches only its two-flop synchronizer; bound it by one core period.

@@ -1,0 +1,48 @@
+# Flow settings for tdc_chip
+
+export DESIGN_NAME = tdc_chip
+export DESIGN_NICKNAME = tdc_chip
+export PLATFORM = ihp-sg13g2
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist
+
+# Sources
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+
+# Corners and macros
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export DONT_USE_CELLS = sg13g2_IOPad* sg13g2_Corner sg13g2_Filler*
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/pre_floorplan.tcl
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pad_ring.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
+export POST_TAPCELL_TCL = $(PROJECT_DIR)/flow/delay_lines.tcl
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/rows.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+export MACRO_PLACE_HALO = 10 10
+export DONT_BUFFER_PORTS = 1
+
+# Routing layers
+export MIN_ROUTING_LAYER = Metal1
+export MAX_ROUTING_LAYER = Metal5
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/repair_placed.tcl
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Run
+export NUM_CORES = 8
+export SKIP_REPORT_METRICS = 1

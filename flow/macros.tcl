@@ -1,0 +1,65 @@
+# Macro placement
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_x [ord::dbu_to_microns [$core xMin]]
+set core_y [ord::dbu_to_microns [$core yMin]]
+set width [ord::dbu_to_microns [$core dx]]
+set height [ord::dbu_to_microns [$core dy]]
+set site_width 0.48
+set row_height 3.78
+
+# Place a macro by its offset from the core's south-west corner, snapped down to the site and row grid
+proc place_at {name x y orientation} {
+    upvar core_x core_x core_y core_y site_width site_width row_height row_height block block
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { utl::error FLW 911 "Macro $name is not in the netlist." }
+    set x [expr {$core_x + floor($x / $site_width) * $site_width}]
+    set y [expr {$core_y + floor($y / $row_height) * $row_height}]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+    puts [format "Macro: %-52s %-3s at (%.2f %.2f)" $name $orientation $x $y]
+}
+
+proc size_of {name} {
+    upvar block block
+    set master [[$block findInst $name] getMaster]
+    return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
+}
+
+# Lead and trail tables side by side at the north edge east of the front-end band, pins south;
+# the walk table below them, pins north, across one channel for the read registers
+set band 560.0
+set table_gap 40.0
+set read_channel 60.0
+lassign [size_of u_core.u_correction.u_lead_table.u_macro] table_width table_height
+lassign [size_of u_core.u_correction.u_walk_table.u_macro] walk_width walk_height
+set lead_x $band
+set trail_x [expr {$band + $table_width + $table_gap}]
+set table_y [expr {$height - $table_height}]
+place_at u_core.u_correction.u_lead_table.u_macro $lead_x $table_y R0
+place_at u_core.u_correction.u_trail_table.u_macro $trail_x $table_y R0
+set walk_x [expr {$band + ($table_width * 2 + $table_gap - $walk_width) / 2.0}]
+place_at u_core.u_correction.u_walk_table.u_macro $walk_x [expr {$table_y - $read_channel - $walk_height}] MX
+
+# Histogram banks in two columns of four at the east side, below the keep-out and west of the uplink
+# strip. Each pair faces across a channel for its read-modify-write logic: the lower bank is
+# mirrored so that its pins face north, the upper one keeps its pins south.
+set uplink_strip 50.0
+set column_gap 40.0
+set bank_channel 70.0
+set pair_gap 30.0
+lassign [size_of u_core.channel\[0\].u_bank.u_sram.u_macro] bank_width bank_height
+set east_x [expr {$width - $uplink_strip - $bank_width}]
+set west_x [expr {$east_x - $column_gap - $bank_width}]
+set slots {}
+foreach pair {1 0} {
+    set lower [expr {$pair * (2 * $bank_height + $bank_channel + $pair_gap)}]
+    lappend slots [list [expr {$lower + $bank_height + $bank_channel}] R0] [list $lower MX]
+}
+foreach column [list $west_x $east_x] first {0 4} {
+    foreach slot $slots channel [list $first [expr {$first + 1}] [expr {$first + 2}] [expr {$first + 3}]] {
+        lassign $slot y orientation
+        place_at u_core.channel\[$channel\].u_bank.u_sram.u_macro $column $y $orientation
+    }
+}

@@ -1,0 +1,41 @@
+# Die and core outline
+
+# Size the core for 52% utilization of what SRAMs, their halos and the keep-out leave free.
+# Flops count at the area of their scan twins, which replace them after the floorplan.
+set utilization 0.52
+set macro_halo 10.0
+set keepout_side 300.0
+set ring_depth [expr {$::env(IO_SEALRING_OFFSET) + $::env(IO_BONDPAD_SIZE) + $::env(IO_LENGTH)}]
+set ring_gap 30.0
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set width [expr {double([$master getWidth]) / $dbu}]
+    set height [expr {double([$master getHeight]) / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + ($width + 2 * $macro_halo) * ($height + 2 * $macro_halo)}]
+    } elseif {[$master isCore]} {
+        set twin [$db findMaster [regsub {^sg13g2_df} [$master getName] sg13g2_sdf]]
+        if {[string match sg13g2_df* [$master getName]] && $twin ne "NULL"} {
+            set width [expr {double([$twin getWidth]) / $dbu}]
+        }
+        set cell_area [expr {$cell_area + $width * $height}]
+    }
+}
+set core_area [expr {$cell_area / $utilization + $macro_area + $keepout_side * $keepout_side}]
+
+# Snap the core to whole rows and the die to whole microns
+set row_height 3.78
+set core_side [expr {ceil(sqrt($core_area) / $row_height) * $row_height}]
+set margin [expr {ceil($ring_depth + $ring_gap)}]
+set die_side [expr {ceil($core_side) + 2 * $margin}]
+set ::env(DIE_AREA) "0 0 $die_side $die_side"
+set ::env(CORE_AREA) "$margin $margin [expr {$margin + $core_side}] [expr {$margin + $core_side}]"
+
+puts [format "Outline: cells %.0f um2, macros with halos %.0f um2, keep-out %.0f um2" $cell_area $macro_area [expr {$keepout_side * $keepout_side}]]
+puts [format "Outline: core %.2f um square at %.0f%%, die %.0f um square" $core_side [expr {100 * $utilization}] $die_side]

@@ -1,0 +1,81 @@
+# Wisenta-TDC build
+
+include tools/tools.mk
+
+RTL_DIR ?= rtl
+THREADS ?= 8
+BUILD := build/flow
+SYNTH_DIR := $(BUILD)/synth
+NETLIST := $(SYNTH_DIR)/tdc_chip.v
+WORK := $(BUILD)/orfs
+RESULTS := $(WORK)/results/ihp-sg13g2/tdc_chip/base
+LOGS := $(WORK)/logs/ihp-sg13g2/tdc_chip/base
+REPORTS := $(BUILD)/reports
+SIGNATURES := $(BUILD)/signatures
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(WORK) NUM_CORES=$(THREADS)
+
+.PHONY: synth floorplan place clean-flow FORCE
+synth: $(NETLIST)
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(REPORTS)/place.checked $(REPORTS)/place.png
+
+# Sign each stage's inputs by content; the signature's date moves only when one of them changes
+define sign
+	@mkdir -p $(SIGNATURES)
+	@{ printf '%s\n' $(2); sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(basename $(notdir $@)) changed"; fi
+endef
+
+# Synthesis
+SYNTH_INPUTS = $(sort $(wildcard $(RTL_DIR)/*.v)) constraints/func.sdc $(SYNTHESIS_SCRIPT) tools/tools.mk
+$(SIGNATURES)/synth.sig: FORCE
+	$(call sign,$(SYNTH_INPUTS),$(SYNTHESIS_EXE) $(THREADS))
+
+$(NETLIST): $(SIGNATURES)/synth.sig
+	@mkdir -p $(SYNTH_DIR)
+	@echo "Synthesizing $(RTL_DIR) into $@"
+	$(SYNTHESIZE) $(RTL_DIR) $(SYNTH_DIR) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E "FLOW-040|^cells|^area|worst slack" $(SYNTH_DIR)/synth.log
+
+# Floorplan: outline, pad ring, scan flops, macros, delay lines, rows and power grid
+FLOORPLAN_INPUTS = $(NETLIST) constraints/func.sdc flow/config.mk tools/tools.mk \
+	flow/pre_floorplan.tcl flow/protect.tcl flow/outline.tcl flow/pad_ring.tcl flow/post_floorplan.tcl flow/scan_swap.tcl flow/keepout.tcl \
+	flow/macros.tcl flow/delay_lines.tcl flow/rows.tcl flow/pdn.tcl
+$(SIGNATURES)/floorplan.sig: $(NETLIST) FORCE
+	$(call sign,$(wildcard $(FLOORPLAN_INPUTS)),$(LAYOUT_EXE) $(FLOW_HOME))
+
+$(RESULTS)/2_floorplan.odb: $(SIGNATURES)/floorplan.sig
+	@mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+
+# Placement: first global placement, scan stitching, global placement, repair and legalization
+PLACE_INPUTS = $(RESULTS)/2_floorplan.odb flow/config.mk tools/tools.mk flow/scan_stitch.tcl flow/repair_placed.tcl
+$(SIGNATURES)/place.sig: $(RESULTS)/2_floorplan.odb FORCE
+	$(call sign,$(wildcard $(PLACE_INPUTS)),$(LAYOUT_EXE) $(FLOW_HOME))
+
+$(RESULTS)/3_place.odb: $(SIGNATURES)/place.sig
+	$(ORFS) do-place
+
+# Hold the placed design to its constraints, macros and supplies, and report its timing
+$(REPORTS)/place.checked: $(RESULTS)/3_place.odb constraints/func.sdc flow/check_place.tcl
+	@mkdir -p $(REPORTS)
+	RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) $(LAYOUT_EXE) -no_init -exit -threads $(THREADS) flow/check_place.tcl \
+		> $(REPORTS)/check_place.log 2>&1 || { grep -E "CHECK FAIL|Error" $(REPORTS)/check_place.log; exit 1; }
+	@! grep -E "not found|no valid objects|CHECK FAIL" $(REPORTS)/check_place.log
+	@grep -E "Placed timing|checks passed" $(REPORTS)/check_place.log
+	touch $@
+
+# Draw the placed layout from a DEF, which the open OpenROAD reads
+$(REPORTS)/place.png: $(RESULTS)/3_place.odb flow/write_def.tcl flow/picture.tcl flow/picture_draw.tcl
+	ODB=$(RESULTS)/3_place.odb DEF=$(RESULTS)/3_place.def $(LAYOUT_EXE) -no_init -exit flow/write_def.tcl > $(REPORTS)/write_def.log 2>&1
+	DEF=$(RESULTS)/3_place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(THREADS) flow/picture.tcl \
+		> $(REPORTS)/picture.log 2>&1 || { tail -5 $(REPORTS)/picture.log; exit 1; }
+
+clean-flow:
+	rm -rf $(BUILD)/orfs $(BUILD)/synth $(SIGNATURES) $(REPORTS)
+
+FORCE:

@@ -50,8 +50,8 @@ set_false_path -to $idle_outputs
 # Give them a reference edge so that the bounds below time them; none of them has a clock.
 set asynchronous [get_ports {hit[*] shot_sync rst_n}]
 set_input_delay -clock core_clk 0.0 $asynchronous
-# hit starts a delay line whose last tap is 25 to 33 ns from the pad at the slow corner (rising and
-# falling fronts), and only the sample flops time it, so bound the whole line with margin.
+# hit starts a delay line whose last tap is about 27 ns (rising front) to 30 ns (falling front) from
+# the pad at the slow corner, and only the sample flops time it, so bound the whole line with margin.
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports {hit[*]}]
 # hit has no clock, so no hold requirement applies.
 set_false_path -hold -from [get_ports {hit[*]}]

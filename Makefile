@@ -61,7 +61,11 @@ $(RESULTS)/3_place.odb: $(SIGNATURES)/place.sig
 	$(ORFS) do-place
 
 # Hold the placed design to its constraints, macros and supplies, and report its timing
-$(REPORTS)/place.checked: $(RESULTS)/3_place.odb constraints/func.sdc flow/check_place.tcl
+CHECK_INPUTS = $(RESULTS)/3_place.odb constraints/func.sdc flow/check_place.tcl
+$(SIGNATURES)/check.sig: $(RESULTS)/3_place.odb FORCE
+	$(call sign,$(CHECK_INPUTS),$(LAYOUT_EXE))
+
+$(REPORTS)/place.checked: $(SIGNATURES)/check.sig
 	@mkdir -p $(REPORTS)
 	RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) $(LAYOUT_EXE) -no_init -exit -threads $(THREADS) flow/check_place.tcl \
 		> $(REPORTS)/check_place.log 2>&1 || { grep -E "CHECK FAIL|Error" $(REPORTS)/check_place.log; exit 1; }
@@ -70,7 +74,11 @@ $(REPORTS)/place.checked: $(RESULTS)/3_place.odb constraints/func.sdc flow/check
 	touch $@
 
 # Draw the placed layout from a DEF, which the open OpenROAD reads
-$(REPORTS)/place.png: $(RESULTS)/3_place.odb flow/write_def.tcl flow/picture.tcl flow/picture_draw.tcl
+PICTURE_INPUTS = $(RESULTS)/3_place.odb flow/write_def.tcl flow/picture.tcl flow/picture_draw.tcl
+$(SIGNATURES)/picture.sig: $(RESULTS)/3_place.odb FORCE
+	$(call sign,$(PICTURE_INPUTS),$(LAYOUT_EXE))
+
+$(REPORTS)/place.png: $(SIGNATURES)/picture.sig
 	ODB=$(RESULTS)/3_place.odb DEF=$(RESULTS)/3_place.def $(LAYOUT_EXE) -no_init -exit flow/write_def.tcl > $(REPORTS)/write_def.log 2>&1
 	DEF=$(RESULTS)/3_place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(THREADS) flow/picture.tcl \
 		> $(REPORTS)/picture.log 2>&1 || { tail -5 $(REPORTS)/picture.log; exit 1; }

@@ -61,16 +61,19 @@ $(RESULTS)/3_place.odb: $(SIGNATURES)/place.sig
 	$(ORFS) do-place
 
 # Hold the placed design to its constraints, macros and supplies, and report its timing
-CHECK_INPUTS = $(RESULTS)/3_place.odb constraints/func.sdc flow/check_place.tcl
+CHECK_INPUTS = $(RESULTS)/3_place.odb constraints/func.sdc constraints/shift.sdc flow/check_place.tcl
 $(SIGNATURES)/check.sig: $(RESULTS)/3_place.odb FORCE
 	$(call sign,$(CHECK_INPUTS),$(LAYOUT_EXE))
 
 $(REPORTS)/place.checked: $(SIGNATURES)/check.sig
 	@mkdir -p $(REPORTS)
-	RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) $(LAYOUT_EXE) -no_init -exit -threads $(THREADS) flow/check_place.tcl \
-		> $(REPORTS)/check_place.log 2>&1 || { grep -E "CHECK FAIL|Error" $(REPORTS)/check_place.log; exit 1; }
-	@! grep -E "not found|no valid objects|CHECK FAIL" $(REPORTS)/check_place.log
-	@grep -E "Placed timing|checks passed" $(REPORTS)/check_place.log
+	for mode in shift func; do \
+		MODE=$$mode RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) $(LAYOUT_EXE) -no_init -exit -threads $(THREADS) \
+			flow/check_place.tcl > $(REPORTS)/check_place_$$mode.log 2>&1 \
+			|| { grep -E "CHECK FAIL|Error" $(REPORTS)/check_place_$$mode.log; exit 1; }; \
+		! grep -E "not found|no valid objects|CHECK FAIL" $(REPORTS)/check_place_$$mode.log || exit 1; \
+		grep -E "Placed timing|checks .*passed" $(REPORTS)/check_place_$$mode.log; \
+	done
 	touch $@
 
 # Draw the placed layout from a DEF, which the open OpenROAD reads

@@ -19,9 +19,10 @@ read_db $::env(RESULTS_DIR)/3_place.odb
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 
-# Read the functional constraints; every name in them must match an object
-puts "Checking the constraints"
-with_output_to_variable sdc_text { read_sdc constraints/func.sdc }
+# Read one mode's constraints; every name in them must match an object
+set mode $::env(MODE)
+puts "Checking the constraints of mode $mode"
+with_output_to_variable sdc_text { read_sdc constraints/$mode.sdc }
 puts -nonewline $sdc_text
 foreach line [split $sdc_text \n] {
     if {[regexp {not found|no valid objects} $line]} { fail "constraint matches nothing: $line" }
@@ -44,6 +45,16 @@ foreach line [split $setup_text \n] {
     if {$kind ne "" && [regexp {^\s+(\S+)$} $line -> item] && $item ni $clock_ports} {
         fail "$kind: $item"
     }
+}
+
+# Check the layout and report the timing in the functional mode alone
+if {$mode ne "func"} {
+    if {$failures} {
+        puts "CHECK FAIL: $failures faults"
+        exit 1
+    }
+    puts "Constraint checks of mode $mode passed"
+    exit 0
 }
 
 # Macros: fixed, R0 or MX, inside the core, on the site and row grid, apart from each other and the keep-out

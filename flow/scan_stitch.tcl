@@ -3,7 +3,10 @@
 # Stitch four balanced chains by location after a first global placement. Each chain runs from its
 # scan_in pad on the south side, through one vertical band of the core from south to north, to its
 # scan_out pad on the north side. Flops of the link domain and flops on falling edges sit at the head
-# of the chain whose band lies nearest them, and a lockup latch follows each change of clock or edge.
+# of the chain whose band lies nearest them, falling edges first, since a rising flop ahead of a
+# falling one would pass its bit on within one cycle. A lockup latch stands at each change of clock or
+# edge: it is shut in the phase after the launching edge, or, behind a falling flop, until the rising
+# edge of the flop that follows.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chain_count 4
@@ -100,7 +103,7 @@ dict for {key flops} $groups {
     if {$main_key eq "" || [llength $flops] > [llength [dict get $groups $main_key]]} { set main_key $key }
 }
 set head {}
-set head_keys [lsort [lsearch -all -inline -not -exact [dict keys $groups] $main_key]]
+set head_keys [lsort -index 1 -integer -decreasing [lsort [lsearch -all -inline -not -exact [dict keys $groups] $main_key]]]
 foreach key $head_keys { lappend head [snake [dict get $groups $key]] }
 set head_count [llength [concat {*}$head]]
 
@@ -157,16 +160,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     set previous ""
     set length 0
-    foreach member [lindex $chains $chain] {
+    set members [lindex $chains $chain]
+    foreach member $members next [lrange $members 1 end] {
         if {$member eq "lockup"} {
-            # Hold the previous flop's data through its clock's high phase
+            set gate [[$previous findITerm CLK] getNet]
+            if {[lindex [dict get $roots $previous] 1] && ![lindex [dict get $roots $next] 1]} {
+                set gate [[$next findITerm CLK] getNet]
+            }
             set name "scan_lockup_$lockups"
             set latch [odb::dbInst_create $block $lockup_master $name]
             set tie [odb::dbInst_create $block $tie_high "${name}_tie"]
             set tie_net [odb::dbNet_create $block "${name}_reset_n"]
             [$tie findITerm L_HI] connect $tie_net
             [$latch findITerm RESET_B] connect $tie_net
-            [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
+            [$latch findITerm GATE_N] connect $gate
             [$latch findITerm D] connect $net
             set net [odb::dbNet_create $block "${name}_q"]
             [$latch findITerm Q] connect $net

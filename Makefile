@@ -42,7 +42,7 @@ $(NETLIST): $(SIGNATURES)/synth.sig
 # Floorplan: outline, pad ring, scan flops, macros, delay lines, rows and power grid
 FLOORPLAN_INPUTS = $(NETLIST) constraints/func.sdc flow/config.mk tools/tools.mk \
 	flow/pre_floorplan.tcl flow/protect.tcl flow/outline.tcl flow/pad_ring.tcl flow/post_floorplan.tcl flow/scan_swap.tcl flow/keepout.tcl \
-	flow/macros.tcl flow/delay_lines.tcl flow/rows.tcl flow/pdn.tcl
+	flow/macros.tcl flow/post_rows.tcl flow/delay_lines.tcl flow/port_cells.tcl flow/rows.tcl flow/pdn.tcl
 $(SIGNATURES)/floorplan.sig: $(NETLIST) FORCE
 	$(call sign,$(wildcard $(FLOORPLAN_INPUTS)),$(LAYOUT_EXE) $(FLOW_HOME))
 

@@ -27,16 +27,18 @@ proc size_of {name} {
     return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
 }
 
-# Lead and trail tables side by side at the north edge east of the front-end band, pins south;
-# the walk table below them, pins north, across one channel for the read registers
+# Lead and trail tables side by side at the north edge east of the front-end band, pins south, below
+# a strip that holds the downlink capture flops under their pads; the walk table below them, pins
+# north, across one channel for the read registers
 set band 560.0
+set capture_strip 30.24
 set table_gap 40.0
 set read_channel 60.0
 lassign [size_of u_core.u_correction.u_lead_table.u_macro] table_width table_height
 lassign [size_of u_core.u_correction.u_walk_table.u_macro] walk_width walk_height
 set lead_x $band
 set trail_x [expr {$band + $table_width + $table_gap}]
-set table_y [expr {$height - $table_height}]
+set table_y [expr {$height - $capture_strip - $table_height}]
 place_at u_core.u_correction.u_lead_table.u_macro $lead_x $table_y R0
 place_at u_core.u_correction.u_trail_table.u_macro $trail_x $table_y R0
 set walk_x [expr {$band + ($table_width * 2 + $table_gap - $walk_width) / 2.0}]

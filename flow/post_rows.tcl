@@ -1,0 +1,4 @@
+# Cells placed by script
+set flow_dir [file dirname [info script]]
+source $flow_dir/delay_lines.tcl
+source $flow_dir/port_cells.tcl

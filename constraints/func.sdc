@@ -14,6 +14,12 @@ set_clock_uncertainty -hold 0.05 [get_clocks link_clk]
 create_generated_clock -name ul_clk -source [get_ports dl_clk] -divide_by 1 [get_ports ul_clk]
 set_clock_uncertainty -setup 0.05 [get_clocks ul_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks ul_clk]
+# The DDR cell that forwards the clock selects a 1 while link_clk is high and a 0 while it is low once
+# out of reset; hold its mux inputs there so that link_clk passes it upright, and ul_clk's rising edge
+# comes from link_clk's rising edge alone.
+set_case_analysis 1 [get_pins u_core.u_link_tx.u_clock_output.u_mux/A1]
+# As above, for the falling half.
+set_case_analysis 0 [get_pins u_core.u_link_tx.u_clock_output.u_mux/A0]
 
 # Mode
 # Hold test_mode low so that the link domain runs on dl_clk and the reset synchronizers are used.

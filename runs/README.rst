@@ -1,0 +1,20 @@
+Runs
+====
+
+``runs.csv`` has one row for each run that decided something, and each row has its record here.
+The figures are those of ``make place``, in the functional mode at the slow corner with ideal
+clocks:
+
+* WNS and TNS cover every path group but ``ul_clk``, which is ideal until the clock tree is built
+  and is judged after it. A positive worst slack is written as 0.
+* Hold is the worst hold slack before the tree, which hold repair after the tree will close.
+* Overflow is the final overflow of global placement. No run has been routed yet, so no DRC count
+  is given.
+* Area is the standard-cell area after placement and its repair, without the SRAMs and pads.
+
+Runs 01 to 03 used an early netlist of the chip with its final ports, pads, SRAMs and delay lines,
+taken while the rest of the RTL was being written; from run 04 on, the runs used the RTL itself.
+
+``place.png`` shows the placed chip of run 05, its cells coloured by unit: green delay lines, yellow
+channel front ends, FIFOs and arbiter, cyan correction pipeline, magenta histogram banks, red link,
+dark green acquisition, calibration and registers.

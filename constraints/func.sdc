@@ -69,9 +69,14 @@ set core_outputs [get_ports {laser_fire laser_en frame_done scan_out[*]}]
 set_output_delay -clock core_clk -max -3.49 $core_outputs
 set_output_delay -clock core_clk -min 0.0 $core_outputs
 
-# Scan inputs carry no data here; keep their first scan flops timed within half a core period.
-set_input_delay -clock core_clk -max 4.0 [get_ports {scan_in[*]}]
-set_input_delay -clock core_clk -min 2.0 [get_ports {scan_in[*]}]
+# Scan inputs, which carry no data here
+# Give them a reference edge so that the bounds below time their first scan flops.
+set scan_inputs [get_ports {scan_in[*]}]
+set_input_delay -clock core_clk 0.0 $scan_inputs
+# With scan_en low every scan flop ignores its scan input; bound the path by one core period.
+set_max_delay 8.51 -ignore_clock_latency -from $scan_inputs
+# As above, scan_in is ignored here, so no hold requirement applies.
+set_false_path -hold -from $scan_inputs
 
 # Asynchronous inputs
 # Give them a reference edge so that the bounds below time them; none of them has a clock.

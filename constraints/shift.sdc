@@ -36,9 +36,13 @@ set_output_delay -clock core_clk -max 28.0 [get_ports {scan_out[*]}]
 set_output_delay -clock core_clk -min -2.0 [get_ports {scan_out[*]}]
 
 # Functional ports, which carry no data in shift
+# Give the downlink inputs a reference edge so that the bounds below time their capture flops.
 set idle_inputs [get_ports {dl_data[*] dl_frame}]
-set_input_delay -clock core_clk -max 12.0 $idle_inputs
-set_input_delay -clock core_clk -min 2.0 $idle_inputs
+set_input_delay -clock core_clk 0.0 $idle_inputs
+# With scan_en high the capture flops shift and ignore the downlink; bound it by half a shift period.
+set_max_delay 20.0 -ignore_clock_latency -from $idle_inputs
+# As above, the downlink is ignored in shift, so no hold requirement applies.
+set_false_path -hold -from $idle_inputs
 set idle_outputs [get_ports {laser_fire laser_en frame_done ul_data[*] ul_frame ul_clk}]
 set_output_delay -clock core_clk -max 28.0 $idle_outputs
 set_output_delay -clock core_clk -min -2.0 $idle_outputs

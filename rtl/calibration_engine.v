@@ -52,8 +52,9 @@ module calibration_engine #(
     localparam [2:0] BUILD_WAIT = 3'd0;
     localparam [2:0] BUILD_REQUEST = 3'd1;
     localparam [2:0] BUILD_RECEIVE = 3'd2;
-    localparam [2:0] BUILD_MULTIPLY = 3'd3;
-    localparam [2:0] BUILD_WRITE = 3'd4;
+    localparam [2:0] BUILD_ACCUMULATE = 3'd3;
+    localparam [2:0] BUILD_MULTIPLY = 3'd4;
+    localparam [2:0] BUILD_WRITE = 3'd5;
 
     integer line;
     genvar  index;
@@ -75,12 +76,38 @@ module calibration_engine #(
     // Clamp the hit count exponent into 10..15; four bits cannot exceed 15
     wire [3:0] clamped_log2 = (log2_hits < 4'd10) ? 4'd10 : log2_hits;
 
-    // Count increments per line
-    wire [15:0] done;
-    wire [14:0] hit_mask = ~(15'h7FFF << hits_log2);
-    wire        count_taken = count_valid & busy & ~done[count_line];
+    // Count increments per line with one shared adder, a cycle behind the count. Increments of
+    // one line come at least two cycles apart, so the next one reads the count already written.
+    wire [239:0] line_counts;
+    reg  [15:0]  done;
+    reg          count_pending;
+    reg  [3:0]   pending_line;
+    reg  [14:0]  pending_count;
+    wire [14:0]  hit_mask = ~(15'h7FFF << hits_log2);
+    wire [14:0]  selected_count = line_counts[count_line * 15 +: 15];
+    wire         count_taken = count_valid & busy & ~done[count_line];
+    wire         count_reached = (selected_count | ~hit_mask) == 15'h7FFF;
 
     assign line_done = done;
+
+    // Mark a line done with its 2^N-th increment
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            done <= 16'd0;
+            count_pending <= 1'b0;
+            pending_line <= 4'd0;
+            pending_count <= 15'd0;
+        end else begin
+            if (start) begin
+                done <= 16'd0;
+            end else if (count_taken && count_reached) begin
+                done[count_line] <= 1'b1;
+            end
+            count_pending <= count_taken;
+            pending_line <= count_line;
+            pending_count <= selected_count;
+        end
+    end
 
     generate
         for (index = 0; index < 16; index = index + 1) begin : line_counter
@@ -88,30 +115,25 @@ module calibration_engine #(
 
             wire        counter_clk;
             reg  [14:0] count;
-            reg         reached;
 
             clock_gate u_counter_gate (
                 .clk         (clk),
-                .enable      (in_reset | start | (count_taken & count_line == LINE)),
+                .enable      (in_reset | start | (count_pending & pending_line == LINE)),
                 .test_enable (scan_en),
                 .gated_clk   (counter_clk)
             );
 
-            // The line is done with its 2^N-th increment
             always @(posedge counter_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     count <= 15'd0;
-                    reached <= 1'b0;
                 end else if (start) begin
                     count <= 15'd0;
-                    reached <= 1'b0;
                 end else begin
-                    count <= count + 15'd1;
-                    reached <= (count | ~hit_mask) == 15'h7FFF;
+                    count <= pending_count + 15'd1;
                 end
             end
 
-            assign done[index] = reached;
+            assign line_counts[index * 15 +: 15] = count;
         end
     endgenerate
 
@@ -218,6 +240,7 @@ module calibration_engine #(
     // Build one line: read each bin, accumulate, scale and write
     reg  [3:0]  build_line;
     reg  [5:0]  build_code;
+    reg  [15:0] bin_count;
     reg  [15:0] cumulative;
     reg  [16:0] multiplier;
     reg  [31:0] product;
@@ -236,6 +259,7 @@ module calibration_engine #(
             build_state <= BUILD_WAIT;
             build_line <= 4'd0;
             build_code <= 6'd0;
+            bin_count <= 16'd0;
             cumulative <= 16'd0;
             multiplier <= 17'd0;
             product <= 32'd0;
@@ -259,14 +283,19 @@ module calibration_engine #(
                         build_state <= BUILD_RECEIVE;
                     end
                 end
+                // Register the count first, as it comes from across the die
                 BUILD_RECEIVE: begin
                     if (side_data_valid) begin
-                        build_state <= BUILD_MULTIPLY;
-                        cumulative <= cumulative + side_data;
-                        multiplier <= {cumulative, 1'b0} + {1'b0, side_data};
-                        product <= 32'd0;
-                        multiply_step <= 5'd0;
+                        build_state <= BUILD_ACCUMULATE;
+                        bin_count <= side_data;
                     end
+                end
+                BUILD_ACCUMULATE: begin
+                    build_state <= BUILD_MULTIPLY;
+                    cumulative <= cumulative + bin_count;
+                    multiplier <= {cumulative, 1'b0} + {1'b0, bin_count};
+                    product <= 32'd0;
+                    multiply_step <= 5'd0;
                 end
                 BUILD_MULTIPLY: begin
                     product <= {product[30:0], 1'b0} + (multiplier[16] ? {16'd0, period_ps} : 32'd0);

@@ -1,7 +1,7 @@
 // Acquisition and readout control
 
 module acquisition_control #(
-    parameter EVENT_FIFO_DEPTH = 4
+    parameter EVENT_FIFO_DEPTH = 2
 ) (
     input  wire         clk,
     input  wire         rst_n,
@@ -63,6 +63,7 @@ module acquisition_control #(
     input  wire [127:0] lead_drop_count,
     input  wire [127:0] orphan_trail_count,
     input  wire [127:0] out_of_range_count,
+    input  wire [127:0] window_reject_count,
 
     // Histogram frame words
     output wire         word_valid,
@@ -285,7 +286,8 @@ module acquisition_control #(
     wire        queue_room = ({1'b0, queue_fill} + {3'd0, issue_valid} + {3'd0, carry_valid}) < 4'd4;
     wire        readout_want = readout & (readout_part != PART_END) & queue_room;
     wire        readout_issue = readout_want & ((readout_part != PART_BANKS) | side_grant[readout_bank]);
-    wire        readout_final = (readout_part == PART_TRAILER) & (readout_index[4:0] == 5'd31);
+    wire        trailer_item_last = readout_index[2:0] == 3'd4;
+    wire        readout_final = (readout_part == PART_TRAILER) & (readout_index[5:3] == 3'd7) & trailer_item_last;
 
     // Request side reads for the sweep (all banks) or the readout (one bank)
     wire        sweeping = state == STATE_SWEEP;
@@ -307,12 +309,14 @@ module acquisition_control #(
         endcase
     end
 
+    // Trailer index: channel in bits 5:3, counter 0..4 in bits 2:0
     always @(*) begin
-        case (readout_index[1:0])
-            2'd0: trailer_word = overflow_count[{readout_index[4:2], 4'd0} +: 16];
-            2'd1: trailer_word = lead_drop_count[{readout_index[4:2], 4'd0} +: 16];
-            2'd2: trailer_word = orphan_trail_count[{readout_index[4:2], 4'd0} +: 16];
-            default: trailer_word = out_of_range_count[{readout_index[4:2], 4'd0} +: 16];
+        case (readout_index[2:0])
+            3'd0: trailer_word = overflow_count[{readout_index[5:3], 4'd0} +: 16];
+            3'd1: trailer_word = lead_drop_count[{readout_index[5:3], 4'd0} +: 16];
+            3'd2: trailer_word = orphan_trail_count[{readout_index[5:3], 4'd0} +: 16];
+            3'd3: trailer_word = out_of_range_count[{readout_index[5:3], 4'd0} +: 16];
+            default: trailer_word = window_reject_count[{readout_index[5:3], 4'd0} +: 16];
         endcase
     end
 
@@ -333,6 +337,8 @@ module acquisition_control #(
                 readout_index <= 12'd0;
             end else if (readout_final) begin
                 readout_part <= PART_END;
+            end else if (readout_part == PART_TRAILER && trailer_item_last) begin
+                readout_index <= {readout_index[11:3] + 9'd1, 3'd0};
             end else begin
                 readout_index <= readout_index + 12'd1;
             end

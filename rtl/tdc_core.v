@@ -1,7 +1,7 @@
 // Wisenta-TDC core
 
 module tdc_core #(
-    parameter EVENT_FIFO_DEPTH = 4
+    parameter EVENT_FIFO_DEPTH = 2
 ) (
     input  wire       core_clk,
     input  wire       dl_clk,
@@ -93,6 +93,7 @@ module tdc_core #(
     wire [127:0] lead_drop_count;
     wire [127:0] orphan_trail_count;
     wire [127:0] out_of_range_count;
+    wire [127:0] window_reject_count;
 
     // Increments and side ports of the banks
     wire [7:0]   increment_valid;
@@ -117,7 +118,6 @@ module tdc_core #(
             wire [5:0]  trail_code;
             wire        push;
             wire [37:0] channel_event;
-            wire [15:0] window_reject_count;
             wire        side_request;
             wire [8:0]  side_bin;
 
@@ -158,7 +158,7 @@ module tdc_core #(
                 .event_data          (channel_event),
                 .lead_drop_count     (lead_drop_count[c * 16 +: 16]),
                 .orphan_trail_count  (orphan_trail_count[c * 16 +: 16]),
-                .window_reject_count (window_reject_count)
+                .window_reject_count (window_reject_count[c * 16 +: 16])
             );
 
             event_fifo #(
@@ -370,6 +370,7 @@ module tdc_core #(
         .lead_drop_count       (lead_drop_count),
         .orphan_trail_count    (orphan_trail_count),
         .out_of_range_count    (out_of_range_count),
+        .window_reject_count   (window_reject_count),
         .word_valid            (histogram_valid),
         .word_ready            (histogram_ready),
         .word_data             (histogram_data),

@@ -1,7 +1,7 @@
 // Code-density calibration engine
 
 module calibration_engine #(
-    parameter EVENT_FIFO_DEPTH = 4
+    parameter EVENT_FIFO_DEPTH = 2
 ) (
     input  wire        clk,
     input  wire        rst_n,

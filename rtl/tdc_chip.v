@@ -1,7 +1,7 @@
 // Wisenta-TDC chip
 
 module tdc_chip #(
-    parameter EVENT_FIFO_DEPTH = 4
+    parameter EVENT_FIFO_DEPTH = 2
 ) (
     input  wire [7:0] hit,
     output wire       laser_fire,

@@ -7,3 +7,5 @@ run,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2)
 04_placement_repair_full_rtl after,place,0.000,0.000,-0.399,0.099,,782489
 05_uplink_port_cells,place,0.000,0.000,-0.547,0.099,,785590
 06_early_signoff_port_delays,place,0.000,0.000,-0.548,0.099,,777819
+07_fifo_depth_trial depth 4,synthesis,,,,,,2398017
+07_fifo_depth_trial depth 2,synthesis,,,,,,2359107

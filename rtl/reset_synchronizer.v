@@ -21,7 +21,13 @@ module reset_synchronizer (
         end
     end
 
-    // Pass the raw reset in test mode so that scan controls it directly
-    assign sync_rst_n = test_mode ? rst_n : second_stage;
+    // Pass the raw reset in test mode so that scan controls it directly. A kit mux keeps the bypass one
+    // cell with test_mode on its select, so that synthesis cannot merge the raw reset into later logic.
+    sg13g2_mux2_1 u_bypass (
+        .A0 (second_stage),
+        .A1 (rst_n),
+        .S  (test_mode),
+        .X  (sync_rst_n)
+    );
 
 endmodule

@@ -90,3 +90,4 @@ clean-flow:
 	rm -rf $(BUILD)/orfs $(BUILD)/synth $(SIGNATURES) $(REPORTS)
 
 FORCE:
+include checks/checks.mk

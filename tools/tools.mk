@@ -8,3 +8,7 @@ SYNTHESIZE = $(SYNTHESIS_EXE) $(SYNTHESIS_SCRIPT)
 # Floorplan, placement and routing, driven by the flow's scripts
 export OPENROAD_EXE := $(shell command -v laypnr)
 LAYOUT_EXE = $(OPENROAD_EXE)
+
+# Clock tree builder options: leaves of 8 for the library's fanout limit, and a bound on skew,
+# without which the builder spends skew on timing
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3

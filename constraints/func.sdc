@@ -63,6 +63,10 @@ set_multicycle_path -1 -hold -from [get_clocks link_clk] -to [get_clocks ul_clk]
 set_false_path -rise_from [get_clocks link_clk] -fall_to [get_clocks ul_clk]
 # As above, for the falling half of each uplink word.
 set_false_path -fall_from [get_clocks link_clk] -rise_to [get_clocks ul_clk]
+# Each DDR flop of the uplink changes just after the edge that deselects its mux input, since it
+# hangs on the same leaf of the link clock as the mux select; its new value reaches the port only
+# through the select on the next edge, which the paths from dl_clk time.
+set_false_path -from [get_cells {u_core.u_link_tx.*_output*.*_hold*}] -to $uplink
 
 # Core outputs, at most 12 ns from the core_clk pad
 set core_outputs [get_ports {laser_fire laser_en frame_done scan_out[*]}]

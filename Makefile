@@ -10,16 +10,19 @@ NETLIST := $(SYNTH_DIR)/tdc_chip.v
 WORK := $(BUILD)/orfs
 RESULTS := $(WORK)/results/ihp-sg13g2/tdc_chip/base
 LOGS := $(WORK)/logs/ihp-sg13g2/tdc_chip/base
+FLOW_REPORTS := $(WORK)/reports/ihp-sg13g2/tdc_chip/base
 REPORTS := $(BUILD)/reports
 SIGNATURES := $(BUILD)/signatures
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(WORK) NUM_CORES=$(THREADS)
 
-.PHONY: synth floorplan place clean-flow FORCE
+.PHONY: synth floorplan place cts route clean-flow FORCE
 synth: $(NETLIST)
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(REPORTS)/place.checked $(REPORTS)/place.png
+cts: $(REPORTS)/cts.checked
+route: $(REPORTS)/route.checked
 
 # Sign each stage's inputs by content; the signature's date moves only when one of them changes
 define sign
@@ -42,7 +45,7 @@ $(NETLIST): $(SIGNATURES)/synth.sig
 # Floorplan: outline, pad ring, scan flops, macros, delay lines, rows and power grid
 FLOORPLAN_INPUTS = $(NETLIST) constraints/func.sdc flow/config.mk tools/tools.mk \
 	flow/pre_floorplan.tcl flow/protect.tcl flow/outline.tcl flow/pad_ring.tcl flow/post_floorplan.tcl flow/scan_swap.tcl flow/keepout.tcl \
-	flow/macros.tcl flow/post_rows.tcl flow/delay_lines.tcl flow/port_cells.tcl flow/rows.tcl flow/pdn.tcl
+	flow/macros.tcl flow/post_rows.tcl flow/delay_lines.tcl flow/port_cells.tcl flow/rows.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl
 $(SIGNATURES)/floorplan.sig: $(NETLIST) FORCE
 	$(call sign,$(wildcard $(FLOORPLAN_INPUTS)),$(LAYOUT_EXE) $(FLOW_HOME))
 
@@ -85,6 +88,51 @@ $(REPORTS)/place.png: $(SIGNATURES)/picture.sig
 	ODB=$(RESULTS)/3_place.odb DEF=$(RESULTS)/3_place.def $(LAYOUT_EXE) -no_init -exit flow/write_def.tcl > $(REPORTS)/write_def.log 2>&1
 	DEF=$(RESULTS)/3_place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(THREADS) flow/picture.tcl \
 		> $(REPORTS)/picture.log 2>&1 || { tail -5 $(REPORTS)/picture.log; exit 1; }
+
+# Clock tree: line branches, scan enable tree, the trees, their adjustments, and repair at both corners
+CTS_INPUTS = $(RESULTS)/3_place.odb constraints/func.sdc flow/config.mk tools/tools.mk flow/pre_cts.tcl \
+	flow/line_clocks.tcl flow/scan_enable_tree.tcl flow/post_cts.tcl flow/clock_adjust.tcl
+$(SIGNATURES)/cts.sig: $(RESULTS)/3_place.odb FORCE
+	$(call sign,$(wildcard $(CTS_INPUTS)),$(LAYOUT_EXE) $(FLOW_HOME))
+
+$(RESULTS)/4_cts.odb: $(SIGNATURES)/cts.sig
+	$(ORFS) do-cts
+
+# Hold the trees to their targets at each corner
+$(REPORTS)/cts.checked: $(RESULTS)/4_cts.odb flow/clock_report.tcl
+	@mkdir -p $(REPORTS)
+	for corner in slow fast; do \
+		CORNER=$$corner ODB=$< $(LAYOUT_EXE) -no_init -exit -threads $(THREADS) flow/clock_report.tcl \
+			> $(REPORTS)/clock_$$corner.log 2>&1; status=$$?; \
+		grep -E "^Clock: $$corner (core|worst|SRAM|link)|CHECK FAIL" $(REPORTS)/clock_$$corner.log; \
+		[ $$status -eq 0 ] || exit 1; \
+	done
+	touch $@
+
+# Global route, with timing repair on its parasitics and antenna repair; it stops on any overflow
+GRT_INPUTS = $(RESULTS)/4_cts.odb flow/config.mk tools/tools.mk flow/pre_grt.tcl flow/fastroute.tcl
+$(SIGNATURES)/grt.sig: $(RESULTS)/4_cts.odb FORCE
+	$(call sign,$(wildcard $(GRT_INPUTS)),$(LAYOUT_EXE) $(FLOW_HOME))
+
+$(RESULTS)/5_1_grt.odb: $(SIGNATURES)/grt.sig
+	$(ORFS) do-5_1_grt
+
+# Detailed route with antenna repair, then filler cells
+ROUTE_INPUTS = $(RESULTS)/5_1_grt.odb flow/config.mk tools/tools.mk
+$(SIGNATURES)/route.sig: $(RESULTS)/5_1_grt.odb FORCE
+	$(call sign,$(wildcard $(ROUTE_INPUTS)),$(LAYOUT_EXE) $(FLOW_HOME))
+
+$(RESULTS)/5_route.odb: $(SIGNATURES)/route.sig
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Hold the routed design to its layers, the keep-out and the router's checker
+$(REPORTS)/route.checked: $(RESULTS)/5_route.odb flow/check_route.tcl
+	@mkdir -p $(REPORTS)
+	RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) ROUTER_REPORT=$(FLOW_REPORTS)/5_route_drc.rpt \
+		$(LAYOUT_EXE) -no_init -exit -threads $(THREADS) flow/check_route.tcl \
+		> $(REPORTS)/check_route.log 2>&1; status=$$?; \
+		grep -E "^Route:|CHECK FAIL" $(REPORTS)/check_route.log; [ $$status -eq 0 ]
+	touch $@
 
 clean-flow:
 	rm -rf $(BUILD)/orfs $(BUILD)/synth $(SIGNATURES) $(REPORTS)

@@ -30,11 +30,13 @@ export POST_TAPCELL_TCL = $(PROJECT_DIR)/flow/post_rows.tcl
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/rows.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 export MACRO_PLACE_HALO = 10 10
+export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
 export DONT_BUFFER_PORTS = 1
 
 # Routing layers
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
+export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
@@ -42,6 +44,21 @@ export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/repair_placed.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Clock tree
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/pre_cts.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC = $(SDC_FILE)
+
+# Timing repair from the clock tree on
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.0
+export TNS_END_PERCENT = 100
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/pre_grt.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # Run
 export NUM_CORES = 8

@@ -90,3 +90,13 @@ foreach port $ports {
     }
 }
 puts "Port cells: downlink capture flops and uplink output cells placed at their pads"
+
+# Link clock mux right under the dl_clk pad, where the link clock enters, so that its branches to
+# the downlink and the uplink both start at the north edge
+set pad [pad_of dl_clk]
+set box [$pad getBBox]
+set mux [$block findInst u_core.u_link_clock_mux.u_mux]
+if {$mux eq "NULL"} { utl::error FLW 963 "The link clock mux is not in the netlist." }
+put_in_row [lindex [edge_rows north [expr {([$box xMin] + [$box xMax]) / 2}]] 0] [list $mux] \
+    [expr {([$box xMin] + [$box xMax]) / 2}] centre
+puts "Port cells: link clock mux placed under the dl_clk pad"

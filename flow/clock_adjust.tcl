@@ -1,0 +1,205 @@
+# Clock tree adjustments
+
+# The tree builder balances every sink of a clock alike. Four groups want otherwise, and are moved
+# on the built tree by connectivity: the SRAM clock pins go up the tree so that each SRAM is clocked
+# ahead of the registers that take its read data; the downlink capture flops get a short branch of
+# their own from the link clock mux; the forwarded clock's output mux goes up the uplink branch to
+# centre the window at the pads; and the link clock mux takes core_clk again for
+# test mode.
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc sink_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { incr count }
+    }
+    return $count
+}
+
+# Move a clock pin up the tree by a number of cell levels. The pin goes to the net that many levels
+# up if that net is in its phase and has room; if not, a new buffer or inverter, whichever keeps the
+# phase, takes it from one level higher, which gains the same.
+proc hang_earlier {iterm levels} {
+    upvar block block
+    set db [ord::get_db]
+    set nets [list [$iterm getNet]]
+    set inverted 0
+    set parity [list 0]
+    while {[llength $nets] <= $levels + 1} {
+        set net [lindex $nets end]
+        if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} break
+        set inst [[$net getFirstOutput] getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^sg13g2_(buf|inv)_} $master]} break
+        if {[string match sg13g2_inv_* $master]} { set inverted [expr {!$inverted}] }
+        set above [[$inst findITerm A] getNet]
+        if {$above eq "NULL"} break
+        lappend nets $above
+        lappend parity $inverted
+    }
+    set driver [[[$iterm getNet] getFirstOutput] getInst]
+    if {$levels < [llength $nets] && ![lindex $parity $levels] && [sink_count [lindex $nets $levels]] < 8} {
+        $iterm disconnect
+        $iterm connect [lindex $nets $levels]
+        remove_if_unloaded $driver
+        return $levels
+    }
+    set level [expr {$levels + 1}]
+    if {$level < [llength $nets] && [sink_count [lindex $nets $level]] < 8} {
+        set master [$db findMaster [expr {[lindex $parity $level] ? "sg13g2_inv_8" : "sg13g2_buf_8"}]]
+        lassign [[$iterm getInst] getLocation] x y
+        set output [add_cell $master "clock_early_[[$iterm getInst] getId]" [lindex $nets $level] $x $y]
+        $iterm disconnect
+        $iterm connect $output
+        remove_if_unloaded $driver
+        return $levels
+    }
+    return 0
+}
+
+# Remove a tree buffer or inverter that drives nothing any more, and those above it that follow
+proc remove_if_unloaded {inst} {
+    while {1} {
+        if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} return
+        set output [[$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]
+        if {$output ne "NULL" && [sink_count $output] > 0} return
+        set input [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} { odb::dbNet_destroy $output }
+        if {$input eq "NULL"} return
+        set driver [$input getFirstOutput]
+        if {$driver eq "NULL"} return
+        set inst [$driver getInst]
+    }
+}
+
+# Report whether a net is in phase with the root of its tree
+proc in_phase {net} {
+    set phase 1
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return $phase }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_inv_* $master]} {
+            set phase [expr {!$phase}]
+        } elseif {![string match sg13g2_buf_* $master]} {
+            return $phase
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+proc add_cell {master name input x y} {
+    upvar block block
+    set inst [odb::dbInst_create $block $master $name]
+    [$inst findITerm A] connect $input
+    set output [odb::dbNet_create $block "${name}_clock"]
+    $output setSigType CLOCK
+    [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]] connect $output
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $output
+}
+
+proc pad_of {block port} {
+    foreach inst [$block getInsts] {
+        if {[regexp "^pad_\\d\\d_${port}\\." [$inst getName]]} { return $inst }
+    }
+    utl::error FLW 991 "The pad of $port is not in the netlist."
+}
+
+# SRAMs: take each clock pin up the tree
+set sram_levels 2
+set macros [lsearch -all -inline -not [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : ""} }] {}]
+foreach inst $macros {
+    foreach pin {A_CLK B_CLK} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set moved [hang_earlier $iterm $sram_levels]
+        puts "Clock adjust: [$inst getName]/$pin up $moved levels"
+    }
+}
+
+# Downlink: a buffer beside the link clock mux drives the rising-edge capture flops, and an
+# inverter behind it the falling-edge ones
+set mux [$block findInst u_core.u_link_clock_mux.u_mux]
+set link [[$mux findITerm X] getNet]
+lassign [$mux getLocation] mux_x mux_y
+set downlink [add_cell [$db findMaster sg13g2_buf_8] clock_downlink $link $mux_x $mux_y]
+set inverted ""
+set captured 0
+foreach port {dl_frame dl_data_0 dl_data_1 dl_data_2 dl_data_3} {
+    foreach iterm [[[[pad_of $block $port] findITerm p2c] getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] ne "D"} continue
+        set clock [[$iterm getInst] findITerm CLK]
+        set old [[$clock getNet] getFirstOutput]
+        if {[in_phase [$clock getNet]] == [in_phase $link]} {
+            set target $downlink
+        } else {
+            if {$inverted eq ""} {
+                set inverted [add_cell [$db findMaster sg13g2_inv_8] clock_downlink_inverted $downlink $mux_x $mux_y]
+            }
+            set target $inverted
+        }
+        $clock disconnect
+        $clock connect $target
+        if {$old ne "NULL"} { remove_if_unloaded [$old getInst] }
+        incr captured
+    }
+}
+puts "Clock adjust: $captured downlink capture flops on their own branch"
+
+# Uplink: the forwarded clock's mux up the tree, ahead of the data muxes by the difference between
+# the delay cell behind it and the spread of the pads' edges; the data flops stay on the leaves of
+# their muxes, so that each changes only while its mux input is deselected
+set clock_levels 2
+set moved [hang_earlier [[$block findInst u_core.u_link_tx.u_clock_output.u_mux] findITerm S] $clock_levels]
+puts "Clock adjust: ul_clk output mux up $moved levels"
+
+# Drive the link clock mux from the dl_clk pad itself; the builder put two weak inverters between
+# them, which only add delay, and on-chip variation with it, to the forwarded clock and its data
+set a0 [$mux findITerm A0]
+set pad_net [[[pad_of $block dl_clk] findITerm p2c] getNet]
+set chain {}
+set net [$a0 getNet]
+while {$net ne $pad_net && [$net getFirstOutput] ne "NULL" && [sink_count $net] == 1} {
+    set inst [[$net getFirstOutput] getInst]
+    if {![string match sg13g2_inv_* [[$inst getMaster] getName]]} break
+    lappend chain $inst
+    set net [[$inst findITerm A] getNet]
+}
+if {$net eq $pad_net && [llength $chain] % 2 == 0 && [llength $chain] > 0} {
+    $a0 disconnect
+    $a0 connect $pad_net
+    remove_if_unloaded [lindex $chain 0]
+    puts "Clock adjust: link clock mux takes dl_clk from its pad, [llength $chain] inverters removed"
+}
+
+# Test mode: feed the link clock mux from the core_clk tree net nearest it, in phase with the pad
+set frontier [list [[[pad_of $block core_clk] findITerm p2c] getNet]]
+set best ""
+set distance 0
+while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+            set output [[$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]
+            lappend next $output
+            if {[sink_count $output] >= 8 || ![in_phase $output]} continue
+            lassign [$inst getLocation] x y
+            set gap [expr {abs($x - $mux_x) + abs($y - $mux_y)}]
+            if {$best eq "" || $gap < $distance} {
+                set best $output
+                set distance $gap
+            }
+        }
+    }
+    set frontier $next
+}
+[$mux findITerm A1] connect $best
+puts [format "Clock adjust: link clock mux takes core_clk from %s, %.0f um away" [$best getName] [ord::dbu_to_microns $distance]]

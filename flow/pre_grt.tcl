@@ -1,0 +1,3 @@
+# Before global routing
+set flow_dir [file dirname [info script]]
+source $flow_dir/fastroute.tcl

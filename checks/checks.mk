@@ -1,5 +1,8 @@
 # Project checks and continuous integration
 
+include tools/eqcheck.mk
+include tests/scan_shift.mk
+
 CHECKS := build/checks
 SIGNOFF_CONFIG := signoff/tdc_chip.toml
 PLACED_DEF := $(RESULTS)/3_place.def

@@ -495,7 +495,7 @@ The CRC-8 has polynomial 0x07 and initial value 0x00, with no reflection and no 
 CRC byte (check value 0xF4 over the ASCII string ``123456789``). A packet is dropped whole and counted in
 LINK_ERRORS.packet_error_count when it has an odd number of nibbles, more than 9 bytes, a length wrong for its
 command, an unknown command, a table number from 3 to 255, or a bad CRC. A good packet that finds the downlink
-crossing FIFO (4 packets) full is dropped and counted in LINK_ERRORS.packet_overflow_count.
+crossing FIFO full (it holds 5 packets) is dropped and counted in LINK_ERRORS.packet_overflow_count.
 
 .. list-table:: Example packets
    :header-rows: 1

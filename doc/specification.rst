@@ -118,8 +118,11 @@ position *p* from 0 to 62 it sets a marker as follows.
 The current front is the smallest marked position, the front nearest the input. The decoder keeps the front of the
 previous sample, reported or not, and reports the current one when the previous sample held none or held its front
 deeper than the current one. Old fronts only move deeper between samples, so a front is reported once, in the first
-sample that sees it, and a second front entering behind an old one is still reported. Two fronts of one kind less
-than one period apart are reported once. A ones count is not used, because a line can hold a whole pulse. Fine code
+sample that sees it, and a second front entering behind an old one is still reported when it arrives more than one
+period after the old one. Two fronts of one kind less than one period apart are reported once. In the plan review's
+case of a 65 ns pulse followed 3 ns later by a 2 ns pulse, the two trails are 5 ns apart, so one of the two events is
+lost, depending on the phase of the sampling edges, and counted as a dropped lead. No event is ever paired with the
+wrong front. A ones count is not used, because a line can hold a whole pulse. Fine code
 *p* means that the front has passed nodes 0 to *p* at the sampling edge.
 
 Events
@@ -176,14 +179,14 @@ They may be merged or dropped, but never corrupt another event.
 FIFOs and arbiter
 =================
 
-Each channel's ``event_fifo`` holds ``EVENT_FIFO_DEPTH`` events (2 to 8, set to 4). An event pushed while the FIFO is
+Each channel's ``event_fifo`` holds ``EVENT_FIFO_DEPTH`` events (2 to 8, set to 2 after trial synthesis). An event pushed while the FIFO is
 full is dropped and counted in ``overflow_count``. ``event_arbiter`` grants one FIFO head a cycle, round robin. After
 it grants channel *c*, priority starts at *c*\ +1. Its output is registered.
 
 The pipeline takes one event a cycle, which is the full load of 8 channels at one pulse every 8 cycles. The bench
 run ``workload`` must report ``events_per_1000_cycles`` of at least 1000. When all 8 channels return in one cycle, the
-8 events are granted in 8 consecutive cycles, and ``burst_drain_cycles`` must be at most 8 with nothing lost. Depth 4
-holds that burst with room for the next pulse of every channel. In calibration the arbiter grants every other cycle.
+8 events are granted in 8 consecutive cycles, and ``burst_drain_cycles`` must be at most 8 with nothing lost. Depth 2
+holds that burst with room for the next pulse of every channel, and a larger depth only adds burst tolerance. In calibration the arbiter grants every other cycle.
 
 Correction
 ==========
@@ -277,7 +280,7 @@ Link
 
 The link domain, clocked by ``link_clk`` from ``dl_clk``, captures the downlink in DDR cells beside the north pads,
 deframes each packet and checks its CRC-8. A packet with an error is dropped whole and counted, so nothing is applied
-before its CRC passes. A good packet crosses to the core as one word through a ``cdc_fifo`` of 4 packets, and the core
+before its CRC passes. A good packet crosses to the core as one word through a ``cdc_fifo`` that holds 5 packets (4 entries and its registered output), and the core
 executes the commands one at a time in arrival order. On the way back, the histogram readout and the readback of
 ``register_file`` share ``link_tx`` through one arbiter, and a frame that has begun owns the link until its last
 word. ``link_tx`` appends the CRC-32 and drives the uplink DDR cells and ``ul_clk``. The formats are given in

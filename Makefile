@@ -13,16 +13,24 @@ LOGS := $(WORK)/logs/ihp-sg13g2/tdc_chip/base
 FLOW_REPORTS := $(WORK)/reports/ihp-sg13g2/tdc_chip/base
 REPORTS := $(BUILD)/reports
 SIGNATURES := $(BUILD)/signatures
+FINAL := $(BUILD)/final
+HANDOFF := $(BUILD)/handoff
+KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(WORK) NUM_CORES=$(THREADS)
 
-.PHONY: synth floorplan place cts route clean-flow FORCE
+.PHONY: synth floorplan place cts route final handoff pictures clean-flow FORCE
 synth: $(NETLIST)
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(REPORTS)/place.checked $(REPORTS)/place.png
 cts: $(REPORTS)/cts.checked
 route: $(REPORTS)/route.checked
+final: $(REPORTS)/final_timing.txt $(REPORTS)/gds.checked
+pictures: $(REPORTS)/route.png $(REPORTS)/congestion.png
+handoff: $(HANDOFF)/tdc_chip.gds $(HANDOFF)/tdc_chip.lef $(HANDOFF)/tdc_chip.v $(HANDOFF)/func.sdc \
+	$(foreach corner,slow fast,$(HANDOFF)/tdc_chip_$(corner).lib $(HANDOFF)/tdc_chip_$(corner).spef)
 
 # Sign each stage's inputs by content; the signature's date moves only when one of them changes
 define sign
@@ -45,7 +53,7 @@ $(NETLIST): $(SIGNATURES)/synth.sig
 # Floorplan: outline, pad ring, scan flops, macros, delay lines, rows and power grid
 FLOORPLAN_INPUTS = $(NETLIST) constraints/func.sdc flow/config.mk tools/tools.mk \
 	flow/pre_floorplan.tcl flow/protect.tcl flow/outline.tcl flow/pad_ring.tcl flow/post_floorplan.tcl flow/scan_swap.tcl flow/keepout.tcl \
-	flow/macros.tcl flow/post_rows.tcl flow/delay_lines.tcl flow/port_cells.tcl flow/rows.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl
+	flow/macros.tcl flow/post_rows.tcl flow/delay_lines.tcl flow/port_cells.tcl flow/rows.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl flow/channels.tcl
 $(SIGNATURES)/floorplan.sig: $(NETLIST) FORCE
 	$(call sign,$(wildcard $(FLOORPLAN_INPUTS)),$(LAYOUT_EXE) $(FLOW_HOME))
 
@@ -91,12 +99,20 @@ $(REPORTS)/place.png: $(SIGNATURES)/picture.sig
 
 # Clock tree: line branches, scan enable tree, the trees, their adjustments, and repair at both corners
 CTS_INPUTS = $(RESULTS)/3_place.odb constraints/func.sdc flow/config.mk tools/tools.mk flow/pre_cts.tcl \
-	flow/line_clocks.tcl flow/scan_enable_tree.tcl flow/post_cts.tcl flow/clock_adjust.tcl
+	flow/line_clocks.tcl flow/scan_enable_tree.tcl flow/post_cts.tcl flow/clock_adjust.tcl flow/shift_hold.tcl \
+	flow/uplink_centre.tcl constraints/shift.sdc
 $(SIGNATURES)/cts.sig: $(RESULTS)/3_place.odb FORCE
 	$(call sign,$(wildcard $(CTS_INPUTS)),$(LAYOUT_EXE) $(FLOW_HOME))
 
 $(RESULTS)/4_cts.odb: $(SIGNATURES)/cts.sig
-	$(ORFS) do-cts
+	$(ORFS) do-4_1_cts
+	SHIFT_SDC=$(CURDIR)/constraints/shift.sdc $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl \
+		RUN_LOG_NAME_STEM=4_2_shift_hold > /dev/null 2>&1
+	! grep -B5 "^Error" $(LOGS)/4_2_shift_hold.log
+	grep "^worst slack\|^Shift hold" $(LOGS)/4_2_shift_hold.log
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/uplink_centre.tcl RUN_LOG_NAME_STEM=4_3_uplink_centre > /dev/null 2>&1
+	! grep -B5 "^Error" $(LOGS)/4_3_uplink_centre.log
+	grep "^Uplink centre" $(LOGS)/4_3_uplink_centre.log
 
 # Hold the trees to their targets at each corner
 $(REPORTS)/cts.checked: $(RESULTS)/4_cts.odb flow/clock_report.tcl
@@ -133,6 +149,90 @@ $(REPORTS)/route.checked: $(RESULTS)/5_route.odb flow/check_route.tcl
 		> $(REPORTS)/check_route.log 2>&1; status=$$?; \
 		grep -E "^Route:|CHECK FAIL" $(REPORTS)/check_route.log; [ $$status -eq 0 ]
 	touch $@
+
+# Final database, DEF, routed netlist and parasitics. The kit's rules hold one model, so the slow
+# and fast corners take its capacitance scaled by 1.12 and 0.88, the spread of the kit's corners.
+$(FINAL)/tdc_chip.def: $(RESULTS)/5_route.odb flow/final.tcl
+	@mkdir -p $(FINAL)
+	FINAL_DIR=$(FINAL) RESULTS_DIR=$(RESULTS) RCX_RULES=$(RCX_RULES) $(LAYOUT_EXE) -no_init -exit -threads $(THREADS) \
+		flow/final.tcl > $(FINAL)/final.log 2>&1 || { tail -20 $(FINAL)/final.log; exit 1; }
+	grep "^Final:" $(FINAL)/final.log
+	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT 1.12 PF/' $(FINAL)/tdc_chip.spef > $(FINAL)/tdc_chip_slow.spef
+	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT 0.88 PF/' $(FINAL)/tdc_chip.spef > $(FINAL)/tdc_chip_fast.spef
+	grep -q "C_UNIT 1.12 PF" $(FINAL)/tdc_chip_slow.spef && grep -q "C_UNIT 0.88 PF" $(FINAL)/tdc_chip_fast.spef
+
+# Final timing, each mode at each corner on its own parasitics
+$(REPORTS)/final_timing.txt: $(FINAL)/tdc_chip.def flow/final_timing.tcl constraints/func.sdc constraints/shift.sdc
+	@mkdir -p $(REPORTS)
+	rm -f $@.new
+	for corner in slow fast; do for mode in func shift; do \
+		CORNER=$$corner MODE=$$mode ODB=$(FINAL)/tdc_chip.odb SPEF=$(FINAL)/tdc_chip_$$corner.spef \
+			REPORT=$(REPORTS)/final_$${mode}_$$corner.txt $(LAYOUT_EXE) -no_init -exit -threads $(THREADS) \
+			flow/final_timing.tcl > $(REPORTS)/final_$${mode}_$$corner.log 2>&1 || exit 1; \
+		grep "^Timing:" $(REPORTS)/final_$${mode}_$$corner.log | tee -a $@.new; \
+	done; done
+	mv $@.new $@
+
+# GDS: the flow's merge of the final DEF with the cells' layouts, the kit's seal ring, and tiled fill
+$(FINAL)/tdc_chip.gds: $(FINAL)/tdc_chip.def flow/fill.py
+	cp $(FINAL)/tdc_chip.def $(RESULTS)/6_final.def
+	$(ORFS) do-gds
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py \
+		-rd width=$$(cut -d' ' -f1 $(FINAL)/die.txt) -rd height=$$(cut -d' ' -f2 $(FINAL)/die.txt) \
+		-rd input=$(RESULTS)/6_final.gds -rd output=$(FINAL)/tdc_chip_sealed.gds > $(FINAL)/seal.log 2>&1 \
+		|| { tail $(FINAL)/seal.log; exit 1; }
+	klayout -zz -r flow/fill.py -rd input=$(FINAL)/tdc_chip_sealed.gds -rd output=$(FINAL)/tdc_chip_filled.gds \
+		-rd keepout="$$(cat $(FINAL)/keepout.txt)" > $(FINAL)/fill.log 2>&1 \
+		|| { tail $(FINAL)/fill.log; exit 1; }
+	grep "^Fill:" $(FINAL)/fill.log
+	mv $(FINAL)/tdc_chip_filled.gds $@
+
+# Hold the GDS to the keep-out and to the kit's density rules
+$(REPORTS)/gds.checked: $(FINAL)/tdc_chip.gds flow/keepout_check.py
+	klayout -zz -r flow/keepout_check.py -rd input=$< -rd keepout="$$(cat $(FINAL)/keepout.txt)" \
+		> $(REPORTS)/keepout_check.log 2>&1; status=$$?; cat $(REPORTS)/keepout_check.log; [ $$status -eq 0 ]
+	rm -rf $(FINAL)/density
+	python3 $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$(abspath $<) --topcell=tdc_chip \
+		--run_dir=$(abspath $(FINAL)/density) --density_only --density_thr=$(THREADS) > $(REPORTS)/density.log 2>&1
+	python3 flow/density_report.py $(FINAL)/density | tee $(REPORTS)/density.txt
+	touch $@
+
+# Hand-off views: layout, abstract, netlist, parasitics, constraints and a timing model per corner
+$(HANDOFF)/tdc_chip.gds: $(FINAL)/tdc_chip.gds $(REPORTS)/gds.checked
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/tdc_chip.lef: $(FINAL)/tdc_chip.def flow/handoff_lef.tcl
+	@mkdir -p $(HANDOFF)
+	ODB=$(FINAL)/tdc_chip.odb LEF=$@ $(LAYOUT_EXE) -no_init -exit flow/handoff_lef.tcl > $(HANDOFF)/lef.log 2>&1 \
+		|| { tail $(HANDOFF)/lef.log; exit 1; }
+
+$(HANDOFF)/tdc_chip.v $(HANDOFF)/tdc_chip_slow.spef $(HANDOFF)/tdc_chip_fast.spef: $(FINAL)/tdc_chip.def
+	@mkdir -p $(HANDOFF)
+	cp $(FINAL)/tdc_chip.v $(FINAL)/tdc_chip_slow.spef $(FINAL)/tdc_chip_fast.spef $(HANDOFF)/
+
+$(HANDOFF)/func.sdc: constraints/func.sdc constraints/shift.sdc
+	@mkdir -p $(HANDOFF)
+	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
+
+# A model must not carry the board's driver, which names the slow library
+$(HANDOFF)/tdc_chip_%.lib: $(FINAL)/tdc_chip.def flow/handoff_model.tcl constraints/func.sdc
+	@mkdir -p $(HANDOFF)
+	sed '/^set_driving_cell/d' constraints/func.sdc > $(HANDOFF)/model_$*.sdc
+	CORNER=$* ODB=$(FINAL)/tdc_chip.odb SDC=$(HANDOFF)/model_$*.sdc SPEF=$(FINAL)/tdc_chip_$*.spef LIBERTY=$@ \
+		$(LAYOUT_EXE) -no_init -exit -threads $(THREADS) flow/handoff_model.tcl > $(HANDOFF)/model_$*.log 2>&1 \
+		|| { tail $(HANDOFF)/model_$*.log; exit 1; }
+	rm $(HANDOFF)/model_$*.sdc
+
+# Pictures: the routed layout, and the congestion of global routing over the placed tree
+$(REPORTS)/route.png: $(FINAL)/tdc_chip.def flow/picture.tcl flow/picture_routed.tcl
+	DEF=$(FINAL)/tdc_chip.def DRAW=picture_routed.tcl IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit \
+		-threads $(THREADS) flow/picture.tcl > $(REPORTS)/route_picture.log 2>&1 || { tail -5 $(REPORTS)/route_picture.log; exit 1; }
+
+$(REPORTS)/congestion.png: $(RESULTS)/4_cts.odb flow/congestion.tcl flow/picture_congestion.tcl flow/fastroute.tcl
+	ODB=$(RESULTS)/4_cts.odb DEF=$(RESULTS)/4_cts.def $(LAYOUT_EXE) -no_init -exit flow/write_def.tcl > $(REPORTS)/write_def_cts.log 2>&1
+	DEF=$(RESULTS)/4_cts.def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(THREADS) \
+		flow/congestion.tcl > $(REPORTS)/congestion.log 2>&1 || { tail -5 $(REPORTS)/congestion.log; exit 1; }
 
 clean-flow:
 	rm -rf $(BUILD)/orfs $(BUILD)/synth $(SIGNATURES) $(REPORTS)

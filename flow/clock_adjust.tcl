@@ -1,11 +1,11 @@
 # Clock tree adjustments
 
-# The tree builder balances every sink of a clock alike. Four groups want otherwise, and are moved
+# The tree builder balances every sink of a clock alike. Three groups want otherwise, and are moved
 # on the built tree by connectivity: the SRAM clock pins go up the tree so that each SRAM is clocked
 # ahead of the registers that take its read data; the downlink capture flops get a short branch of
-# their own from the link clock mux; the forwarded clock's output mux goes up the uplink branch to
-# centre the window at the pads; and the link clock mux takes core_clk again for
-# test mode.
+# their own from the link clock mux; and the link clock mux takes core_clk again for test mode. A
+# buffer also drives the ul_clk pad; the forwarded clock's mux is placed on the tree later, by
+# timing at one corner.
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -38,6 +38,7 @@ proc hang_earlier {iterm levels} {
         lappend nets $above
         lappend parity $inverted
     }
+    if {[llength $nets] < 2} { return 0 }
     set driver [[[$iterm getNet] getFirstOutput] getInst]
     if {$levels < [llength $nets] && ![lindex $parity $levels] && [sink_count [lindex $nets $levels]] < 8} {
         $iterm disconnect
@@ -49,7 +50,7 @@ proc hang_earlier {iterm levels} {
     if {$level < [llength $nets] && [sink_count [lindex $nets $level]] < 8} {
         set master [$db findMaster [expr {[lindex $parity $level] ? "sg13g2_inv_8" : "sg13g2_buf_8"}]]
         lassign [[$iterm getInst] getLocation] x y
-        set output [add_cell $master "clock_early_[[$iterm getInst] getId]" [lindex $nets $level] $x $y]
+        set output [add_cell $master "clock_early_[[$iterm getInst] getId]_[[$iterm getMTerm] getName]" [lindex $nets $level] $x $y]
         $iterm disconnect
         $iterm connect $output
         remove_if_unloaded $driver
@@ -151,12 +152,25 @@ foreach port {dl_frame dl_data_0 dl_data_1 dl_data_2 dl_data_3} {
 }
 puts "Clock adjust: $captured downlink capture flops on their own branch"
 
-# Uplink: the forwarded clock's mux up the tree, ahead of the data muxes by the difference between
-# the delay cell behind it and the spread of the pads' edges; the data flops stay on the leaves of
-# their muxes, so that each changes only while its mux input is deselected
-set clock_levels 2
-set moved [hang_earlier [[$block findInst u_core.u_link_tx.u_clock_output.u_mux] findITerm S] $clock_levels]
-puts "Clock adjust: ul_clk output mux up $moved levels"
+# Drive the ul_clk pad from a strong buffer behind the delay cell. The delay cell alone drives the
+# pad's input so slowly that the pad's rising edge, and its variation, grew by 0.1 to 0.2 ns at the
+# slow corner, on the side of the window that data falling early already narrows.
+set delay_cell [$block findInst u_core.u_link_tx.u_ul_clk_delay]
+set pad_input [[pad_of $block ul_clk] findITerm c2p]
+set delayed [$pad_input getNet]
+if {[[$delayed getFirstOutput] getInst] eq $delay_cell} {
+    set drive [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] clock_ul_drive]
+    set driven [odb::dbNet_create $block clock_ul_drive]
+    $driven setSigType CLOCK
+    $pad_input disconnect
+    $pad_input connect $driven
+    [$drive findITerm A] connect $delayed
+    [$drive findITerm X] connect $driven
+    $drive setLocation {*}[$delay_cell getLocation]
+    $drive setPlacementStatus PLACED
+    $drive setDoNotTouch 1
+    puts "Clock adjust: ul_clk pad driven by a buffer behind the delay cell"
+}
 
 # Drive the link clock mux from the dl_clk pad itself; the builder put two weak inverters between
 # them, which only add delay, and on-chip variation with it, to the forwarded clock and its data

@@ -6,7 +6,7 @@ set_routing_layers -signal Metal1-Metal5 -clock Metal3-Metal5
 # Keep room on the lower layers, where cell pins, rails and vias crowd the tracks, so that the
 # detailed router finds space where global routing planned it
 set_global_routing_layer_adjustment Metal1 0.6
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.4
-set_global_routing_layer_adjustment Metal4 0.25
+set_global_routing_layer_adjustment Metal2 0.4
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.2
 set_global_routing_layer_adjustment Metal5 0.25

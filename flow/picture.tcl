@@ -11,6 +11,7 @@ foreach macro {RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist R
 }
 read_def $::env(DEF)
 
-# Draw cells, macros, pads and blockages over the top supply layers
-set draw [file join [file dirname [file normalize [info script]]] picture_draw.tcl]
+# Draw the picture with its settings: by default cells, macros, pads and blockages by unit
+set settings [expr {[info exists ::env(DRAW)] ? $::env(DRAW) : "picture_draw.tcl"}]
+set draw [file join [file dirname [file normalize [info script]]] $settings]
 gui::show "source $draw" false

@@ -1,0 +1,93 @@
+# Density fill in tiles
+
+# Adds Activ and metal fill to the sealed GDS in its top cell, on the kit's fill datatypes, and
+# keeps it out of the process monitor's keep-out on every layer below TopMetal1. Activ fill stays
+# clear of every cell outline, so that it meets no device; metal fill stays clear of drawn metal,
+# pads, SRAMs and the seal ring, whose insides are not read. Each layer's free area is filled with
+# large squares and, in what is left, small ones.
+#
+# klayout -zz -r fill.py -rd input=SEALED.gds -rd output=FILLED.gds -rd keepout="x0 y0 x1 y1"
+import time
+
+import klayout.db as db
+
+layout = db.Layout()
+layout.read(input)
+top = layout.top_cell()
+dbu = layout.dbu
+started = time.time()
+
+
+def um(value):
+    return int(round(float(value) / dbu))
+
+
+def free_area(layer_number, clearance, avoid):
+    """Area inside the seal ring clear of a layer's own shapes; blocks count by their outlines."""
+    drawn = db.Region()
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.layer == layer_number and info.datatype not in (22, 23, 24):
+            shapes = top.begin_shapes_rec(index)
+            shapes.unselect_cells(block_cells)
+            drawn.insert(shapes)
+    return (allowed_base - avoid) - drawn.sized(um(clearance))
+
+
+def fill(name, layer_number, region, sizes, space):
+    target = layout.layer(layer_number, 22)
+    placed_area = 0.0
+    remaining = region
+    for size in sizes:
+        pattern = layout.create_cell(f"fill_{name}_{str(size).replace('.', 'p')}")
+        box = db.Box(0, 0, um(size), um(size))
+        pattern.shapes(target).insert(box)
+        step = um(size + space)
+        left = db.Region()
+        top.fill_region(remaining, pattern.cell_index(), box, db.Vector(step, 0), db.Vector(0, step),
+                        None, left, db.Vector(um(space), um(space)), None)
+        tiles = sum(instance.size() for instance in top.each_inst() if instance.cell_index == pattern.cell_index())
+        placed_area += tiles * size * size
+        remaining = left
+    share = placed_area / (die_inner.area() * dbu * dbu) * 100.0
+    print(f"Fill: {name} fill covers {share:.1f}% of the die ({time.time() - started:.0f} s)")
+
+
+# Find the region inside the seal ring, the keep-out, and the outlines of cells, SRAMs and pads
+seal = db.Region(top.begin_shapes_rec(layout.layer(39, 0)))
+if seal.is_empty():
+    raise SystemExit("Fill: no seal ring in the input")
+die_inner = seal.merged().holes().sized(um(-5.0))
+x0, y0, x1, y1 = (float(value) for value in keepout.split())
+keepout_box = db.Region(db.Box(um(x0), um(y0), um(x1), um(y1)))
+cells = db.Region()
+blocks = db.Region()
+for instance in top.each_inst():
+    name = instance.cell.name
+    if name.startswith(("VIA", "via", "fill_", "sealring")):
+        continue
+    cells.insert(instance.bbox())
+    if name.startswith(("RM_IHPSG13", "sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad")):
+        blocks.insert(instance.bbox())
+cells.merge()
+blocks.merge()
+block_cells = [cell.cell_index() for cell in layout.each_cell()
+               if cell.name.startswith(("RM_IHPSG13", "sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad", "sealring"))]
+print(f"Fill: {top.child_instances()} instances in the top cell, keep-out {keepout}")
+
+# Activ: clear of cell outlines and the keep-out; the kit's tile and space
+allowed_base = die_inner - keepout_box
+activ = free_area(1, 1.1, cells.sized(um(1.1)))
+fill("Activ", 1, activ, [3.4], 1.6)
+
+# Metal1 to Metal5: clear of drawn metal by 1 um, of SRAMs and pads, and of the keep-out
+for name, number in (("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)):
+    fill(name, number, free_area(number, 1.0, blocks.sized(um(1.0))), [5.0, 2.0], 1.2)
+
+# TopMetal1 and TopMetal2: clear of drawn metal by 3 um and of pads; these may cross the keep-out
+allowed_base = die_inner
+for name, number in (("TopMetal1", 126), ("TopMetal2", 134)):
+    fill(name, number, free_area(number, 3.0, blocks.sized(um(3.0))), [5.0], 3.0)
+
+layout.write(output)
+print(f"Fill: wrote {output} ({time.time() - started:.0f} s)")

@@ -30,3 +30,33 @@ signoff-early: $(REPORTS)/place.png
 
 ci: signoff-function place check-floorplan equivalence-place signoff-early
 	@echo "ci: all steps passed"
+
+# Whole sign-off of the routed chip, then the project's own target checks
+SIGNOFF_ODB := $(FINAL)/tdc_chip_signoff.odb
+SIGNOFF_OUT := build/signoff/tdc_chip
+.PHONY: signoff signoff-run target-checks
+
+$(SIGNOFF_ODB): $(FINAL)/tdc_chip.def checks/def_to_odb.tcl
+	DEF=$(FINAL)/tdc_chip.def ODB=$@ openroad -no_init -exit checks/def_to_odb.tcl > $(FINAL)/signoff_odb.log 2>&1 \
+		|| { tail -5 $(FINAL)/signoff_odb.log; exit 1; }
+
+signoff-run: $(SIGNOFF_ODB) final handoff
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
+
+target-checks: final check-floorplan scan-shift-route
+	@mkdir -p $(CHECKS)
+	ODB=$(FINAL)/tdc_chip.odb SPEF=$(FINAL)/tdc_chip_fast.spef $(LAYOUT_EXE) -no_init -exit checks/line_delay.tcl \
+		> $(CHECKS)/line_delay.log 2>&1; status=$$?; grep -E "^Line|FIGURE|LINE DELAY" $(CHECKS)/line_delay.log; [ $$status -eq 0 ]
+	LAYOUT_EXE=$(LAYOUT_EXE) tests/check_line_delay_fault.sh $(FINAL)/tdc_chip.odb $(FINAL)/tdc_chip_fast.spef
+	for corner in slow fast; do \
+		CORNER=$$corner ODB=$(FINAL)/tdc_chip.odb SPEF=$(FINAL)/tdc_chip_$$corner.spef $(LAYOUT_EXE) -no_init -exit \
+			-threads $(THREADS) flow/clock_report.tcl > $(CHECKS)/clock_$$corner.log 2>&1; status=$$?; \
+		grep -E "^Clock: $$corner (core|worst|SRAM|link)|CHECK FAIL" $(CHECKS)/clock_$$corner.log; \
+		[ $$status -eq 0 ] || exit 1; \
+	done
+	@echo "target checks passed"
+
+# The whole run goes on to the own checks whatever its verdict, and fails if either failed
+signoff:
+	status=0; $(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory target-checks || status=1; exit $$status

@@ -5,7 +5,7 @@ patience = 4
 
 [files]
 synth = "build/flow/synth/tdc_chip.v"
-def = "build/flow/final/tdc_chip.def"
+odb = "build/flow/final/tdc_chip_signoff.odb"
 gds = "build/flow/final/tdc_chip.gds"
 
 # Pads need their own Liberty at every corner

@@ -27,7 +27,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 place: $(REPORTS)/place.checked $(REPORTS)/place.png
 cts: $(REPORTS)/cts.checked
 route: $(REPORTS)/route.checked
-final: $(REPORTS)/final_timing.txt $(REPORTS)/gds.checked
+final: $(REPORTS)/final_timing.txt $(REPORTS)/final_clock.checked $(REPORTS)/gds.checked
 pictures: $(REPORTS)/route.png $(REPORTS)/congestion.png
 handoff: $(HANDOFF)/tdc_chip.gds $(HANDOFF)/tdc_chip.lef $(HANDOFF)/tdc_chip.v $(HANDOFF)/func.sdc \
 	$(foreach corner,slow fast,$(HANDOFF)/tdc_chip_$(corner).lib $(HANDOFF)/tdc_chip_$(corner).spef)
@@ -117,12 +117,11 @@ $(RESULTS)/4_cts.odb: $(SIGNATURES)/cts.sig
 # Hold the trees to their targets at each corner
 $(REPORTS)/cts.checked: $(RESULTS)/4_cts.odb flow/clock_report.tcl
 	@mkdir -p $(REPORTS)
-	for corner in slow fast; do \
+	failed=0; for corner in slow fast; do \
 		CORNER=$$corner ODB=$< $(LAYOUT_EXE) -no_init -exit -threads $(THREADS) flow/clock_report.tcl \
-			> $(REPORTS)/clock_$$corner.log 2>&1; status=$$?; \
+			> $(REPORTS)/clock_$$corner.log 2>&1 || failed=1; \
 		grep -E "^Clock: $$corner (core|worst|SRAM|link)|CHECK FAIL" $(REPORTS)/clock_$$corner.log; \
-		[ $$status -eq 0 ] || exit 1; \
-	done
+	done; [ $$failed -eq 0 ]
 	touch $@
 
 # Global route, with timing repair on its parasitics and antenna repair; it stops on any overflow
@@ -172,6 +171,15 @@ $(REPORTS)/final_timing.txt: $(FINAL)/tdc_chip.def flow/final_timing.tcl constra
 		grep "^Timing:" $(REPORTS)/final_$${mode}_$$corner.log | tee -a $@.new; \
 	done; done
 	mv $@.new $@
+
+# Hold the routed trees to their targets at each corner, on that corner's parasitics
+$(REPORTS)/final_clock.checked: $(FINAL)/tdc_chip.def flow/clock_report.tcl
+	failed=0; for corner in slow fast; do \
+		CORNER=$$corner ODB=$(FINAL)/tdc_chip.odb SPEF=$(FINAL)/tdc_chip_$$corner.spef $(LAYOUT_EXE) -no_init -exit \
+			-threads $(THREADS) flow/clock_report.tcl > $(REPORTS)/final_clock_$$corner.log 2>&1 || failed=1; \
+		grep -E "^Clock: $$corner (core|worst|SRAM|link)|CHECK FAIL" $(REPORTS)/final_clock_$$corner.log; \
+	done; [ $$failed -eq 0 ]
+	touch $@
 
 # GDS: the flow's merge of the final DEF with the cells' layouts, the kit's seal ring, and tiled fill
 $(FINAL)/tdc_chip.gds: $(FINAL)/tdc_chip.def flow/fill.py

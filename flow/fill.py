@@ -1,10 +1,10 @@
 # Density fill in tiles
 
-# Adds Activ and metal fill to the sealed GDS in its top cell, on the kit's fill datatypes, and
-# keeps it out of the process monitor's keep-out on every layer below TopMetal1. Activ fill stays
-# clear of every cell outline, so that it meets no device; metal fill stays clear of drawn metal,
-# pads, SRAMs and the seal ring, whose insides are not read. Each layer's free area is filled with
-# large squares and, in what is left, small ones.
+# Adds Activ, GatPoly and metal fill to the sealed GDS in its top cell, on the kit's fill datatypes,
+# and keeps it out of the process monitor's keep-out on every layer below TopMetal1. Activ and
+# GatPoly fill stay clear of every cell outline, so that they meet no device; metal fill stays
+# clear of drawn metal, pads, SRAMs and the seal ring, whose insides are not read. Each layer's
+# free area is filled with large squares and, in what is left, smaller ones.
 #
 # klayout -zz -r fill.py -rd input=SEALED.gds -rd output=FILLED.gds -rd keepout="x0 y0 x1 y1"
 import time
@@ -34,7 +34,7 @@ def free_area(layer_number, clearance, avoid):
     return (allowed_base - avoid) - drawn.sized(um(clearance))
 
 
-def fill(name, layer_number, region, sizes, space):
+def fill(name, layer_number, region, sizes, space, extra=()):
     target = layout.layer(layer_number, 22)
     placed_area = 0.0
     remaining = region
@@ -42,6 +42,8 @@ def fill(name, layer_number, region, sizes, space):
         pattern = layout.create_cell(f"fill_{name}_{str(size).replace('.', 'p')}")
         box = db.Box(0, 0, um(size), um(size))
         pattern.shapes(target).insert(box)
+        for number, (left_x, bottom, right, top_y) in extra:
+            pattern.shapes(layout.layer(number, 22)).insert(db.Box(um(left_x), um(bottom), um(right), um(top_y)))
         step = um(size + space)
         left = db.Region()
         top.fill_region(remaining, pattern.cell_index(), box, db.Vector(step, 0), db.Vector(0, step),
@@ -51,6 +53,7 @@ def fill(name, layer_number, region, sizes, space):
         remaining = left
     share = placed_area / (die_inner.area() * dbu * dbu) * 100.0
     print(f"Fill: {name} fill covers {share:.1f}% of the die ({time.time() - started:.0f} s)")
+    return remaining
 
 
 # Find the region inside the seal ring, the keep-out, and the outlines of cells, SRAMs and pads
@@ -75,14 +78,21 @@ block_cells = [cell.cell_index() for cell in layout.each_cell()
                if cell.name.startswith(("RM_IHPSG13", "sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad", "sealring"))]
 print(f"Fill: {top.child_instances()} instances in the top cell, keep-out {keepout}")
 
-# Activ: clear of cell outlines and the keep-out; the kit's tile and space
+# Activ with two GatPoly bars across each tile, which end 0.4 um beyond it: clear of cell outlines
+# by 1.8 um, so that the bars keep 1.1 um from the cells' wells, implants and devices. GatPoly bars
+# alone then take what the Activ tiles leave, 1.6 um from them.
 allowed_base = die_inner - keepout_box
-activ = free_area(1, 1.1, cells.sized(um(1.1)))
-fill("Activ", 1, activ, [3.4], 1.6)
+activ = free_area(1, 1.1, cells.sized(um(1.8)))
+bars = [(5, (0.1, -0.4, 1.3, 3.8)), (5, (2.1, -0.4, 3.3, 3.8))]
+left = fill("Activ", 1, activ, [3.4], 1.6, bars)
+fill("GatPoly", 5, left, [1.0], 0.8)
 
-# Metal1 to Metal5: clear of drawn metal by 1 um, of SRAMs and pads, and of the keep-out
-for name, number in (("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)):
-    fill(name, number, free_area(number, 1.0, blocks.sized(um(1.0))), [5.0, 2.0], 1.2)
+# Metal1 to Metal5: clear of drawn metal, of SRAMs and pads, and of the keep-out. Metal2 and Metal3,
+# whose routes leave the narrowest gaps, take closer and smaller tiles as well.
+for name, number, clearance, sizes, space in (("Metal1", 8, 1.0, [5.0, 2.0], 1.2), ("Metal2", 10, 0.5, [5.0, 2.0, 1.0], 0.6),
+                                               ("Metal3", 30, 0.6, [5.0, 2.0, 1.0], 0.7), ("Metal4", 50, 1.0, [5.0, 2.0], 1.2),
+                                               ("Metal5", 67, 1.0, [5.0, 2.0], 1.2)):
+    fill(name, number, free_area(number, clearance, blocks.sized(um(1.0))), sizes, space)
 
 # TopMetal1 and TopMetal2: clear of drawn metal by 3 um and of pads; these may cross the keep-out
 allowed_base = die_inner

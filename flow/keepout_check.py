@@ -1,15 +1,17 @@
 # Keep-out check on the final GDS
 
 # The process monitor's keep-out must hold nothing below TopMetal1: no shape of any layer but
-# TopMetal1, TopVia2 and TopMetal2 may overlap it, fill included. The design's boundary marker
-# (prBoundary) covers the whole die and draws nothing, so it is left out.
+# TopMetal1, TopVia2 and TopMetal2 may overlap it, fill included. The boundary markers of the
+# design (prBoundary) and of the seal ring (EdgeSeal, datatype 4) cover the whole die and draw
+# nothing, so they are left out.
 #
 # klayout -zz -r keepout_check.py -rd input=FINAL.gds -rd keepout="x0 y0 x1 y1"
 import sys
 
 import klayout.db as db
 
-ALLOWED = {126: "TopMetal1", 133: "TopVia2", 134: "TopMetal2", 189: "prBoundary"}
+ALLOWED = {(126, None): "TopMetal1", (133, None): "TopVia2", (134, None): "TopMetal2",
+           (189, None): "prBoundary", (39, 4): "EdgeSeal boundary"}
 
 layout = db.Layout()
 layout.read(input)
@@ -22,15 +24,13 @@ found = 0
 kept = {}
 for index in layout.layer_indexes():
     info = layout.get_info(index)
-    shapes = top.begin_shapes_rec_overlapping(index, box)
-    count = 0
-    while not shapes.at_end():
-        count += 1
-        shapes.next()
+    inside = db.Region(top.begin_shapes_rec_overlapping(index, box)) & db.Region(box)
+    count = inside.count()
     if not count:
         continue
-    if info.layer in ALLOWED:
-        kept[f"{ALLOWED[info.layer]} {info.layer}/{info.datatype}"] = count
+    name = ALLOWED.get((info.layer, None), ALLOWED.get((info.layer, info.datatype)))
+    if name:
+        kept[f"{name} {info.layer}/{info.datatype}"] = count
     else:
         print(f"CHECK FAIL: {count} shapes on layer {info.layer}/{info.datatype} in the keep-out")
         found += count

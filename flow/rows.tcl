@@ -11,8 +11,11 @@ foreach blockage [$block getBlockages] {
     if {[$box xMax] == [$core xMax] && [$box yMax] == [$core yMax]} { set keepout $box }
 }
 if {$keepout eq ""} { utl::error FLW 931 "The keep-out blockage is missing." }
-set keepout_x0 [$keepout xMin]
-set keepout_y0 [$keepout yMin]
+# Stop the rows 2 um short of the keep-out, since the cells' wells and implants reach past their
+# outlines and would enter it
+set margin [ord::microns_to_dbu 2.0]
+set keepout_x0 [expr {[$keepout xMin] - $margin}]
+set keepout_y0 [expr {[$keepout yMin] - $margin}]
 set cut 0
 foreach row [$block getRows] {
     set box [$row getBBox]

@@ -118,3 +118,12 @@ scheme = "other"
 from = ["dl_data", "dl_frame"]
 modes = ["shift"]
 reason = "In test mode the link domain runs on core_clk and the downlink pins are idle; shift moves data only along the chains."
+
+# Link registers at the pads, clocked apart from the rest of the link tree
+[[timing.offset]]
+name = ["u_core.u_link_rx.data_capture[*].u_capture.*", "u_core.u_link_rx.u_frame_capture.*"]
+reason = "The downlink capture flops sit under their pads on a short branch of link_clk, early, so that they hold the data against the 1.0 ns minimum input delay."
+
+[[timing.offset]]
+name = ["u_core.u_link_tx.data_output[*].u_output.*", "u_core.u_link_tx.u_frame_output.*", "u_core.u_link_tx.u_clock_output.*"]
+reason = "The uplink DDR cells and the forwarded clock's cell sit beside their pads on one balanced branch of link_clk, which the uplink window judges against ul_clk and not against the mean of the tree; in shift they are clocked from core_clk through the test clock mux and carry no data."

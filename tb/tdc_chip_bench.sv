@@ -1,0 +1,1482 @@
+// Chip-level testbench
+`timescale 1ns/1ps
+
+module tdc_chip_bench;
+  import tdc_reference_pkg::*;
+
+  // Chip ports
+  logic [7:0] hit = 8'h00;
+  logic core_clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic shot_sync = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [3:0] scan_in = 4'h0;
+  logic [3:0] dl_data = 4'h0;
+  logic dl_clk = 1'b0;
+  logic dl_frame = 1'b0;
+  wire laser_fire;
+  wire laser_en;
+  wire frame_done;
+  wire [7:0] ul_data;
+  wire ul_clk;
+  wire ul_frame;
+  wire [3:0] scan_out;
+
+  tdc_chip dut (
+    .hit(hit),
+    .laser_fire(laser_fire),
+    .laser_en(laser_en),
+    .scan_in(scan_in),
+    .core_clk(core_clk),
+    .rst_n(rst_n),
+    .shot_sync(shot_sync),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .frame_done(frame_done),
+    .ul_data(ul_data),
+    .ul_clk(ul_clk),
+    .ul_frame(ul_frame),
+    .dl_data(dl_data),
+    .dl_clk(dl_clk),
+    .dl_frame(dl_frame),
+    .scan_out(scan_out)
+  );
+
+  // Run settings
+  string test_name = "workload";
+  int seed = 1;
+  real period_ns = 8.51;
+  longint period_ps = 8510;
+  longint core_high_ps = 4255;
+  longint link_period_ps = 20000;
+  bit settings_ready = 1'b0;
+
+  // Check results
+  int error_count = 0;
+  int check_count = 0;
+
+  // Time in ps; $realtime goes through a variable, because the simulator reads it as whole ns inside a
+  // cast or conversion
+  function automatic longint now_ps();
+    real now_ns;
+    now_ns = $realtime;
+    return $rtoi(now_ns * 1000.0 + 0.5);
+  endfunction
+
+  task automatic wait_until_ps(longint target);
+    longint delta;
+    delta = target - now_ps();
+    if (delta > 0)
+      #(real'(delta) / 1000.0);
+  endtask
+
+  task automatic wait_ns(real delay);
+    #(delay);
+  endtask
+
+  function automatic string stamp_text();
+    return $sformatf("%0.3f us", real'(now_ps()) / 1_000_000.0);
+  endfunction
+
+  function automatic void fail(string message);
+    error_count++;
+    $display("%s: ERROR: %s", stamp_text(), message);
+  endfunction
+
+  // Deadline of the watchdog, from now
+  function automatic void set_deadline_us(longint microseconds);
+    deadline_ps = now_ps() + microseconds * 1_000_000;
+  endfunction
+
+  function automatic void check(bit condition, string message);
+    check_count++;
+    if (!condition)
+      fail(message);
+  endfunction
+
+  function automatic void check_value(longint got, longint want, string what);
+    check_count++;
+    if (got != want)
+      fail($sformatf("%s: expected 0x%0h (%0d), chip gave 0x%0h (%0d)", what, want, want, got, got));
+  endfunction
+
+  task automatic finish_run();
+    $display("%s: %0d checks, %0d failed", stamp_text(), check_count, error_count);
+    if (check_count == 0)
+      fail("no check was made");
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("BENCH FAIL");
+      $error("test %s failed %0d checks", test_name, error_count);
+    end
+    $finish;
+  endtask
+
+  // Watchdog
+  longint deadline_ps = 64'd10_000_000_000;
+
+  initial begin : watchdog
+    forever begin
+      #1000;
+      if (now_ps() > deadline_ps) begin
+        fail($sformatf("watchdog: test %s did not finish in time", test_name));
+        finish_run();
+      end
+    end
+  end
+
+  // Core clock; the line nodes are recomputed 1 ps before every rising edge
+  bit core_clock_enable = 1'b1;
+  longint core_edge_count = 0;
+  longint core_edge_ps = 0;
+  longint next_core_edge_ps = 4000;
+
+  always @(tdc_line_cells_pkg::sample_request)
+    tdc_line_cells_pkg::update_all();
+
+  initial begin : core_clock
+    wait (settings_ready);
+    forever begin
+      wait_until_ps(next_core_edge_ps - 1);
+      if (core_clock_enable) begin
+        observe_edge();
+        tdc_line_cells_pkg::request_sample(next_core_edge_ps);
+        wait_until_ps(next_core_edge_ps);
+        core_clk = 1'b1;
+        core_edge_ps = next_core_edge_ps;
+        core_edge_count++;
+        wait_until_ps(next_core_edge_ps + core_high_ps);
+        core_clk = 1'b0;
+      end
+      next_core_edge_ps += period_ps;
+    end
+  end
+
+  // Time of a coming rising edge, while the clock keeps running
+  function automatic longint edge_time_ps(longint edge_index);
+    return core_edge_ps + (edge_index - core_edge_count) * period_ps;
+  endfunction
+
+  task automatic wait_cycles(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  // Wait to the middle of the low half of a core cycle, away from the rising edge
+  task automatic wait_mid_cycle();
+    @(posedge core_clk);
+    wait_until_ps(core_edge_ps + period_ps / 2 + period_ps / 8);
+  endtask
+
+  // Link clock from the host
+  bit link_clock_enable = 1'b1;
+  longint link_phase_ps = 3300;
+
+  initial begin : link_clock
+    wait (settings_ready);
+    #(real'(link_phase_ps) / 1000.0);
+    forever begin
+      if (link_clock_enable)
+        dl_clk = 1'b1;
+      #(real'(link_period_ps) / 2000.0);
+      dl_clk = 1'b0;
+      #(real'(link_period_ps) / 2000.0);
+    end
+  end
+
+  // Downlink driver
+  bit downlink_busy = 1'b0;
+  int packets_sent = 0;
+
+  function automatic real launch_delay();
+    return real'($urandom_range(1000, 4500)) / 1000.0;
+  endfunction
+
+  // Send nibbles with dl_frame high; nibble 0 is a high nibble on a rising edge
+  task automatic drive_nibbles(logic [3:0] nibbles[$], int gap_cycles);
+    foreach (nibbles[i]) begin
+      if (i % 2 == 0)
+        @(posedge dl_clk);
+      else
+        @(negedge dl_clk);
+      #(launch_delay());
+      dl_data = nibbles[i];
+      dl_frame = 1'b1;
+    end
+    if (nibbles.size() % 2 == 0)
+      @(posedge dl_clk);
+    else
+      @(negedge dl_clk);
+    #(launch_delay());
+    dl_frame = 1'b0;
+    dl_data = $urandom_range(0, 15);
+    repeat (gap_cycles) @(posedge dl_clk);
+  endtask
+
+  function automatic void append_nibbles(ref logic [3:0] nibbles[$], input byte_queue_t bytes);
+    foreach (bytes[i]) begin
+      nibbles.push_back(bytes[i][7:4]);
+      nibbles.push_back(bytes[i][3:0]);
+    end
+  endfunction
+
+  // Host process: one downlink transfer at a time, and the readback that it asks for
+  logic [3:0] host_nibbles[$];
+  int host_gap = 2;
+  bit host_wants_readback = 1'b0;
+  int host_requests = 0;
+  int host_completed = 0;
+  bit host_answered = 1'b0;
+
+  typedef struct {
+    logic [7:0] source;
+    logic [7:0] status;
+    logic [15:0] address;
+    logic [31:0] data;
+  } readback_t;
+
+  readback_t host_answer;
+
+  task automatic host_transfer(logic [3:0] nibbles[$], int gap_cycles, bit wants_readback);
+    wait (host_completed == host_requests);
+    host_nibbles = nibbles;
+    host_gap = gap_cycles;
+    host_wants_readback = wants_readback;
+    host_requests++;
+    wait (host_completed == host_requests);
+  endtask
+
+  task automatic send_nibbles(logic [3:0] nibbles[$], int gap_cycles = 2);
+    host_transfer(nibbles, gap_cycles, 1'b0);
+  endtask
+
+  task automatic send_packet(byte_queue_t bytes);
+    logic [3:0] nibbles[$];
+    append_nibbles(nibbles, bytes);
+    packets_sent++;
+    host_transfer(nibbles, 2, 1'b0);
+  endtask
+
+  task automatic request_packet(byte_queue_t bytes);
+    logic [3:0] nibbles[$];
+    append_nibbles(nibbles, bytes);
+    packets_sent++;
+    host_transfer(nibbles, 2, 1'b1);
+  endtask
+
+  initial begin : host_process
+    forever begin
+      wait (host_requests != host_completed);
+      drive_nibbles(host_nibbles, host_gap);
+      if (host_wants_readback)
+        wait_readback(host_answer, host_answered);
+      host_completed++;
+    end
+  end
+
+  // Uplink receiver: each half-word is sampled in the middle of its ul_clk half-period
+  logic [7:0] high_byte = 8'h00;
+  logic high_frame = 1'b0;
+  bit high_seen = 1'b0;
+  word_queue_t receive_words;
+  int receive_length = 0;
+  int words_received = 0;
+  int frames_received = 0;
+  int cut_frames = 0;
+  bit receiver_strict = 1'b1;
+
+  readback_t readbacks[$];
+  word_queue_t histogram_frames[$];
+  word_queue_t last_readback_words;
+  longint last_histogram_end_ps = 0;
+
+  always @(posedge ul_clk) begin
+    #(real'(link_period_ps) / 4000.0);
+    high_byte = ul_data;
+    high_frame = ul_frame;
+    high_seen = 1'b1;
+  end
+
+  always @(negedge ul_clk) begin
+    #(real'(link_period_ps) / 4000.0);
+    if (high_seen) begin
+      if (high_frame && ul_frame)
+        take_word({high_byte, ul_data});
+      else if (high_frame != ul_frame && receiver_strict)
+        fail("ul_frame changed inside a word");
+    end
+    high_seen = 1'b0;
+  end
+
+  function automatic void take_word(logic [15:0] word);
+    words_received++;
+    if (receive_words.size() == 0) begin
+      if (word == HISTOGRAM_HEADER)
+        receive_length = HISTOGRAM_WORDS;
+      else if (word == READBACK_HEADER)
+        receive_length = READBACK_WORDS;
+      else begin
+        if (receiver_strict)
+          fail($sformatf("uplink frame starts with 0x%04h", word));
+        return;
+      end
+    end
+    receive_words.push_back(word);
+    if (receive_words.size() == receive_length)
+      close_frame();
+  endfunction
+
+  function automatic void close_frame();
+    bit intact;
+    intact = frame_intact(receive_words);
+    frames_received++;
+    if (!intact) begin
+      if (receiver_strict)
+        fail($sformatf("uplink frame of type 0x%04h fails its CRC-32", receive_words[0]));
+      cut_frames++;
+    end else if (receive_words[0] == READBACK_HEADER) begin
+      readback_t value;
+      value.source = receive_words[1][15:8];
+      value.status = receive_words[1][7:0];
+      value.address = receive_words[2];
+      value.data = {receive_words[3], receive_words[4]};
+      readbacks.push_back(value);
+      last_readback_words = receive_words;
+    end else begin
+      histogram_frames.push_back(receive_words);
+      last_histogram_end_ps = now_ps();
+    end
+    receive_words.delete();
+  endfunction
+
+  // Drop a frame cut short by a reset; it must fail the receiver's check
+  function automatic void flush_receiver();
+    if (receive_words.size() > 0) begin
+      check(!frame_intact(receive_words), "a frame cut short passes the receiver's check");
+      cut_frames++;
+      $display("%s: receiver drops a frame cut short after %0d words", stamp_text(), receive_words.size());
+    end
+    receive_words.delete();
+    high_seen = 1'b0;
+  endfunction
+
+  // Host commands
+  longint readback_timeout_ps = 400_000_000;
+
+  task automatic wait_readback(output readback_t value, output bit received);
+    longint limit;
+    limit = now_ps() + readback_timeout_ps;
+    while (readbacks.size() == 0 && now_ps() < limit)
+      #20;
+    received = readbacks.size() > 0;
+    if (received)
+      value = readbacks.pop_front();
+  endtask
+
+  task automatic write_register(logic [7:0] address, logic [31:0] data);
+    send_packet(register_write_packet(address, data));
+  endtask
+
+  task automatic read_register(logic [7:0] address, output logic [31:0] data);
+    request_packet(register_read_packet(address));
+    data = host_answer.data;
+    check(host_answered && host_answer.source == 0 && host_answer.status == 0 && host_answer.address == address,
+          $sformatf("readback of register 0x%02h missing or wrong: %0d, source %0d status %0d address 0x%0h",
+                    address, host_answered, host_answer.source, host_answer.status, host_answer.address));
+  endtask
+
+  task automatic expect_register(logic [7:0] address, logic [31:0] want, string what);
+    logic [31:0] data;
+    read_register(address, data);
+    check_value(data, want, what);
+  endtask
+
+  task automatic expect_register_bits(logic [7:0] address, logic [31:0] mask, logic [31:0] want, string what);
+    logic [31:0] data;
+    read_register(address, data);
+    check_value(data & mask, want & mask, what);
+  endtask
+
+  task automatic write_table(int table_number, int index, logic [31:0] data);
+    send_packet(table_write_packet(table_number, index, data));
+  endtask
+
+  task automatic read_table(int table_number, logic [15:0] index, output logic [31:0] data,
+                            output logic [7:0] status);
+    request_packet(table_read_packet(table_number, index));
+    data = host_answer.data;
+    status = host_answer.status;
+    check(host_answered && host_answer.source == table_number + 1 && host_answer.address == index,
+          $sformatf("readback of table %0d index 0x%0h missing or wrong: %0d, source %0d index 0x%0h", table_number,
+                    index, host_answered, host_answer.source, host_answer.address));
+  endtask
+
+  task automatic wait_status(logic [31:0] mask, logic [31:0] want, int tries, string what);
+    logic [31:0] data;
+    for (int i = 0; i < tries; i++) begin
+      read_register(REGISTER_STATUS, data);
+      if ((data & mask) == (want & mask))
+        return;
+      #500;
+    end
+    fail($sformatf("%s: STATUS stays 0x%08h", what, data));
+  endtask
+
+  // Reference model state
+  line_decoder lead_decoder[CHANNELS];
+  line_decoder trail_decoder[CHANNELS];
+  channel_model frontend[CHANNELS];
+  histogram_model expected;
+  table_model tables;
+  correction_settings_t settings;
+  logic [TAPS-1:0] last_sample[CHANNELS];
+  bit model_acquiring = 1'b0;
+  bit model_calibrating = 1'b0;
+  logic [7:0] model_enable = 8'hFF;
+  int range_cycles = 1000;
+  longint fire_edge = -1_000_000;
+  int fires_seen = 0;
+  bit laser_fire_before = 1'b0;
+  int laser_high_cycles = 0;
+  int last_fire_cycles = 0;
+  int frame_number = 0;
+  int events_pushed[CHANNELS];
+  int leads_reported[CHANNELS];
+  int trails_reported[CHANNELS];
+  int last_lead_code[CHANNELS];
+  int last_trail_code[CHANNELS];
+  longint last_lead_edge[CHANNELS];
+  longint last_trail_edge[CHANNELS];
+  bit frame_done_before = 1'b0;
+  longint frame_done_rise_ps = 0;
+  longint frame_done_rise_edge = 0;
+  bit trace_fronts = 1'b0;
+
+  // Calibration counts of the first 2^N events of each channel
+  int calibration_target = 4096;
+  int calibration_events[CHANNELS];
+  int calibration_lead_counts[CHANNELS][TAPS];
+  int calibration_trail_counts[CHANNELS][TAPS];
+
+  function automatic void clear_calibration_counts();
+    for (int c = 0; c < CHANNELS; c++) begin
+      calibration_events[c] = 0;
+      for (int k = 0; k < TAPS; k++) begin
+        calibration_lead_counts[c][k] = 0;
+        calibration_trail_counts[c][k] = 0;
+      end
+    end
+  endfunction
+
+  function automatic void handle_event(int channel, event_t value);
+    events_pushed[channel]++;
+    if (trace_fronts)
+      $display("%s: channel %0d event coarse %0d lead %0d trail %0d width %0d bin %0d", stamp_text(), channel,
+               value.lead_coarse, value.lead_fine, value.trail_fine, value.width_cycles,
+               correct_event(value, channel, tables, settings));
+    if (model_calibrating) begin
+      if (calibration_events[channel] < calibration_target) begin
+        calibration_events[channel]++;
+        calibration_lead_counts[channel][value.lead_fine]++;
+        calibration_trail_counts[channel][value.trail_fine]++;
+      end
+    end else
+      expected.count_event(value, channel, tables, settings);
+  endfunction
+
+  // Model of the sampling edge just passed, run 1 ps before the next one
+  function automatic void observe_edge();
+    longint stamp;
+    stamp = core_edge_count;
+
+    // Detect the laser fire launched at this edge
+    if (laser_fire === 1'b1) begin
+      if (!laser_fire_before) begin
+        fire_edge = stamp;
+        fires_seen++;
+        if (trace_fronts)
+          $display("%s: laser fire at edge %0d", stamp_text(), stamp);
+        laser_high_cycles = 0;
+      end
+      laser_high_cycles++;
+    end else if (laser_fire_before)
+      last_fire_cycles = laser_high_cycles;
+    laser_fire_before = (laser_fire === 1'b1);
+
+    if (frame_done === 1'b1 && !frame_done_before) begin
+      frame_done_rise_ps = core_edge_ps;
+      frame_done_rise_edge = stamp;
+    end
+    frame_done_before = (frame_done === 1'b1);
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      logic [TAPS-1:0] sample;
+      front_t lead;
+      front_t trail;
+      bit accepting;
+      bit window_open;
+      sample = tdc_line_cells_pkg::node[c];
+      accepting = model_acquiring && model_enable[c];
+      if (sample !== last_sample[c]) begin
+        lead = lead_decoder[c].step(sample);
+        trail = trail_decoder[c].step(sample);
+        last_sample[c] = sample;
+      end else begin
+        lead = '0;
+        trail = '0;
+      end
+      if (lead.valid) begin
+        leads_reported[c]++;
+        last_lead_code[c] = lead.code;
+        last_lead_edge[c] = stamp;
+      end
+      if (trail.valid) begin
+        trails_reported[c]++;
+        last_trail_code[c] = trail.code;
+        last_trail_edge[c] = stamp;
+      end
+      if (trace_fronts && (lead.valid || trail.valid))
+        $display("%s: channel %0d edge %0d lead %0d/%0d trail %0d/%0d", stamp_text(), c, stamp, lead.valid,
+                 lead.code, trail.valid, trail.code);
+      if (lead.valid || trail.valid || !accepting) begin
+        window_open = (stamp - fire_edge) >= 0 && (stamp - fire_edge) < range_cycles;
+        frontend[c].step(lead, trail, int'(stamp & 16'hFFFF), accepting, window_open, int'(fire_edge & 16'hFFFF),
+                         model_calibrating);
+        while (frontend[c].pushed.size() > 0)
+          handle_event(c, frontend[c].pushed.pop_front());
+      end
+    end
+  endfunction
+
+  // Hit stimulus; each edge is a process of its own. The port is written from an event-triggered block,
+  // because the simulator re-evaluates every line cell whenever a suspended process writes a signal they read.
+  logic [7:0] hit_next = 8'h00;
+  event hit_update;
+
+  always @(hit_update) begin
+    hit = hit_next;
+    tdc_line_cells_pkg::record_hit(hit_next, now_ps());
+    if (trace_fronts)
+      $display("%s: hit %02h at %0d ps", stamp_text(), hit_next, now_ps());
+  end
+
+  longint edge_queue_time[$];
+  int edge_queue_channel[$];
+  bit edge_queue_level[$];
+  int edges_queued = 0;
+  int edges_launched = 0;
+
+  function automatic void schedule_edge(int channel, longint time_ps, bit level);
+    edge_queue_time.push_back(time_ps);
+    edge_queue_channel.push_back(channel);
+    edge_queue_level.push_back(level);
+    edges_queued++;
+  endfunction
+
+  function automatic void pulse(int channel, longint rise_ps, longint width_ps);
+    schedule_edge(channel, rise_ps, 1'b1);
+    schedule_edge(channel, rise_ps + width_ps, 1'b0);
+  endfunction
+
+  initial begin : edge_process
+    forever begin
+      wait (edges_launched != edges_queued);
+      while (edge_queue_time.size() > 0) begin
+        automatic longint time_ps = edge_queue_time.pop_front();
+        automatic int channel = edge_queue_channel.pop_front();
+        automatic bit level = edge_queue_level.pop_front();
+        edges_launched++;
+        fork
+          begin
+            wait_until_ps(time_ps);
+            hit_next[channel] = level;
+            ->hit_update;
+          end
+        join_none
+      end
+    end
+  end
+
+  // Random phase inside a cycle, away from both clock edges
+  function automatic longint random_phase_ps();
+    return longint'($urandom_range(60, period_ps - 60));
+  endfunction
+
+  // Shots
+  task automatic fire_shot(output longint fire, input bit expect_fire = 1'b1);
+    int fires_before;
+    fires_before = fires_seen;
+    wait_mid_cycle();
+    shot_sync = 1'b1;
+    wait_cycles(4);
+    wait_until_ps(core_edge_ps + period_ps / 2);
+    shot_sync = 1'b0;
+    for (int i = 0; i < 16 && fires_seen == fires_before; i++)
+      wait_cycles(1);
+    fire = fire_edge;
+    if (expect_fire)
+      check(fires_seen == fires_before + 1, "shot_sync gave no laser fire");
+    else
+      check(fires_seen == fires_before, "shot_sync fired the laser");
+  endtask
+
+  // Chip and model reset; rst_n falls in mid-cycle and stays low for low_ps
+  task automatic reset_chip(longint low_ps = 200_000);
+    if (core_clock_enable)
+      wait_mid_cycle();
+    rst_n = 1'b0;
+    wait_until_ps(now_ps() + low_ps);
+    rst_n = 1'b1;
+    reset_model();
+  endtask
+
+  function automatic void reset_model();
+    flush_receiver();
+    readbacks.delete();
+    tables.reset();
+    settings = reset_settings();
+    model_enable = 8'hFF;
+    range_cycles = 1000;
+    model_acquiring = 1'b0;
+    model_calibrating = 1'b0;
+    frame_number = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      lead_decoder[c].prev_valid = 1'b0;
+      trail_decoder[c].prev_valid = 1'b0;
+      frontend[c].open = 1'b0;
+      frontend[c].clear_counters();
+    end
+    expected.clear();
+  endfunction
+
+  // Bring the chip up and wait for the bank sweep to end
+  task automatic power_up();
+    #5;
+    reset_chip();
+    wait_cycles(20);
+    wait_status(32'h1F, 32'h01, 40, "bank sweep after reset");
+  endtask
+
+  // Acquisition settings
+  task automatic set_channel_enable(logic [7:0] mask);
+    write_register(REGISTER_CHANNEL_ENABLE, mask);
+    model_enable = mask;
+  endtask
+
+  task automatic set_range(int cycles);
+    write_register(REGISTER_RANGE_CYCLES, cycles);
+    range_cycles = cycles;
+  endtask
+
+  task automatic set_settings(correction_settings_t value);
+    write_register(REGISTER_PERIOD_PS, value.period_ps);
+    write_register(REGISTER_WALK_BASE_PS, value.walk_base);
+    write_register(REGISTER_WALK_SHIFT, value.walk_shift);
+    write_register(REGISTER_LASER_OFFSET_PS, value.laser_offset_ps);
+    write_register(REGISTER_WINDOW_START_PS, value.window_start);
+    write_register(REGISTER_BIN_SHIFT, value.bin_shift);
+    settings = value;
+  endtask
+
+  // Tables that match the tap delays: entry p is the middle of code p
+  function automatic int lead_entry(int code);
+    return ((2 * code + 3) * tdc_line_cells_pkg::rise_ps) / 2;
+  endfunction
+
+  function automatic int trail_entry(int code);
+    return ((2 * code + 3) * tdc_line_cells_pkg::fall_ps) / 2;
+  endfunction
+
+  task automatic load_line_tables(int channel, int jitter_ps = 0);
+    for (int k = 0; k < TAPS; k++) begin
+      int value;
+      value = lead_entry(k) + (jitter_ps > 0 ? $urandom_range(0, 2 * jitter_ps) - jitter_ps : 0);
+      write_table(TABLE_LEAD, channel * 64 + k, value);
+      tables.write(TABLE_LEAD, channel * 64 + k, value);
+    end
+    for (int k = 0; k < TAPS; k++) begin
+      int value;
+      value = trail_entry(k) + (jitter_ps > 0 ? $urandom_range(0, 2 * jitter_ps) - jitter_ps : 0);
+      write_table(TABLE_TRAIL, channel * 64 + k, value);
+      tables.write(TABLE_TRAIL, channel * 64 + k, value);
+    end
+  endtask
+
+  task automatic load_walk_table(int channel, int offset_span, int slope_span);
+    for (int b = 0; b < 32; b++) begin
+      logic [15:0] offset;
+      logic [15:0] slope;
+      offset = offset_span > 0 ? 16'($urandom_range(0, 2 * offset_span) - offset_span) : 16'h0;
+      slope = slope_span > 0 ? 16'($urandom_range(0, 2 * slope_span) - slope_span) : 16'h0;
+      write_table(TABLE_WALK, channel * 32 + b, {offset, slope});
+      tables.write(TABLE_WALK, channel * 32 + b, {offset, slope});
+    end
+  endtask
+
+  // Frames
+  int shots_in_frame = 0;
+
+  task automatic start_frame();
+    send_packet(frame_start_packet());
+    wait_status(32'h02, 32'h02, 20, "frame start");
+    for (int c = 0; c < CHANNELS; c++)
+      frontend[c].clear_counters();
+    expected.clear();
+    shots_in_frame = 0;
+    model_acquiring = 1'b1;
+  endtask
+
+  // Compare a received histogram frame with the model; returns the mismatch count
+  function automatic int compare_frame(word_queue_t got, word_queue_t want, string what);
+    int mismatches;
+    mismatches = 0;
+    check_count++;
+    if (got.size() != want.size()) begin
+      fail($sformatf("%s: %0d words, expected %0d", what, got.size(), want.size()));
+      return 1;
+    end
+    foreach (want[i])
+      if (got[i] !== want[i]) begin
+        mismatches++;
+        if (mismatches <= 12 || trace_fronts)
+          $display("%s: %s word %0d (%s): expected %0d (0x%04h), chip gave %0d (0x%04h)", stamp_text(), what, i,
+                   histogram_word_name(i), want[i], want[i], got[i], got[i]);
+      end
+    if (mismatches > 0)
+      fail($sformatf("%s: %0d of %0d words differ from the model", what, mismatches, want.size()));
+    return mismatches;
+  endfunction
+
+  // Wait for the next histogram frame and check it against the model
+  task automatic check_histogram_frame(int shots, bit aborted, string what, output word_queue_t got);
+    word_queue_t want;
+    longint limit;
+    limit = now_ps() + 400_000_000;
+    model_acquiring = 1'b0;
+    while (histogram_frames.size() == 0 && now_ps() < limit)
+      #100;
+    if (histogram_frames.size() == 0) begin
+      fail($sformatf("%s: no histogram frame", what));
+      return;
+    end
+    got = histogram_frames.pop_front();
+    for (int c = 0; c < CHANNELS; c++)
+      expected.take_counters(c, frontend[c]);
+    want = expected.frame(frame_number, shots, aborted);
+    void'(compare_frame(got, want, what));
+    frame_number++;
+    $display("%s: %s received and compared", stamp_text(), what);
+  endtask
+
+  function automatic longint frame_events(word_queue_t words);
+    longint total;
+    total = 0;
+    for (int i = HEADER_WORDS; i < HEADER_WORDS + CHANNELS * BINS; i++)
+      total += words[i];
+    return total;
+  endfunction
+
+  function automatic longint frame_counter_sum(word_queue_t words, int which);
+    longint total;
+    total = 0;
+    for (int c = 0; c < CHANNELS; c++)
+      total += words[HEADER_WORDS + CHANNELS * BINS + 5 * c + which];
+    return total;
+  endfunction
+
+  // Model self-check against the interface document's examples
+  task automatic check_model_examples();
+    byte_queue_t digits;
+    word_queue_t id_frame;
+    digits = '{8'h31, 8'h32, 8'h33, 8'h34, 8'h35, 8'h36, 8'h37, 8'h38, 8'h39};
+    check_value(crc8(digits), 8'hF4, "model CRC-8 check value");
+    id_frame = readback_frame(8'h00, 8'h00, 16'h0000, CHIP_ID);
+    check_value(id_frame[5], 16'h3B82, "model readback CRC high word");
+    check_value(id_frame[6], 16'hDA49, "model readback CRC low word");
+    check_value(frame_start_packet()[1], 8'h1B, "model frame start CRC");
+    check_value(register_read_packet(8'h00)[2], 8'h2A, "model register read CRC");
+    check_value(register_write_packet(8'h01, 32'h1)[6], 8'h4C, "model register write CRC");
+  endtask
+
+  // Helpers of the tests
+  function automatic bit same_words(word_queue_t a, word_queue_t b);
+    if (a.size() != b.size())
+      return 1'b0;
+    foreach (a[i])
+      if (a[i] !== b[i])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic expect_no_readback(string what);
+    #2000;
+    check(readbacks.size() == 0, $sformatf("%s gave a readback", what));
+    readbacks.delete();
+  endtask
+
+  task automatic expect_flags(logic [31:0] want, string what);
+    expect_register(REGISTER_FLAGS, want, what);
+  endtask
+
+  task automatic expect_valid_flags(string what);
+    expect_register_bits(REGISTER_STATUS, 32'hFFFFFF00, {tables.valid_bits(), 8'h00}, what);
+  endtask
+
+  // Commands, bad packets and the downlink queue
+  task automatic run_link();
+    logic [31:0] data;
+    logic [7:0] status;
+    byte_queue_t packet;
+    logic [3:0] nibbles[$];
+    logic [3:0] second[$];
+    int link_errors;
+    int reads;
+    int overflows;
+    logic [7:0] read_addresses[$];
+    word_queue_t frame;
+    readback_t queued[$];
+    set_deadline_us(900);
+    power_up();
+
+    // Read the ID and match the whole readback frame
+    $display("%s: register read and write", stamp_text());
+    expect_register(REGISTER_ID, CHIP_ID, "ID");
+    check(same_words(last_readback_words, readback_frame(8'h00, 8'h00, 16'h0000, CHIP_ID)),
+          "ID readback frame is not A502 0000 0000 5444 4301 3B82 DA49");
+    write_register(REGISTER_CHANNEL_ENABLE, 32'hFFFF_FF5A);
+    expect_register(REGISTER_CHANNEL_ENABLE, 32'h5A, "CHANNEL_ENABLE after a write");
+    write_register(REGISTER_WINDOW_START_PS, 32'h8765_4321);
+    expect_register(REGISTER_WINDOW_START_PS, 32'h8765_4321, "WINDOW_START_PS after a write");
+
+    // Write and read each table; index bits above the table size are ignored
+    $display("%s: table write and read", stamp_text());
+    write_table(TABLE_LEAD, 16'h0005, 32'h1234_ABCD);
+    read_table(TABLE_LEAD, 16'h0005, data, status);
+    check_value(status, 0, "status of a lead table read");
+    check_value(data, 32'h0000_ABCD, "lead entry 5");
+    write_table(TABLE_TRAIL, 16'hFFFF, 32'h0000_4321);
+    read_table(TABLE_TRAIL, 16'h01FF, data, status);
+    check_value(data, 32'h0000_4321, "trail entry 511 written at index 0xFFFF");
+    write_table(TABLE_WALK, 16'h12FE, 32'h8001_7FFE);
+    read_table(TABLE_WALK, 16'h00FE, data, status);
+    check_value(data, 32'h8001_7FFE, "walk entry 254 written at index 0x12FE");
+    read_table(TABLE_WALK, 16'hAAFE, data, status);
+    check_value(status, 0, "status of a walk table read");
+    check_value(data, 32'h8001_7FFE, "walk entry 254 read at index 0xAAFE");
+    read_table(TABLE_LEAD, 16'hFE05, data, status);
+    check_value(data, 32'h0000_ABCD, "lead entry 5 read at index 0xFE05");
+
+    // A frame start without valid tables is refused
+    send_packet(frame_start_packet());
+    expect_flags(32'h1, "FLAGS after a frame start without tables");
+    write_register(REGISTER_FLAGS, 32'h1);
+    expect_flags(32'h0, "FLAGS after clearing start_refused");
+    expect_register(REGISTER_LINK_ERRORS, 32'h0, "LINK_ERRORS before any bad packet");
+
+    // Bad packets are dropped whole and counted
+    $display("%s: bad packets", stamp_text());
+    link_errors = 0;
+    packet = register_write_packet(REGISTER_CHANNEL_ENABLE, 32'h33);
+    packet[6] = packet[6] ^ 8'h01;
+    send_packet(packet);
+    link_errors++;
+    send_packet(seal('{COMMAND_REGISTER_WRITE, REGISTER_CHANNEL_ENABLE, 8'h00, 8'h00, 8'h33}));
+    link_errors++;
+    packet = register_write_packet(REGISTER_CHANNEL_ENABLE, 32'h33);
+    void'(packet.pop_back());
+    send_packet(packet);
+    link_errors++;
+    send_packet(seal('{COMMAND_REGISTER_WRITE, REGISTER_CHANNEL_ENABLE, 8'h00, 8'h00, 8'h00, 8'h33, 8'hAA, 8'hBB,
+                       8'hCC}));
+    link_errors++;
+    send_packet(seal('{COMMAND_REGISTER_READ, REGISTER_ID, 8'h00}));
+    link_errors++;
+    send_packet(seal('{COMMAND_FRAME_START, 8'h00}));
+    link_errors++;
+    send_packet(seal('{8'h00}));
+    link_errors++;
+    send_packet(seal('{8'h06}));
+    link_errors++;
+    send_packet(seal('{8'hFF, 8'h05}));
+    link_errors++;
+    send_packet(seal('{COMMAND_TABLE_WRITE, 8'h03, 8'h00, 8'h05, 8'h00, 8'h00, 8'h00, 8'h01}));
+    link_errors++;
+    send_packet(seal('{COMMAND_TABLE_READ, 8'hFF, 8'h00, 8'h05}));
+    link_errors++;
+    nibbles.delete();
+    append_nibbles(nibbles, register_read_packet(REGISTER_ID));
+    void'(nibbles.pop_back());
+    send_nibbles(nibbles);
+    link_errors++;
+    nibbles = '{4'h2};
+    send_nibbles(nibbles);
+    link_errors++;
+    expect_no_readback("a bad read or table read packet");
+    expect_register(REGISTER_CHANNEL_ENABLE, 32'h5A, "CHANNEL_ENABLE after bad write packets");
+    expect_register(REGISTER_LINK_ERRORS, link_errors, "LINK_ERRORS after bad packets");
+    read_table(TABLE_LEAD, 16'h0005, data, status);
+    check_value(data, 32'h0000_ABCD, "lead entry 5 after a table write with a bad table number");
+
+    // dl_frame drops for one cycle inside a register write
+    packet = register_write_packet(REGISTER_CHANNEL_ENABLE, 32'h44);
+    nibbles.delete();
+    second.delete();
+    for (int i = 0; i < 3; i++) begin
+      nibbles.push_back(packet[i][7:4]);
+      nibbles.push_back(packet[i][3:0]);
+    end
+    for (int i = 4; i < 7; i++) begin
+      second.push_back(packet[i][7:4]);
+      second.push_back(packet[i][3:0]);
+    end
+    send_nibbles(nibbles, 0);
+    send_nibbles(second);
+    expect_register(REGISTER_CHANNEL_ENABLE, 32'h5A, "CHANNEL_ENABLE after a write cut by a dl_frame glitch");
+    read_register(REGISTER_LINK_ERRORS, data);
+    check(data[15:0] == link_errors + 1 || data[15:0] == link_errors + 2,
+          $sformatf("a write cut in two gave %0d packet errors, expected 1 or 2", data[15:0] - link_errors));
+    check_value(data[31:16], 0, "packet_overflow_count after bad packets");
+
+    // LINK_ERRORS clears on a write of any value
+    write_register(REGISTER_LINK_ERRORS, 32'h1234_5678);
+    expect_register(REGISTER_LINK_ERRORS, 32'h0, "LINK_ERRORS after a write");
+
+    // Downlink queue overflow behind a read that waits for a histogram frame
+    $display("%s: packets queued behind a histogram frame", stamp_text());
+    set_channel_enable(8'h00);
+    write_register(REGISTER_SHOTS_PER_FRAME, 32'h0);
+    expect_register(REGISTER_SHOTS_PER_FRAME, 32'h0, "SHOTS_PER_FRAME");
+    expected.clear();
+    send_packet(frame_start_packet());
+    for (int i = 0; i < 2000 && frame_done !== 1'b1; i++)
+      wait_cycles(1);
+    check(frame_done === 1'b1, "frame_done does not rise for a frame of no shots");
+    read_addresses = '{REGISTER_ID, REGISTER_CHANNEL_ENABLE, REGISTER_LASER, REGISTER_SHOTS_PER_FRAME,
+                       REGISTER_RANGE_CYCLES, REGISTER_PERIOD_PS, REGISTER_WINDOW_START_PS, REGISTER_WALK_SHIFT,
+                       REGISTER_CAL_CONTROL, REGISTER_BIN_SHIFT};
+    foreach (read_addresses[i])
+      send_packet(register_read_packet(read_addresses[i]));
+    check_histogram_frame(0, 1'b0, "frame of no shots", frame);
+    #5000;
+    reads = readbacks.size();
+    queued = readbacks;
+    readbacks.delete();
+    read_register(REGISTER_LINK_ERRORS, data);
+    overflows = data[31:16];
+    $display("%s: %0d of %0d reads answered, %0d packets overflowed", stamp_text(), reads, read_addresses.size(),
+             overflows);
+    check(overflows > 0, "ten packets behind a waiting read overflow nothing");
+    check_value(reads + overflows, read_addresses.size(), "answered plus overflowed reads");
+    check_value(data[15:0], 0, "packet_error_count after an overflow");
+    for (int i = 0; i < reads && i < read_addresses.size(); i++) begin
+      readback_t value;
+      value = queued.pop_front();
+      check_value(value.address, read_addresses[i], $sformatf("address of queued readback %0d", i));
+      check_value(value.data, i == 6 ? 32'h8765_4321 :
+                  (i == 1 ? 32'h0 : (i == 3 ? 32'h0 : reset_value(read_addresses[i]))),
+                  $sformatf("data of queued readback %0d", i));
+    end
+    check(frame_done === 1'b0, "frame_done stays high after the frame");
+    expect_register_bits(REGISTER_STATUS, 32'h1F, 32'h01, "STATUS after the frame");
+  endtask
+
+  // Registers, refusals, shot windows and table valid flags
+  task automatic run_control();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [7:0] status;
+    longint fire;
+    longint base;
+    word_queue_t frame;
+    logic [7:0] unlisted[$];
+    logic [7:0] read_only[$];
+    correction_settings_t frame_settings;
+    int return_offsets[5];
+    set_deadline_us(1500);
+    return_offsets = '{5, 30, 61, 97, 128};
+
+    // Reset values, read during and after the bank sweep
+    $display("%s: reset values", stamp_text());
+    #5;
+    reset_chip();
+    wait_cycles(8);
+    expect_register(REGISTER_STATUS, 32'h10, "STATUS during the bank sweep");
+    wait_status(32'h1F, 32'h01, 40, "bank sweep after reset");
+    for (int a = 0; a <= 'h11; a++)
+      expect_register(a, a == REGISTER_STATUS ? 32'h1 : reset_value(a), $sformatf("reset value of register 0x%02h", a));
+    unlisted = '{8'h12, 8'h3C, 8'h80, 8'hFF};
+    foreach (unlisted[i])
+      expect_register(unlisted[i], 32'h0, $sformatf("unlisted register 0x%02h", unlisted[i]));
+
+    // Read-write registers keep their implemented bits
+    $display("%s: register bits", stamp_text());
+    for (int a = REGISTER_CHANNEL_ENABLE; a <= REGISTER_CAL_CONTROL; a++) begin
+      value = $urandom();
+      write_register(a, value);
+      expect_register(a, value & register_mask(a), $sformatf("register 0x%02h after writing 0x%08h", a, value));
+    end
+    for (int a = REGISTER_CHANNEL_ENABLE; a <= REGISTER_CAL_CONTROL; a++)
+      write_register(a, reset_value(a));
+    read_only = '{REGISTER_ID, REGISTER_STATUS, REGISTER_CAL_INCOMPLETE, REGISTER_SHOT_COUNT, 8'h20};
+    foreach (read_only[i])
+      write_register(read_only[i], 32'hA5A5_5A5A);
+    foreach (read_only[i])
+      expect_register(read_only[i], read_only[i] == REGISTER_STATUS ? 32'h1 : reset_value(read_only[i]),
+                      $sformatf("register 0x%02h after a write", read_only[i]));
+    expect_flags(32'h0, "FLAGS after writes to read-only registers");
+
+    // Table valid flags follow the next-index rule
+    $display("%s: table valid flags", stamp_text());
+    for (int k = 0; k < 64; k++) begin
+      write_table(TABLE_LEAD, 64 + k, lead_entry(k));
+      tables.write(TABLE_LEAD, 64 + k, lead_entry(k));
+    end
+    expect_valid_flags("valid flags after lead line 1 in order");
+    for (int k = 0; k <= 30; k++) begin
+      write_table(TABLE_TRAIL, 64 + k, 0);
+      tables.write(TABLE_TRAIL, 64 + k, 0);
+    end
+    write_table(TABLE_TRAIL, 64 + 45, 0);
+    tables.write(TABLE_TRAIL, 64 + 45, 0);
+    expect_valid_flags("valid flags after a gap in trail line 1");
+    for (int k = 0; k < 64; k++) begin
+      write_table(TABLE_TRAIL, 64 + k, trail_entry(k));
+      tables.write(TABLE_TRAIL, 64 + k, trail_entry(k));
+    end
+    for (int k = 0; k <= 15; k++) begin
+      write_table(TABLE_WALK, 32 + k, 0);
+      tables.write(TABLE_WALK, 32 + k, 0);
+    end
+    write_table(TABLE_WALK, 32, 0);
+    tables.write(TABLE_WALK, 32, 0);
+    for (int k = 1; k < 32; k++) begin
+      logic [31:0] entry;
+      entry = {16'($urandom_range(0, 600) - 300), 16'($urandom_range(0, 800) - 400)};
+      write_table(TABLE_WALK, 32 + k, entry);
+      tables.write(TABLE_WALK, 32 + k, entry);
+    end
+    expect_valid_flags("valid flags after trail and walk lines restarted at index 0");
+    for (int k = 0; k <= 62; k++) begin
+      write_table(TABLE_LEAD, 128 + k, 100);
+      tables.write(TABLE_LEAD, 128 + k, 100);
+    end
+    write_table(TABLE_LEAD, 128 + 62, 100);
+    tables.write(TABLE_LEAD, 128 + 62, 100);
+    write_table(TABLE_LEAD, 128 + 63, 100);
+    tables.write(TABLE_LEAD, 128 + 63, 100);
+    for (int k = 1; k < 64; k++) begin
+      write_table(TABLE_TRAIL, 128 + k, 100);
+      tables.write(TABLE_TRAIL, 128 + k, 100);
+    end
+    write_table(TABLE_LEAD, 64 + 7, lead_entry(7));
+    tables.write(TABLE_LEAD, 64 + 7, lead_entry(7));
+    expect_valid_flags("valid flags after a repeated index, a start at index 1 and a late write");
+
+    // A frame start with an enabled channel lacking tables is refused
+    set_channel_enable(8'h06);
+    send_packet(frame_start_packet());
+    expect_flags(32'h1, "FLAGS after a frame start with channel 2 not valid");
+    expect_register_bits(REGISTER_STATUS, 32'h1F, 32'h01, "STATUS after a refused frame start");
+    write_register(REGISTER_FLAGS, 32'h1);
+
+    // Frame with shot windows, an ignored shot edge and an abort
+    $display("%s: frame with shot windows", stamp_text());
+    set_channel_enable(8'h02);
+    write_register(REGISTER_LASER, 32'h0000_0701);
+    write_register(REGISTER_SHOTS_PER_FRAME, 3);
+    set_range(150);
+    frame_settings = reset_settings();
+    frame_settings.period_ps = period_ps;
+    frame_settings.bin_shift = 11;
+    frame_settings.walk_shift = 10;
+    frame_settings.laser_offset_ps = 1500;
+    set_settings(frame_settings);
+    expect_register(REGISTER_LASER, 32'h0000_0701, "LASER");
+    check(laser_en === 1'b1, "laser_en does not follow LASER.laser_en");
+    check(laser_fire === 1'b0, "laser_fire high outside a shot");
+    start_frame();
+
+    // Fronts before the first shot and on a disabled channel
+    base = core_edge_count + 10;
+    pulse(1, edge_time_ps(base) + random_phase_ps(), 6000);
+    pulse(3, edge_time_ps(base + 2) + random_phase_ps(), 6000);
+    wait_cycles(30);
+
+    // First shot with returns at several ranges
+    fire_shot(fire);
+    foreach (return_offsets[i])
+      pulse(1, edge_time_ps(fire + return_offsets[i]) + random_phase_ps(), 2000 + $urandom_range(0, 18000));
+    pulse(3, edge_time_ps(fire + 40) + random_phase_ps(), 6000);
+    wait_until_ps(edge_time_ps(fire + 70));
+    fire_shot(fire, 1'b0);
+    wait_cycles(20);
+    check_value(last_fire_cycles, 7, "laser_fire length for fire_cycles 7");
+    wait_until_ps(edge_time_ps(fire_edge + 175));
+    pulse(1, now_ps() + random_phase_ps(), 5000);
+    wait_cycles(20);
+
+    // Accesses refused during the frame
+    write_register(REGISTER_RANGE_CYCLES, 999);
+    expect_register(REGISTER_RANGE_CYCLES, 150, "RANGE_CYCLES after a write during a frame");
+    write_table(TABLE_LEAD, 64 + 3, 32'h1111);
+    read_table(TABLE_LEAD, 64 + 3, data, status);
+    check_value(status, 1, "status of a table read during a frame");
+    check_value(data, 0, "data of a refused table read");
+    write_register(REGISTER_CONTROL, 32'h1);
+    send_packet(frame_start_packet());
+    expect_flags(32'h7, "FLAGS after refused accesses during a frame");
+    write_register(REGISTER_FLAGS, 32'h7);
+    expect_flags(32'h0, "FLAGS cleared during a frame");
+    expect_register_bits(REGISTER_STATUS, 32'h1F, 32'h02, "STATUS during the shots of a frame");
+
+    // Second shot, then an abort
+    fire_shot(fire);
+    pulse(1, edge_time_ps(fire + 10) + random_phase_ps(), 9000);
+    pulse(1, edge_time_ps(fire + 50) + random_phase_ps(), 3000);
+    wait_cycles(200);
+    write_register(REGISTER_CONTROL, 32'h4);
+    check_histogram_frame(2, 1'b1, "aborted frame", frame);
+    expect_register(REGISTER_SHOT_COUNT, 32'h0001_0002, "SHOT_COUNT after the aborted frame");
+    read_table(TABLE_LEAD, 64 + 3, data, status);
+    check_value(data, lead_entry(3), "lead entry written during the frame");
+    expect_register_bits(REGISTER_STATUS, 32'h1F, 32'h01, "STATUS after the aborted frame");
+
+    // CONTROL bits outside their states are ignored
+    write_register(REGISTER_CONTROL, 32'h4);
+    write_register(REGISTER_CONTROL, 32'h2);
+    expect_register_bits(REGISTER_STATUS, 32'h1F, 32'h01, "STATUS after aborts outside a frame or calibration");
+    expect_flags(32'h0, "FLAGS after aborts outside a frame or calibration");
+
+    // Calibration started together with an ignored frame abort, accesses refused, then aborted
+    $display("%s: accesses during a calibration", stamp_text());
+    write_register(REGISTER_CAL_CONTROL, 32'h0000_000A);
+    write_register(REGISTER_CONTROL, 32'h5);
+    wait_status(32'h04, 32'h04, 10, "calibration start");
+    write_register(REGISTER_CHANNEL_ENABLE, 32'hFF);
+    expect_register(REGISTER_CHANNEL_ENABLE, 32'h02, "CHANNEL_ENABLE after a write during a calibration");
+    write_table(TABLE_WALK, 32 + 5, 32'h0);
+    read_table(TABLE_WALK, 32 + 5, data, status);
+    check_value(status, 1, "status of a table read during a calibration");
+    send_packet(frame_start_packet());
+    write_register(REGISTER_CONTROL, 32'h1);
+    expect_flags(32'h7, "FLAGS after refused accesses during a calibration");
+    write_register(REGISTER_CONTROL, 32'h6);
+    wait_status(32'h1F, 32'h01, 20, "idle after a calibration abort");
+    expect_flags(32'h17, "FLAGS after a calibration abort");
+    expect_register(REGISTER_CAL_INCOMPLETE, 32'h0000_000C, "CAL_INCOMPLETE after an abort");
+    expect_valid_flags("valid flags after an aborted calibration");
+    read_table(TABLE_LEAD, 64 + 40, data, status);
+    check_value(data, lead_entry(40), "lead entry kept by an aborted calibration");
+    read_table(TABLE_WALK, 32 + 5, data, status);
+    check_value(data, tables.walk[32 + 5], "walk entry written during a calibration");
+  endtask
+
+  // Sustained load: every channel one pulse every 8 cycles
+  task automatic run_workload();
+    longint fire;
+    longint start;
+    longint bursts;
+    longint accepted;
+    word_queue_t frame;
+    correction_settings_t load_settings;
+    int shots;
+    int bursts_per_shot;
+    set_deadline_us(3000);
+    power_up();
+
+    // Tables that match the tap delays, and a random walk table
+    $display("%s: loading tables", stamp_text());
+    for (int c = 0; c < CHANNELS; c++) begin
+      load_line_tables(c);
+      load_walk_table(c, 1500, 2000);
+    end
+    load_settings = reset_settings();
+    load_settings.period_ps = period_ps;
+    load_settings.walk_base = 1000;
+    load_settings.walk_shift = 10;
+    load_settings.laser_offset_ps = 700;
+    load_settings.bin_shift = 14;
+    set_settings(load_settings);
+    shots = 2;
+    bursts_per_shot = 125;
+    set_channel_enable(8'hFF);
+    write_register(REGISTER_LASER, 32'h0000_0401);
+    write_register(REGISTER_SHOTS_PER_FRAME, shots);
+    set_range(bursts_per_shot * 8 + 40);
+    expect_valid_flags("valid flags after loading every table");
+    start_frame();
+
+    // Each shot: bursts of one pulse a channel, channel c in cycle c of every 8
+    $display("%s: %0d shots of %0d bursts", stamp_text(), shots, bursts_per_shot);
+    bursts = 0;
+    for (int s = 0; s < shots; s++) begin
+      fire_shot(fire);
+      start = fire + 12;
+      for (int i = 0; i < bursts_per_shot; i++)
+        for (int c = 0; c < CHANNELS; c++)
+          pulse(c, edge_time_ps(start + 8 * i + c) + random_phase_ps(), 2000 + $urandom_range(0, 26000));
+      bursts += bursts_per_shot;
+      wait_until_ps(edge_time_ps(fire + range_cycles + 30));
+    end
+    check_histogram_frame(shots, 1'b0, "workload frame", frame);
+
+    // Events accepted, from the frame: histogram counts and out-of-range counts
+    accepted = frame_events(frame) + frame_counter_sum(frame, 3);
+    $display("%s: %0d pulses sent, %0d counted, %0d out of range, %0d overflowed, %0d leads dropped", stamp_text(),
+             bursts * CHANNELS, frame_events(frame), frame_counter_sum(frame, 3), frame_counter_sum(frame, 0),
+             frame_counter_sum(frame, 1));
+    check_value(accepted, bursts * CHANNELS, "events accepted in the workload frame");
+    $display("FIGURE events_per_1000_cycles %0d", (accepted * 1000) / (bursts * 8));
+  endtask
+
+  task automatic run_burst();
+    fail("burst run not written");
+  endtask
+
+  task automatic run_calibration();
+    fail("calibration run not written");
+  endtask
+
+  task automatic run_resets();
+    fail("resets run not written");
+  endtask
+
+  task automatic run_crossing();
+    fail("crossing run not written");
+  endtask
+
+
+  // Fronts at many phases of the sampling clock, at one corner of the tap delay
+  task automatic run_line();
+    longint fire;
+    longint base;
+    longint start;
+    word_queue_t frame;
+    correction_settings_t line_settings;
+    int shots;
+    int phases;
+    int events_before;
+    int drops_before;
+    set_deadline_us(2500);
+    power_up();
+    $display("%s: tap %0d ps rising, %0d ps falling", stamp_text(), tdc_line_cells_pkg::rise_ps,
+             tdc_line_cells_pkg::fall_ps);
+    for (int c = 0; c < 2; c++) begin
+      load_line_tables(c);
+      load_walk_table(c, 400, 600);
+    end
+    line_settings = reset_settings();
+    line_settings.period_ps = period_ps;
+    line_settings.walk_base = 500;
+    line_settings.walk_shift = 9;
+    line_settings.window_start = 4 * period_ps;
+    line_settings.bin_shift = 9;
+    set_settings(line_settings);
+    set_channel_enable(8'h03);
+    write_register(REGISTER_LASER, 32'h0000_0201);
+    shots = 40;
+    write_register(REGISTER_SHOTS_PER_FRAME, shots);
+    set_range(40);
+    start_frame();
+
+    // Sweep the phase of 1 ns and 3 ns pulses, then pulses that lie inside a line, then DR-1 and DR-3
+    phases = 16;
+    for (int s = 0; s < shots; s++) begin
+      fire_shot(fire);
+      base = fire + 6;
+      if (s < 2 * phases) begin
+        longint phase;
+        phase = ((s % phases) * period_ps) / phases + 3;
+        pulse(0, edge_time_ps(base) + phase, s < phases ? 1000 : 3000);
+        pulse(1, edge_time_ps(base) + period_ps - phase, s < phases ? 3000 : 1000);
+        pulse(0, edge_time_ps(base + 14) + phase / 2, 2000 + 500 * (s % 12));
+        pulse(1, edge_time_ps(base + 14) + random_phase_ps(), 8000 + 1000 * (s % 12));
+      end else if (s < 2 * phases + 4) begin
+        longint offset;
+        offset = 1 + 9 * (s - 2 * phases);
+        pulse(0, edge_time_ps(base) + offset, 4000);
+        pulse(1, edge_time_ps(base) - offset, 4000);
+        pulse(0, edge_time_ps(base + 14) + 2 * offset, 12000);
+        pulse(1, edge_time_ps(base + 14) - 2 * offset, 12000);
+      end else begin
+        start = edge_time_ps(base) + ((s - 2 * phases - 4) * period_ps) / 4 + 11;
+        events_before = events_pushed[1];
+        drops_before = frontend[1].lead_drop_count;
+        schedule_edge(1, start + 500, 1'b1);
+        schedule_edge(1, start + 65600, 1'b0);
+        schedule_edge(1, start + 68600, 1'b1);
+        schedule_edge(1, start + 70600, 1'b0);
+        pulse(1, start + 150000, 5000);
+        pulse(0, start + 20000, 6000);
+      end
+      wait_until_ps(edge_time_ps(fire + range_cycles + 4));
+      if (s >= 2 * phases + 4) begin
+        check_value(events_pushed[1] - events_before, 2, "model events of a DR-3 sequence and the pulse after it");
+        check_value(frontend[1].lead_drop_count - drops_before, 1, "model lead drops of a DR-3 sequence");
+      end
+    end
+    check_histogram_frame(shots, 1'b0, "line frame", frame);
+    $display("%s: %0d leads and %0d trails reported on channel 0, %0d and %0d on channel 1", stamp_text(),
+             leads_reported[0], trails_reported[0], leads_reported[1], trails_reported[1]);
+  endtask
+
+  task automatic run_correction();
+    fail("correction run not written");
+  endtask
+
+  task automatic run_histogram();
+    fail("histogram run not written");
+  endtask
+
+  task automatic run_uplink();
+    fail("uplink run not written");
+  endtask
+
+
+  // One process a run
+  bit tests_ready = 1'b0;
+
+  initial begin
+    wait (tests_ready);
+    if (test_name == "workload") begin
+      run_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (tests_ready);
+    if (test_name == "burst") begin
+      run_burst();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (tests_ready);
+    if (test_name == "calibration") begin
+      run_calibration();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (tests_ready);
+    if (test_name == "link") begin
+      run_link();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (tests_ready);
+    if (test_name == "resets") begin
+      run_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (tests_ready);
+    if (test_name == "crossing") begin
+      run_crossing();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (tests_ready);
+    if (test_name == "line_fast") begin
+      run_line();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (tests_ready);
+    if (test_name == "line_slow") begin
+      run_line();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (tests_ready);
+    if (test_name == "correction") begin
+      run_correction();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (tests_ready);
+    if (test_name == "histogram") begin
+      run_histogram();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (tests_ready);
+    if (test_name == "uplink") begin
+      run_uplink();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (tests_ready);
+    if (test_name == "control") begin
+      run_control();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (tests_ready);
+    if (!(test_name inside {"workload", "burst", "calibration", "link", "resets", "crossing", "line_fast", "line_slow", "correction", "histogram", "uplink", "control"}))
+      begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+  end
+
+  // Run selection
+  initial begin : main
+    string corner;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    trace_fronts = $test$plusargs("trace");
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 8.51;
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    core_high_ps = period_ps / 2;
+    void'($urandom(seed));
+    tdc_line_cells_pkg::configure();
+    if (!$test$plusargs("tap_corner") && test_name == "line_slow")
+      tdc_line_cells_pkg::select_corner("slow");
+    for (int c = 0; c < CHANNELS; c++) begin
+      lead_decoder[c] = new(1'b0);
+      trail_decoder[c] = new(1'b1);
+      frontend[c] = new();
+      last_sample[c] = '0;
+      events_pushed[c] = 0;
+      leads_reported[c] = 0;
+      trails_reported[c] = 0;
+    end
+    expected = new();
+    tables = new();
+    settings = reset_settings();
+    clear_calibration_counts();
+    link_phase_ps = 2000 + $urandom_range(0, 15000);
+    $display("test %s, seed %0d, core period %0d ps, tap %0d/%0d ps", test_name, seed, period_ps,
+             tdc_line_cells_pkg::rise_ps, tdc_line_cells_pkg::fall_ps);
+    settings_ready = 1'b1;
+    check_model_examples();
+    tests_ready = 1'b1;
+  end
+
+endmodule

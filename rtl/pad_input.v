@@ -11,13 +11,9 @@ module pad_input (
 
     assign pad_pin = pad;
 
-    // Leave the supply pins open, because the layout's global connection joins them to the rings by name
+    // Leave out the supply pins, which the layout's global connection joins to the rings by name
     (* keep *)
     sg13g2_IOPadIn u_pad (
-        .iovdd (),
-        .iovss (),
-        .vdd   (),
-        .vss   (),
         .pad   (pad_pin),
         .p2c   (to_core)
     );

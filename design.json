@@ -51,10 +51,10 @@
     "sync": false
   },
   "bench": {
-    "top": "tdc_chip_tb",
+    "top": "tdc_chip_bench",
     "files": [
-      "model/tdc_model_pkg.sv",
-      "tb/tdc_chip_tb.sv"
+      "model/tdc_reference_pkg.sv",
+      "tb/tdc_chip_bench.sv"
     ],
     "inc": [],
     "data": [],
@@ -75,7 +75,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/tdc_model_pkg.sv",
+  "model": "model/tdc_reference_pkg.sv",
   "macros": [
     "RM_IHPSG13_1P_512x16_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist",

@@ -40,7 +40,7 @@ sdc = ["constraints/shift.sdc"]
 
 # The delay lines' kit cells get timed models in simulation, so that fronts land on taps
 [sim]
-models = ["tb/delay_cells.v"]
+models = ["tb/line_cells.v"]
 
 # The board's 10 pF lies above the output pads' own Liberty limits
 [[timing.macro_pin]]

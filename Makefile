@@ -21,12 +21,13 @@ RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(WORK) NUM_CORES=$(THREADS)
 
-.PHONY: synth floorplan place cts route final handoff pictures clean-flow FORCE
+.PHONY: synth floorplan place cts route eco final handoff pictures clean-flow FORCE
 synth: $(NETLIST)
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(REPORTS)/place.checked $(REPORTS)/place.png
 cts: $(REPORTS)/cts.checked
 route: $(REPORTS)/route.checked
+eco: $(REPORTS)/eco.checked
 final: $(REPORTS)/final_timing.txt $(REPORTS)/final_clock.checked $(REPORTS)/gds.checked
 pictures: $(REPORTS)/route.png $(REPORTS)/congestion.png
 handoff: $(HANDOFF)/tdc_chip.gds $(HANDOFF)/tdc_chip.lef $(HANDOFF)/tdc_chip.v $(HANDOFF)/func.sdc \
@@ -143,15 +144,39 @@ $(RESULTS)/5_route.odb: $(SIGNATURES)/route.sig
 # Hold the routed design to its layers, the keep-out and the router's checker
 $(REPORTS)/route.checked: $(RESULTS)/5_route.odb flow/check_route.tcl
 	@mkdir -p $(REPORTS)
-	RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) ROUTER_REPORT=$(FLOW_REPORTS)/5_route_drc.rpt \
+	ODB=$(RESULTS)/5_route.odb REPORTS_DIR=$(REPORTS) ROUTER_REPORT=$(FLOW_REPORTS)/5_route_drc.rpt \
 		$(LAYOUT_EXE) -no_init -exit -threads $(THREADS) flow/check_route.tcl \
 		> $(REPORTS)/check_route.log 2>&1; status=$$?; \
 		grep -E "^Route:|CHECK FAIL" $(REPORTS)/check_route.log; [ $$status -eq 0 ]
 	touch $@
 
+# ECO on the routed layout: centre the uplink window on extracted parasitics, then check it again
+$(RESULTS)/5_eco.odb: $(RESULTS)/5_route.odb $(REPORTS)/route.checked flow/extract.tcl flow/eco_choose.tcl \
+		flow/eco_apply.tcl constraints/func.sdc
+	rm -f $@ $(RESULTS)/5_eco_cells.txt
+	ODB=$(RESULTS)/5_route.odb SPEF=$(RESULTS)/5_eco.spef RCX_RULES=$(RCX_RULES) $(LAYOUT_EXE) -no_init -exit \
+		-threads $(THREADS) flow/extract.tcl > $(LOGS)/5_4_eco_extract.log 2>&1 || { tail $(LOGS)/5_4_eco_extract.log; exit 1; }
+	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT 1.12 PF/' $(RESULTS)/5_eco.spef > $(RESULTS)/5_eco_slow.spef
+	grep -q "C_UNIT 1.12 PF" $(RESULTS)/5_eco_slow.spef
+	ECO_SPEF=$(CURDIR)/$(RESULTS)/5_eco_slow.spef $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_choose.tcl \
+		RUN_LOG_NAME_STEM=5_4_eco_choose > /dev/null 2>&1
+	! grep -B5 "^Error" $(LOGS)/5_4_eco_choose.log
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply > /dev/null 2>&1
+	! grep -B5 "^Error" $(LOGS)/5_5_eco_apply.log
+	grep -h "^ECO:" $(LOGS)/5_4_eco_choose.log $(LOGS)/5_5_eco_apply.log
+	rm -f $(RESULTS)/5_eco.spef $(RESULTS)/5_eco_slow.spef
+	test -f $@
+
+$(REPORTS)/eco.checked: $(RESULTS)/5_eco.odb flow/check_route.tcl
+	ODB=$(RESULTS)/5_eco.odb REPORTS_DIR=$(REPORTS) ROUTER_REPORT=$(FLOW_REPORTS)/5_eco_drc.rpt \
+		$(LAYOUT_EXE) -no_init -exit -threads $(THREADS) flow/check_route.tcl \
+		> $(REPORTS)/check_eco.log 2>&1; status=$$?; \
+		grep -E "^Route: [0-9]+ markers|^Route: no|^Route: nothing|^Route: signals|CHECK FAIL" $(REPORTS)/check_eco.log; [ $$status -eq 0 ]
+	touch $@
+
 # Final database, DEF, routed netlist and parasitics. The kit's rules hold one model, so the slow
 # and fast corners take its capacitance scaled by 1.12 and 0.88, the spread of the kit's corners.
-$(FINAL)/tdc_chip.def: $(RESULTS)/5_route.odb flow/final.tcl
+$(FINAL)/tdc_chip.def: $(RESULTS)/5_eco.odb $(REPORTS)/eco.checked flow/final.tcl
 	@mkdir -p $(FINAL)
 	FINAL_DIR=$(FINAL) RESULTS_DIR=$(RESULTS) RCX_RULES=$(RCX_RULES) $(LAYOUT_EXE) -no_init -exit -threads $(THREADS) \
 		flow/final.tcl > $(FINAL)/final.log 2>&1 || { tail -20 $(FINAL)/final.log; exit 1; }

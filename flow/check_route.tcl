@@ -7,7 +7,7 @@ proc fail {text} {
     puts "CHECK FAIL: $text"
 }
 
-read_db $::env(RESULTS_DIR)/5_route.odb
+read_db $::env(ODB)
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 

@@ -134,7 +134,7 @@ check [expr {[llength $capture] == 10}] [format "%s link_clk at the %d downlink 
 set selects {}
 foreach port {ul_clk ul_frame ul_data_0 ul_data_1 ul_data_2 ul_data_3 ul_data_4 ul_data_5 ul_data_6 ul_data_7} {
     set driver [[[pad_net $block $port c2p] getFirstOutput] getInst]
-    if {[[$driver getMaster] getName] ne "sg13g2_mux2_2"} {
+    while {[[$driver getMaster] getName] ne "sg13g2_mux2_2"} {
         set driver [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
     }
     set time [arrival [get_pins "[$driver getName]/S"] rise]

@@ -2,7 +2,7 @@
 
 set out $::env(FINAL_DIR)
 file mkdir $out
-read_db $::env(RESULTS_DIR)/5_route.odb
+read_db $::env(RESULTS_DIR)/5_eco.odb
 set block [ord::get_db_block]
 
 # Tie the supply pins of the filler cells and late buffers

@@ -30,7 +30,9 @@ set tns [total_negative_slack -max]
 set hold_tns [total_negative_slack -min]
 puts [format "Timing: %s %s setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns" \
     $mode $corner [expr {min(0.0, $setup)}] $tns [expr {min(0.0, $hold)}] $hold_tns]
-puts [format "Timing: %s %s worst setup slack %.3f ns, worst hold slack %.3f ns" $mode $corner $setup $hold]
+# A latch that borrows time reads a slack of exactly zero, which prints as -0.000
+puts [format "Timing: %s %s worst setup slack %.3f ns, worst hold slack %.3f ns" $mode $corner \
+    [expr {abs($setup) < 0.0005 ? 0.0 : $setup}] $hold]
 if {$mode eq "func"} {
     set uplink [get_ports {ul_data[*] ul_frame}]
     puts [format "Timing: %s %s uplink window setup %.3f ns, hold %.3f ns" $mode $corner \

@@ -9,5 +9,5 @@ gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::fit
-save_image -width 1000 $::env(IMAGE)
+save_image -width 640 $::env(IMAGE)
 gui::hide

@@ -1,10 +1,9 @@
 # Uplink window centring
 
 # The forwarded clock's mux select is taken from the uplink branch some levels above the data muxes'
-# leaves, which moves ul_clk ahead of the data by about the delay cell behind it. How many levels
-# centre the window depends on the tree that was built, so each choice from none to three levels is
-# timed at the slow corner, where the window is narrowest, and the one whose worse side has the most
-# slack is kept. The slow corner is loaded alone, since a forwarded clock's latency mixes corners
+# leaves, which moves ul_clk ahead of the data by about the delay cell behind it. How far centres
+# the window depends on the tree that was built, so each choice is timed at the slow corner, where
+# the window is narrowest, and the one whose worse side has the most slack is kept. The slow corner is loaded alone, since a forwarded clock's latency mixes corners
 # in a session that holds several.
 set platform $::env(PLATFORM_DIR)
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -47,23 +46,22 @@ while {[llength $nets] < 5} {
     lappend phases $phase
 }
 
-# Hang the select a number of levels up: straight onto a net in phase, or through a new buffer or
-# inverter from one level higher; return the new cell, if any
-proc hang {levels} {
+# Hang the select on the net a number of levels up, straight if that net is in phase, or through
+# a new cell from it, a buffer or an inverter, whichever keeps the phase; return the new cell
+proc hang {level size} {
     upvar nets nets phases phases select select block block db db
-    if {$levels == 0} { return "" }
-    if {![lindex $phases $levels] && [sinks [lindex $nets $levels]] < 8} {
+    if {$level >= [llength $nets] || [sinks [lindex $nets $level]] >= 8} { return "none" }
+    if {$size eq ""} {
+        if {[lindex $phases $level]} { return "none" }
         $select disconnect
-        $select connect [lindex $nets $levels]
+        $select connect [lindex $nets $level]
         return ""
     }
-    set source [expr {$levels + 1}]
-    if {$source >= [llength $nets] || [sinks [lindex $nets $source]] >= 8} { return "none" }
-    set master [$db findMaster [expr {[lindex $phases $source] ? "sg13g2_inv_8" : "sg13g2_buf_8"}]]
-    set cell [odb::dbInst_create $block $master clock_ul_select]
+    set family [expr {[lindex $phases $level] ? "sg13g2_inv" : "sg13g2_buf"}]
+    set cell [odb::dbInst_create $block [$db findMaster ${family}_$size] clock_ul_select]
     set output [odb::dbNet_create $block clock_ul_select]
     $output setSigType CLOCK
-    [$cell findITerm A] connect [lindex $nets $source]
+    [$cell findITerm A] connect [lindex $nets $level]
     [$cell findITerm [expr {[$cell findITerm X] ne "NULL" ? "X" : "Y"}]] connect $output
     $cell setLocation {*}[[$select getInst] getLocation]
     $cell setPlacementStatus PLACED
@@ -83,23 +81,29 @@ proc unhang {cell} {
     }
 }
 
-# Time each choice and keep the best
-set best 0
+# Time each choice, straight onto the nets up to three levels up or through a new cell of each
+# size from up to four levels up, and keep the one whose worse side has the most slack
+set best {0 ""}
 set best_slack -1e9
-for {set levels 0} {$levels < [llength $nets] - 1 && $levels <= 3} {incr levels} {
-    set cell [hang $levels]
-    if {$cell eq "none"} continue
-    lassign [window] setup hold
-    puts [format "Uplink centre: %d levels up, setup %.3f ns, hold %.3f ns" $levels $setup $hold]
-    if {min($setup, $hold) > $best_slack} {
-        set best $levels
-        set best_slack [expr {min($setup, $hold)}]
+foreach level {0 1 2 3 4} {
+    foreach size {"" 1 2 4 8} {
+        if {$level == 0 && $size ne ""} continue
+        if {$level == 4 && $size eq ""} continue
+        set cell [hang $level $size]
+        if {$cell eq "none"} continue
+        lassign [window] setup hold
+        puts [format "Uplink centre: %d levels up%s, setup %.3f ns, hold %.3f ns" $level \
+            [expr {$size eq "" ? "" : " through a cell of size $size"}] $setup $hold]
+        if {min($setup, $hold) > $best_slack} {
+            set best [list $level $size]
+            set best_slack [expr {min($setup, $hold)}]
+        }
+        unhang $cell
     }
-    unhang $cell
 }
-set cell [hang $best]
+set cell [hang {*}$best]
 if {$cell ne ""} { $cell setDoNotTouch 1 }
-puts "Uplink centre: ul_clk mux select $best levels up"
+puts "Uplink centre: ul_clk mux select [lindex $best 0] levels up[expr {[lindex $best 1] eq "" ? "" : " through a cell of size [lindex $best 1]"}]"
 detailed_placement
 check_placement -verbose
 write_db $::env(RESULTS_DIR)/4_cts.odb

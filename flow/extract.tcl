@@ -1,0 +1,6 @@
+# Parasitics of a routed layout
+read_db $::env(ODB)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(SPEF)
+puts "Extract: wrote $::env(SPEF)"

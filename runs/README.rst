@@ -2,8 +2,8 @@ Runs
 ====
 
 ``runs.csv`` has one row for each run that decided something, and each row has its record here.
-The figures are those of ``make place``, in the functional mode at the slow corner with ideal
-clocks:
+Up to run 07 the figures are those of ``make place``, in the functional mode at the slow corner
+with ideal clocks:
 
 * WNS and TNS cover every path group but ``ul_clk``, which is ideal until the clock tree is built
   and is judged after it. A positive worst slack is written as 0.
@@ -12,9 +12,20 @@ clocks:
   is given.
 * Area is the standard-cell area after placement and its repair, without the SRAMs and pads.
 
+From run 08 on, rows of stage ``final`` give the figures of ``make final``: the routed layout with
+extracted parasitics, each mode and corner timed in a session of its own. WNS and TNS are the
+worst setup slack and its total over both modes at the slow corner, and hold is the worst hold
+slack over both modes and both corners, the uplink window included. Overflow is the final
+overflow of global routing against the adjusted capacity, and the DRC count is the detailed
+router's markers. Rows of stage ``cts`` are timed with placement estimates after the tree.
+
 Runs 01 to 03 used an early netlist of the chip with its final ports, pads, SRAMs and delay lines,
 taken while the rest of the RTL was being written; from run 04 on, the runs used the RTL itself.
 
 ``place.png`` shows the placed chip of run 05, its cells coloured by unit: green delay lines, yellow
 channel front ends, FIFOs and arbiter, cyan correction pipeline, magenta histogram banks, red link,
 dark green acquisition, calibration and registers.
+
+``route.png`` shows the routed chip of run 12 without its supply grid, and ``congestion.png`` the
+global routing congestion of that run over its macros and pads, which decided the gap between
+the bank columns.

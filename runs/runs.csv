@@ -9,3 +9,18 @@ run,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2)
 06_early_signoff_port_delays,place,0.000,0.000,-0.548,0.099,,777819
 07_fifo_depth_trial depth 4,synthesis,,,,,,2398017
 07_fifo_depth_trial depth 2,synthesis,,,,,,2359107
+08_clock_tree_structure builder alone,cts (trial),,,,,,
+08_clock_tree_structure clock stage,cts,0.000,0.000,-0.030,,,
+09_uplink_window first tree,cts (trial),-0.310,,-0.280,,,
+09_uplink_window cut and moved,final,0.000,0.000,-0.041,9,0,
+09_uplink_window pad buffer,final,0.000,0.000,-0.836,45,0,
+09_uplink_window centred by timing,final,0.000,0.000,0.004,9,0,773666
+10_global_route_overflow first,route,,,,50,0,
+10_global_route_overflow upright eased,final,0.000,0.000,-0.492,9,0,
+10_global_route_overflow every gap kept,final,0.000,0.000,-0.836,45,0,
+10_global_route_overflow bank gap kept,final,0.000,0.000,-0.692,15,0,
+11_shift_hold before,final,0.000,0.000,-0.492,9,0,
+11_shift_hold after,final,0.000,0.000,0.004,9,0,773666
+10_global_route_overflow eased twice,final,0.000,0.000,0.051,1,0,774789
+12_routed_chip first fill,final,0.000,0.000,0.114,2,0,
+12_routed_chip last fill and ECO,final,0.000,0.000,0.051,1,0,774789

@@ -1,0 +1,71 @@
+Routed chip, fill and density
+=============================
+
+This run took the chip from the RTL through ``make final``: the clock-tree stage, global route,
+detailed route, extraction, timing of both modes at both corners, the GDS with seal ring and
+fill, and the checks of the keep-out and of the kit's density rules.
+
+The first GDS failed the keep-out check. Cells in the rows that ended at the keep-out's west
+edge reached into it with their wells and implants::
+
+    CHECK FAIL: 159 shapes on layer 14/0 in the keep-out
+    CHECK FAIL: 80 shapes on layer 31/0 in the keep-out
+
+The NWell shapes stood 0.24 um inside. The rows now stop 2 um short of the keep-out
+(``flow/rows.tcl``), and the check counts the area of each layer inside the box rather than
+bounding boxes, so a shape that only touches its edge does not count.
+
+The first fill left two density rules broken::
+
+    GatPoly    Density % =  9.94%  [Min = 15.00%]
+    Metal2     Density % = 30.10%  [Min = 35.00%]
+
+Activ fill may only go where no cell stands, since each cell's Activ, GatPoly and wells are its
+own, and that is about 15% of the die. The Activ tiles now carry two GatPoly bars each, across
+the tile with 0.4 um end caps, and GatPoly squares fill what the tiles leave. Metal2, whose
+upright routes leave the narrowest gaps, takes tiles 0.5 um from drawn metal in three sizes.
+
+=======================  ===========  ===========
+Figure                   First fill   Last fill
+=======================  ===========  ===========
+Activ density            38.62%       38.07%
+GatPoly density          9.94%        15.62%
+Metal1 density           37.62%       37.72%
+Metal2 density           30.10%       35.91%
+Metal3 to Metal5         48.6 to 50.6% 50.5 to 53.4%
+Density markers          11           0
+Shapes in the keep-out   240          0
+=======================  ===========  ===========
+
+The fill runs in KLayout in about 2.5 minutes and the kit's density deck in about 11. GatPoly and
+Metal2 pass by 0.6 and 0.9 points, so a larger core area of cells would need the fill looked at
+again. The full DRC and LVS decks were not run here.
+
+Timing of the last run, each mode and corner in a session of its own on its extracted
+parasitics, after the ECO stage (``make final``):
+
+==================  ==============  ==============  ==================
+Mode and corner     Worst setup     Worst hold      Uplink window
+==================  ==============  ==============  ==================
+func, slow          met (0 TNS)     +0.051          +0.105 / +0.051
+func, fast          met (0 TNS)     +0.066          +0.315 / +0.301
+shift, slow         met (0 TNS)     +0.248          not timed in shift
+shift, fast         met (0 TNS)     +0.066          not timed in shift
+==================  ==============  ==============  ==================
+
+The worst setup path of the functional mode is the scan lockup latch of the link domain, which
+borrows time and reads a slack of exactly zero. Clock figures of the routed trees (``make
+final``, ``flow/clock_report.tcl``):
+
+======================================  ==============  ==============
+Figure                                  slow            fast
+======================================  ==============  ==============
+core_clk insertion from the pin (ns)    1.715 to 1.933  0.688 to 0.789
+core_clk skew (ns)                      0.218           0.101
+Worst sample-rank skew of a line (ps)   8.5             3.4
+SRAM clock ahead of its read regs (ns)  0.313           0.123
+Downlink capture flops (ns)             0.939 to 1.022  0.381 to 0.410
+Uplink data mux selects, skew (ps)      40.5            20.5
+======================================  ==============  ==============
+
+``route.png`` is this run's routed chip and ``congestion.png`` its global routing congestion.

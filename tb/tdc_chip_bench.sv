@@ -291,19 +291,57 @@ module tdc_chip_bench;
   word_queue_t last_readback_words;
   longint last_histogram_end_ps = 0;
 
+  bit receiver_enabled = 1'b0;
+  bit word_cut = 1'b0;
+  longint reset_fall_ps = -1_000_000;
+  int ul_clk_edges = 0;
+  int unstable_halves = 0;
+
+  // Sample a half-period 1.05 ns after its edge, in its middle and 1.05 ns before its end; every change must lie
+  // within 1.0 ns of the ul_clk edge that launches it
+  task automatic sample_half(output logic [7:0] data, output logic frame);
+    logic [7:0] early_data;
+    logic [7:0] late_data;
+    logic early_frame;
+    logic late_frame;
+    longint half_start_ps;
+    half_start_ps = now_ps();
+    #1.05;
+    early_data = ul_data;
+    early_frame = ul_frame;
+    #3.95;
+    data = ul_data;
+    frame = ul_frame;
+    #3.95;
+    late_data = ul_data;
+    late_frame = ul_frame;
+    // An asynchronous reset may change the outputs at any time
+    if (rst_n !== 1'b1 || reset_fall_ps >= half_start_ps - 10_000)
+      word_cut = 1'b1;
+    else if (receiver_enabled && (early_data !== data || late_data !== data || early_frame !== frame ||
+                                  late_frame !== frame)) begin
+      unstable_halves++;
+      if (unstable_halves <= 4)
+        fail($sformatf("uplink changes inside a ul_clk half-period: %02h %02h %02h, frame %b%b%b", early_data, data,
+                       late_data, early_frame, frame, late_frame));
+    end
+  endtask
+
   always @(posedge ul_clk) begin
-    #(real'(link_period_ps) / 4000.0);
-    high_byte = ul_data;
-    high_frame = ul_frame;
+    ul_clk_edges++;
+    word_cut = 1'b0;
+    sample_half(high_byte, high_frame);
     high_seen = 1'b1;
   end
 
-  always @(negedge ul_clk) begin
-    #(real'(link_period_ps) / 4000.0);
-    if (high_seen) begin
-      if (high_frame && ul_frame)
-        take_word({high_byte, ul_data});
-      else if (high_frame != ul_frame && receiver_strict)
+  always @(negedge ul_clk) begin : low_half
+    logic [7:0] low_byte;
+    logic low_frame;
+    sample_half(low_byte, low_frame);
+    if (high_seen && receiver_enabled) begin
+      if (high_frame === 1'b1 && low_frame === 1'b1)
+        take_word({high_byte, low_byte});
+      else if (high_frame !== low_frame && receiver_strict && !word_cut)
         fail("ul_frame changed inside a word");
     end
     high_seen = 1'b0;
@@ -412,10 +450,38 @@ module tdc_chip_bench;
                     index, host_answered, host_answer.source, host_answer.address));
   endtask
 
+  // Read table entries with at most three reads unanswered
+  task automatic read_table_entries(int table_number, int first, int count, output logic [31:0] values[$]);
+    int sent;
+    readback_t value;
+    bit received;
+    sent = 0;
+    values.delete();
+    readbacks.delete();
+    while (values.size() < count) begin
+      if (sent < count && sent - values.size() < 3) begin
+        send_packet(table_read_packet(table_number, first + sent));
+        sent++;
+      end else begin
+        wait_readback(value, received);
+        if (!received) begin
+          fail($sformatf("table %0d: %0d of %0d readbacks arrived", table_number, values.size(), count));
+          return;
+        end
+        check(value.source == table_number + 1 && value.status == 0 && value.address == first + values.size(),
+              $sformatf("readback of table %0d entry %0d: source %0d status %0d index %0d", table_number,
+                        first + values.size(), value.source, value.status, value.address));
+        values.push_back(value.data);
+      end
+    end
+  endtask
+
   task automatic wait_status(logic [31:0] mask, logic [31:0] want, int tries, string what);
     logic [31:0] data;
     for (int i = 0; i < tries; i++) begin
       read_register(REGISTER_STATUS, data);
+      if (trace_fronts)
+        $display("%s: STATUS 0x%08h", stamp_text(), data);
       if ((data & mask) == (want & mask))
         return;
       #500;
@@ -453,6 +519,10 @@ module tdc_chip_bench;
   longint frame_done_rise_edge = 0;
   bit trace_fronts = 1'b0;
 
+  // Bins that a lossy train may fill; events counted while marking is on set them
+  bit loss_marking = 1'b0;
+  bit loss_bins[CHANNELS][BINS];
+
   // Calibration counts of the first 2^N events of each channel
   int calibration_target = 4096;
   int calibration_events[CHANNELS];
@@ -471,6 +541,12 @@ module tdc_chip_bench;
 
   function automatic void handle_event(int channel, event_t value);
     events_pushed[channel]++;
+    if (loss_marking && !model_calibrating) begin
+      int bin;
+      bin = correct_event(value, channel, tables, settings);
+      if (bin >= 0)
+        loss_bins[channel][bin] = 1'b1;
+    end
     if (trace_fronts)
       $display("%s: channel %0d event coarse %0d lead %0d trail %0d width %0d bin %0d", stamp_text(), channel,
                value.lead_coarse, value.lead_fine, value.trail_fine, value.width_cycles,
@@ -598,6 +674,41 @@ module tdc_chip_bench;
     end
   end
 
+  // Periodic pulses on one channel, for long trains
+  int train_channel = 0;
+  longint train_start_ps = 0;
+  longint train_period_ps = 10000;
+  longint train_width_ps = 5000;
+  int train_count = 0;
+  int trains_requested = 0;
+  int trains_done = 0;
+
+  initial begin : train_process
+    forever begin
+      wait (trains_requested != trains_done);
+      wait_until_ps(train_start_ps);
+      for (int i = 0; i < train_count; i++) begin
+        hit_next[train_channel] = 1'b1;
+        ->hit_update;
+        #(real'(train_width_ps) / 1000.0);
+        hit_next[train_channel] = 1'b0;
+        ->hit_update;
+        #(real'(train_period_ps - train_width_ps) / 1000.0);
+      end
+      trains_done++;
+    end
+  end
+
+  task automatic pulse_train(int channel, longint start_ps, longint period, longint width, int count);
+    wait (trains_requested == trains_done);
+    train_channel = channel;
+    train_start_ps = start_ps;
+    train_period_ps = period;
+    train_width_ps = width;
+    train_count = count;
+    trains_requested++;
+  endtask
+
   // Random phase inside a cycle, away from both clock edges
   function automatic longint random_phase_ps();
     return longint'($urandom_range(60, period_ps - 60));
@@ -626,9 +737,11 @@ module tdc_chip_bench;
     if (core_clock_enable)
       wait_mid_cycle();
     rst_n = 1'b0;
+    reset_fall_ps = now_ps();
     wait_until_ps(now_ps() + low_ps);
     rst_n = 1'b1;
     reset_model();
+    receiver_enabled = 1'b1;
   endtask
 
   function automatic void reset_model();
@@ -1230,22 +1343,824 @@ module tdc_chip_bench;
     $display("FIGURE events_per_1000_cycles %0d", (accepted * 1000) / (bursts * 8));
   endtask
 
+  // Tables that match the tap delays on the given channels, with a small random walk table
+  task automatic load_channels(logic [7:0] mask, int offset_span = 1500, int slope_span = 2000);
+    $display("%s: loading tables of channels %08b", stamp_text(), mask);
+    for (int c = 0; c < CHANNELS; c++)
+      if (mask[c]) begin
+        load_line_tables(c);
+        load_walk_table(c, offset_span, slope_span);
+      end
+  endtask
+
+  // Compare a frame in which FIFO overflow may have dropped events from the marked bins: there the chip may count
+  // less than the model, and each channel's overflow_count must equal what its marked bins lost
+  function automatic longint compare_lossy_frame(word_queue_t got, word_queue_t want, string what);
+    longint lost[CHANNELS];
+    longint total;
+    int mismatches;
+    mismatches = 0;
+    total = 0;
+    if (got.size() != want.size()) begin
+      fail($sformatf("%s: %0d words, expected %0d", what, got.size(), want.size()));
+      return 0;
+    end
+    for (int c = 0; c < CHANNELS; c++)
+      lost[c] = 0;
+    for (int i = 0; i < HISTOGRAM_WORDS - 2; i++) begin
+      begin
+        int c;
+        int b;
+        bit ok;
+        ok = (got[i] === want[i]);
+        if (i >= HEADER_WORDS && i < HEADER_WORDS + CHANNELS * BINS) begin
+          c = (i - HEADER_WORDS) / BINS;
+          b = (i - HEADER_WORDS) % BINS;
+          if (loss_bins[c][b]) begin
+            ok = got[i] <= want[i];
+            lost[c] += want[i] - got[i];
+          end
+        end else if (i >= HEADER_WORDS + CHANNELS * BINS && (i - HEADER_WORDS - CHANNELS * BINS) % 5 == 0)
+          ok = 1'b1;
+        if (!ok) begin
+          mismatches++;
+          if (mismatches <= 12)
+            $display("%s: %s word %0d (%s): expected %0d, chip gave %0d", stamp_text(), what, i,
+                     histogram_word_name(i), want[i], got[i]);
+        end
+      end
+    end
+    check(mismatches == 0, $sformatf("%s: %0d words differ from the model", what, mismatches));
+    for (int c = 0; c < CHANNELS; c++) begin
+      check_value(got[HEADER_WORDS + CHANNELS * BINS + 5 * c], lost[c],
+                  $sformatf("%s: overflow_count of channel %0d against the events missing from its bins", what, c));
+      total += lost[c];
+    end
+    return total;
+  endfunction
+
+  // Every channel returns in one cycle, alone and in trains of bursts 7 and 8 cycles apart
   task automatic run_burst();
-    fail("burst run not written");
+    longint fire;
+    longint start;
+    longint lost;
+    word_queue_t frame;
+    word_queue_t want;
+    correction_settings_t burst_settings;
+    set_deadline_us(3000);
+    power_up();
+    load_channels(8'hFF);
+    burst_settings = reset_settings();
+    burst_settings.period_ps = period_ps;
+    burst_settings.walk_base = 1000;
+    burst_settings.walk_shift = 10;
+    burst_settings.bin_shift = 15;
+    set_settings(burst_settings);
+    set_channel_enable(8'hFF);
+    write_register(REGISTER_LASER, 32'h0000_0401);
+    write_register(REGISTER_SHOTS_PER_FRAME, 1);
+    set_range(1100);
+    for (int c = 0; c < CHANNELS; c++)
+      for (int b = 0; b < BINS; b++)
+        loss_bins[c][b] = 1'b0;
+    start_frame();
+    fire_shot(fire);
+
+    // The drain of one burst is measured as the shortest burst spacing that a long train passes without loss:
+    // a burst that needs N cycles through the arbiter leaves a growing backlog behind bursts fewer than N cycles
+    // apart, which the two-entry FIFOs soon turn into counted overflows. Bursts 7 cycles apart are outside the
+    // specification (one pulse every 8 cycles), so only their losses and counts are checked, not their bins.
+    $display("%s: 60 bursts 7 cycles apart, 10 single bursts, 44 bursts 8 cycles apart", stamp_text());
+    start = fire + 10;
+    for (int b = 0; b < 60; b++)
+      for (int c = 0; c < CHANNELS; c++)
+        pulse(c, edge_time_ps(start + 7 * b) + random_phase_ps(), 2000 + $urandom_range(0, 15000));
+
+    // Single bursts: all eight leads fall between the same two sampling edges, at random phases
+    for (int b = 0; b < 10; b++)
+      for (int c = 0; c < CHANNELS; c++)
+        pulse(c, edge_time_ps(fire + 450 + 30 * b) + random_phase_ps(), 2000 + $urandom_range(0, 40000));
+    for (int b = 0; b < 44; b++)
+      for (int c = 0; c < CHANNELS; c++)
+        pulse(c, edge_time_ps(fire + 740 + 8 * b) + random_phase_ps(), 2000 + $urandom_range(0, 15000));
+    loss_marking = 1'b1;
+    wait_until_ps(edge_time_ps(start + 7 * 60 + 12));
+    loss_marking = 1'b0;
+    wait_until_ps(edge_time_ps(fire + range_cycles + 10));
+
+    model_acquiring = 1'b0;
+    for (int i = 0; i < 50000 && histogram_frames.size() == 0; i++)
+      #100;
+    if (histogram_frames.size() == 0) begin
+      fail("no histogram frame after the burst shot");
+      return;
+    end
+    frame = histogram_frames.pop_front();
+    for (int c = 0; c < CHANNELS; c++)
+      expected.take_counters(c, frontend[c]);
+    want = expected.frame(frame_number, 1, 1'b0);
+    frame_number++;
+    lost = compare_lossy_frame(frame, want, "burst frame");
+    $display("%s: %0d events lost behind bursts 7 cycles apart, none elsewhere", stamp_text(), lost);
+    check(lost > 0, "bursts 7 cycles apart lose nothing, so the drain is not measured");
+    $display("FIGURE burst_drain_cycles %0d", lost > 0 ? 8 : 7);
   endtask
 
+  // Ambient hits on the given channels: one pulse every 10 to 14 cycles each, at random phases
+  task automatic ambient_hits(logic [7:0] mask, int pulses, longint first_edge);
+    for (int c = 0; c < CHANNELS; c++)
+      if (mask[c]) begin
+        longint edge_index;
+        edge_index = first_edge + c;
+        for (int i = 0; i < pulses; i++) begin
+          pulse(c, edge_time_ps(edge_index) + random_phase_ps(), 1500 + $urandom_range(0, 25000));
+          edge_index += 10 + $urandom_range(0, 4);
+        end
+      end
+  endtask
+
+  // Calibrate the enabled channels from the given hits; returns once the chip is idle again
+  task automatic calibrate(logic [7:0] hit_mask, int pulses, longint first_offset, int timeout_units,
+                           int idle_tries, string what, int abort_after = 0);
+    longint start;
+    $display("%s: %s", stamp_text(), what);
+    write_register(REGISTER_CAL_CONTROL, {16'(timeout_units), 16'(10)});
+    write_register(REGISTER_FLAGS, 32'h1F);
+    write_register(REGISTER_CONTROL, 32'h1);
+    start = core_edge_count;
+    clear_calibration_counts();
+    model_calibrating = 1'b1;
+    model_acquiring = 1'b1;
+    for (int c = 0; c < CHANNELS; c++)
+      if (hit_mask[c])
+        for (int i = 0; i < pulses; i++)
+          pulse(c, edge_time_ps(start + first_offset + 12 * i + c) + random_phase_ps(), 1500 + $urandom_range(0, 18000));
+    wait_status(32'h04, 32'h04, 10, "calibration start");
+    if (abort_after > 0) begin
+      wait_until_ps(edge_time_ps(start + first_offset + 12 * (pulses > 0 ? pulses - 1 : 0) + abort_after));
+      write_register(REGISTER_CONTROL, 32'h2);
+    end else
+      wait_cycles(first_offset + 12 * pulses);
+    wait_status(32'h1F, 32'h01, idle_tries, $sformatf("idle after %s", what));
+    model_calibrating = 1'b0;
+    model_acquiring = 1'b0;
+  endtask
+
+  // Compare one line's table with the model's entries; returns the mismatch count
+  task automatic compare_line(int table_number, int channel, int entries[TAPS], output int mismatches);
+    logic [31:0] values[$];
+    mismatches = 0;
+    read_table_entries(table_number, channel * 64, 64, values);
+    for (int k = 0; k < values.size(); k++)
+      if (values[k] !== entries[k]) begin
+        mismatches++;
+        if (mismatches <= 4 && trace_fronts)
+          $display("%s: %s entry %0d of channel %0d: %0d against %0d", stamp_text(),
+                   table_number == TABLE_LEAD ? "lead" : "trail", k, channel, values[k], entries[k]);
+      end
+    if (values.size() != 64)
+      mismatches = 64;
+  endtask
+
+  function automatic void line_entries(int table_number, int channel, output int entries[TAPS]);
+    for (int k = 0; k < TAPS; k++)
+      entries[k] = tables.read(table_number, channel * 64 + k);
+  endfunction
+
+  // Calibration from ambient hits, a dark channel ended by its time-out and by an abort, and the first frame
   task automatic run_calibration();
-    fail("calibration run not written");
+    int built[TAPS];
+    int old_entries[TAPS];
+    int mismatches;
+    int old_mismatches;
+    logic [31:0] data;
+    longint fire;
+    word_queue_t frame;
+    correction_settings_t frame_settings;
+    set_deadline_us(3500);
+    power_up();
+
+    // Walk tables for the frame after calibration, and an old lead table on the dark channel
+    for (int c = 0; c < 3; c++)
+      load_walk_table(c, 800, 1200);
+    for (int k = 0; k < TAPS; k++) begin
+      write_table(TABLE_LEAD, 2 * 64 + k, 1000 + 37 * k);
+      tables.write(TABLE_LEAD, 2 * 64 + k, 1000 + 37 * k);
+    end
+    write_register(REGISTER_PERIOD_PS, period_ps);
+    settings.period_ps = period_ps;
+    calibration_target = 1 << 10;
+
+    // Channels 0 and 1 with ambient hits: the calibration ends when their four lines are built
+    set_channel_enable(8'h03);
+    calibrate(8'h03, calibration_target + 40, 20, 0, 200, "calibration of channels 0 and 1");
+    for (int c = 0; c < 2; c++)
+      check_value(calibration_events[c], calibration_target, $sformatf("model calibration events of channel %0d", c));
+    expect_flags(32'h0, "FLAGS after a calibration that completed");
+    expect_register(REGISTER_CAL_INCOMPLETE, 32'h0, "CAL_INCOMPLETE after a calibration that completed");
+    for (int c = 0; c < 2; c++) begin
+      build_table(calibration_lead_counts[c], 10, period_ps, built);
+      tables.load_line(TABLE_LEAD, c, built);
+      compare_line(TABLE_LEAD, c, built, mismatches);
+      check_value(mismatches, 0, $sformatf("calibrated lead entries of channel %0d that differ from the model", c));
+      build_table(calibration_trail_counts[c], 10, period_ps, built);
+      tables.load_line(TABLE_TRAIL, c, built);
+      compare_line(TABLE_TRAIL, c, built, mismatches);
+      check_value(mismatches, 0, $sformatf("calibrated trail entries of channel %0d that differ from the model", c));
+    end
+    expect_valid_flags("valid flags after the calibration");
+
+    // DR-13: channel 2 dark, channel 0 done about 60 cycles before the time-out, then before an abort. Line 0 is
+    // then being built and may be finished or not written; line 1 has not begun and must keep its old table.
+    set_channel_enable(8'h05);
+    for (int e = 0; e < 2; e++) begin
+      string ending;
+      ending = (e == 0) ? "time-out" : "abort";
+      if (e == 0)
+        calibrate(8'h01, calibration_target, 13 * 1024 - 60 - 12 * (calibration_target - 1), 13, 60,
+                  "calibration with channel 2 dark, ended by its time-out");
+      else
+        calibrate(8'h01, calibration_target, 40, 0, 60, "calibration with channel 2 dark, aborted", 30);
+      expect_flags(e == 0 ? 32'h8 : 32'h10, e == 0 ? "FLAGS after the time-out" : "FLAGS after the abort");
+      read_register(REGISTER_CAL_INCOMPLETE, data);
+      check((data & 32'hFFFF_FFFE) == 32'h32,
+            $sformatf("CAL_INCOMPLETE after the %s is 0x%0h: lines 1, 4 and 5 must be flagged, line 0 may be",
+                      ending, data));
+      line_entries(TABLE_TRAIL, 0, old_entries);
+      build_table(calibration_trail_counts[0], 10, period_ps, built);
+      compare_line(TABLE_TRAIL, 0, old_entries, old_mismatches);
+      compare_line(TABLE_TRAIL, 0, built, mismatches);
+      check(old_mismatches == 0,
+            $sformatf("trail table of channel 0 written by a line whose build began after the %s: %0d entries %s",
+                      ending, old_mismatches, mismatches == 0 ? "now hold the new table" : "changed"));
+      if (mismatches == 0)
+        tables.load_line(TABLE_TRAIL, 0, built);
+      line_entries(TABLE_LEAD, 0, old_entries);
+      build_table(calibration_lead_counts[0], 10, period_ps, built);
+      compare_line(TABLE_LEAD, 0, old_entries, old_mismatches);
+      compare_line(TABLE_LEAD, 0, built, mismatches);
+      check(old_mismatches == 0 || mismatches == 0,
+            $sformatf("lead table of channel 0 half written at the %s: %0d old and %0d new entries differ",
+                      ending, old_mismatches, mismatches));
+      check(data[0] == (old_mismatches == 0 && mismatches != 0), "CAL_INCOMPLETE bit 0 against the lead table");
+      if (mismatches == 0)
+        tables.load_line(TABLE_LEAD, 0, built);
+      line_entries(TABLE_LEAD, 2, old_entries);
+      compare_line(TABLE_LEAD, 2, old_entries, mismatches);
+      check_value(mismatches, 0, "lead entries of the dark channel changed by the calibration");
+    end
+
+    // DR-13: the dark channel alone, ended by an abort
+    set_channel_enable(8'h04);
+    calibrate(8'h00, 0, 0, 0, 20, "calibration of the dark channel, aborted", 2000);
+    expect_flags(32'h10, "FLAGS after the calibration abort");
+    expect_register(REGISTER_CAL_INCOMPLETE, 32'h0000_0030, "CAL_INCOMPLETE after the abort");
+    expect_valid_flags("valid flags after the abort");
+
+    // Hits after the end of calibration are not counted anywhere
+    ambient_hits(8'h03, 40, core_edge_count + 20);
+    wait_cycles(600);
+
+    // DR-4: the first frame after calibration holds only its own returns
+    $display("%s: first frame after calibration", stamp_text());
+    frame_settings = reset_settings();
+    frame_settings.period_ps = period_ps;
+    frame_settings.walk_base = 800;
+    frame_settings.walk_shift = 10;
+    frame_settings.bin_shift = 6;
+    set_settings(frame_settings);
+    set_channel_enable(8'h03);
+    write_register(REGISTER_LASER, 32'h0000_0401);
+    write_register(REGISTER_SHOTS_PER_FRAME, 2);
+    set_range(60);
+    start_frame();
+    for (int s = 0; s < 2; s++) begin
+      fire_shot(fire);
+      for (int c = 0; c < 2; c++) begin
+        pulse(c, edge_time_ps(fire + 4) + random_phase_ps(), 2000 + $urandom_range(0, 15000));
+        pulse(c, edge_time_ps(fire + 16) + random_phase_ps(), 2000 + $urandom_range(0, 15000));
+        pulse(c, edge_time_ps(fire + 30) + random_phase_ps(), 2000 + $urandom_range(0, 15000));
+      end
+      wait_until_ps(edge_time_ps(fire + range_cycles + 6));
+    end
+    check_histogram_frame(2, 1'b0, "first frame after calibration", frame);
   endtask
 
+  // Correction arithmetic with random tables and settings
+  task automatic run_correction();
+    longint fire;
+    longint straddle_lead;
+    word_queue_t frame;
+    correction_settings_t frame_settings;
+    int widths[3];
+    set_deadline_us(3000);
+    power_up();
+
+    // Random line and walk tables on three channels
+    $display("%s: random tables", stamp_text());
+    for (int c = 0; c < 3; c++) begin
+      for (int t = TABLE_LEAD; t <= TABLE_TRAIL; t++)
+        for (int k = 0; k < TAPS; k++) begin
+          int value;
+          value = $urandom_range(0, 14000);
+          if (k == 20 && c == 2)
+            value = 65535;
+          if (k == 25 && c == 1)
+            value = 0;
+          write_table(t, c * 64 + k, value);
+          tables.write(t, c * 64 + k, value);
+        end
+      for (int b = 0; b < 32; b++) begin
+        logic [31:0] entry;
+        entry = $urandom();
+        if (b == 0)
+          entry = 32'h7FFF_8000;
+        if (b == 31)
+          entry = 32'h8000_7FFF;
+        write_table(TABLE_WALK, c * 32 + b, entry);
+        tables.write(TABLE_WALK, c * 32 + b, entry);
+      end
+    end
+    set_channel_enable(8'h07);
+    write_register(REGISTER_LASER, 32'h0000_0301);
+
+    // Two frames: wide bins with large walk and offsets, then 16 ps bins
+    for (int f = 0; f < 2; f++) begin
+      frame_settings = reset_settings();
+      if (f == 0) begin
+        frame_settings.period_ps = 8000 + $urandom_range(0, 1000);
+        frame_settings.walk_base = 3000;
+        frame_settings.walk_shift = 9;
+        frame_settings.laser_offset_ps = -25000;
+        frame_settings.window_start = -40000;
+        frame_settings.bin_shift = 10;
+      end else begin
+        frame_settings.period_ps = period_ps;
+        frame_settings.walk_base = -6000;
+        frame_settings.walk_shift = 11;
+        frame_settings.laser_offset_ps = 3000;
+        frame_settings.window_start = 8 * period_ps - 5000;
+        frame_settings.bin_shift = 4;
+        for (int c = 0; c < 3; c++)
+          for (int b = 0; b < 32; b++) begin
+            logic [31:0] entry;
+            entry = {16'($urandom_range(0, 4000) - 2000), 16'($urandom_range(0, 4000) - 2000)};
+            write_table(TABLE_WALK, c * 32 + b, entry);
+            tables.write(TABLE_WALK, c * 32 + b, entry);
+          end
+      end
+      $display("%s: frame %0d: period %0d, walk base %0d shift %0d, laser offset %0d, window %0d, bin shift %0d",
+               stamp_text(), f, frame_settings.period_ps, frame_settings.walk_base, frame_settings.walk_shift,
+               frame_settings.laser_offset_ps, frame_settings.window_start, frame_settings.bin_shift);
+      set_settings(frame_settings);
+      write_register(REGISTER_SHOTS_PER_FRAME, 5);
+      set_range(f == 0 ? 90 : 30);
+      start_frame();
+      for (int s = 0; s < 5; s++) begin
+        fire_shot(fire);
+
+        // Widths below walk_base, inside the 32 walk bins and beyond them
+        for (int c = 0; c < 3; c++) begin
+          widths = '{1000 + $urandom_range(0, 1800), 3200 + $urandom_range(0, 15000), 25000 + $urandom_range(0, 45000)};
+          if (f == 1)
+            widths[2] = 70000 + $urandom_range(0, 10000);
+          pulse(c, edge_time_ps(fire + (f == 0 ? 3 + c : 8)) + random_phase_ps(), widths[(s + c) % 3]);
+          if (f == 0) begin
+            pulse(c, edge_time_ps(fire + 20 + c) + random_phase_ps(), widths[(s + c + 1) % 3]);
+            pulse(c, edge_time_ps(fire + 40 + c) + random_phase_ps(), widths[(s + c + 2) % 3]);
+          end
+        end
+
+        // DR-10: a lead near the end of this window and its trail after the next laser fire
+        if (s == 1 || s == 3) begin
+          straddle_lead = edge_time_ps(fire + range_cycles - 3) + random_phase_ps();
+          schedule_edge(0, straddle_lead, 1'b1);
+          wait_until_ps(edge_time_ps(fire + range_cycles + 1));
+          fire_shot(fire);
+          schedule_edge(0, edge_time_ps(fire + 4) + random_phase_ps(), 1'b0);
+          s++;
+        end
+        wait_until_ps(edge_time_ps(fire + range_cycles + 6));
+      end
+      check_histogram_frame(5, 1'b0, $sformatf("correction frame %0d", f), frame);
+      $display("%s: %0d counted, %0d out of range", stamp_text(), frame_events(frame), frame_counter_sum(frame, 3));
+      check(frame_counter_sum(frame, 3) > 0 && frame_events(frame) > 0, "frame has no returns in or out of range");
+    end
+  endtask
+
+  // Same-bin increments, saturation, a bin across a frame boundary, and the first frame after a calibration
+  task automatic run_histogram();
+    longint fire;
+    longint start;
+    longint train_period;
+    word_queue_t frame;
+    correction_settings_t frame_settings;
+    int train_pulses[2];
+    set_deadline_us(4000);
+    power_up();
+    load_channels(8'h03, 0, 0);
+
+    // DR-4: a calibration that counts ambient hits into bins 0 to 127 and is aborted
+    $display("%s: aborted calibration with ambient hits", stamp_text());
+    write_register(REGISTER_PERIOD_PS, period_ps);
+    set_channel_enable(8'h03);
+    write_register(REGISTER_CAL_CONTROL, 32'h0000_000A);
+    write_register(REGISTER_CONTROL, 32'h1);
+    wait_status(32'h04, 32'h04, 10, "calibration start");
+    ambient_hits(8'h03, 150, core_edge_count + 20);
+    wait_cycles(150 * 12 + 100);
+    write_register(REGISTER_CONTROL, 32'h2);
+    wait_status(32'h1F, 32'h01, 20, "idle after the abort");
+    expect_register(REGISTER_CAL_INCOMPLETE, 32'h0000_000F, "CAL_INCOMPLETE after the abort");
+
+    // Frame 1: every return of a channel in bin 0, so consecutive increments always meet one bin
+    frame_settings = reset_settings();
+    frame_settings.period_ps = period_ps;
+    frame_settings.bin_shift = 30;
+    set_settings(frame_settings);
+    write_register(REGISTER_LASER, 32'h0000_0401);
+    write_register(REGISTER_SHOTS_PER_FRAME, 2);
+    set_range(36000);
+    start_frame();
+
+    // DR-5: pairs of returns whose events are one and two cycles apart, on channel 0
+    $display("%s: same-bin increments one and two cycles apart", stamp_text());
+    fire_shot(fire);
+    for (int i = 0; i < 24; i++) begin
+      start = edge_time_ps(fire + 10 + 24 * i) + random_phase_ps();
+      pulse(0, start, 2000);
+      pulse(0, start + (i % 2 == 0 ? 9000 : 17600) + $urandom_range(0, 300), 2000);
+    end
+
+    // Saturation: trains of one pulse every 1.05 cycles on channel 1, in both windows of the frame
+    $display("%s: saturating bin 0 of bank 1", stamp_text());
+    train_period = (period_ps * 105) / 100;
+    for (int s = 0; s < 2; s++) begin
+      if (s == 1) begin
+        wait_until_ps(edge_time_ps(fire + range_cycles + 2));
+        fire_shot(fire);
+      end
+      start = edge_time_ps(fire + (s == 0 ? 620 : 20)) + 300;
+      train_pulses[s] = ((range_cycles - 700) * period_ps) / train_period;
+      pulse_train(1, start, train_period, train_period / 2, train_pulses[s]);
+      wait_until_ps(start + longint'(train_pulses[s]) * train_period + 50_000);
+    end
+    check(expected.counts[1][0] == 65535, $sformatf("the model's bank 1 bin 0 holds %0d", expected.counts[1][0]));
+    $display("%s: %0d returns in bank 1, bank 0 holds %0d", stamp_text(), events_pushed[1], expected.counts[0][0]);
+
+    // Last returns of frame 1 into bank 0 bin 0, just before the window closes
+    pulse(0, edge_time_ps(fire + range_cycles - 30) + random_phase_ps(), 3000);
+    pulse(0, edge_time_ps(fire + range_cycles - 12) + random_phase_ps(), 3000);
+    wait_until_ps(edge_time_ps(fire + range_cycles + 4));
+    check_histogram_frame(2, 1'b0, "frame with a saturated bin", frame);
+    check_value(frame[HEADER_WORDS + BINS], 65535, "saturated count of bank 1 bin 0");
+
+    // Frame 2: its first return lands in the bin that ended frame 1
+    $display("%s: first return of the next frame in the same bin", stamp_text());
+    write_register(REGISTER_SHOTS_PER_FRAME, 1);
+    set_range(40);
+    start_frame();
+    fire_shot(fire);
+    pulse(0, edge_time_ps(fire + 3) + random_phase_ps(), 3000);
+    pulse(1, edge_time_ps(fire + 3) + random_phase_ps(), 3000);
+    wait_until_ps(edge_time_ps(fire + range_cycles + 4));
+    check_histogram_frame(1, 1'b0, "frame after the saturated frame", frame);
+    check_value(frame[HEADER_WORDS], 1, "bank 0 bin 0 in the frame after");
+  endtask
+
+  // Uplink frames against the model, and a corrupted frame that the receiver rejects
+  task automatic run_uplink();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [7:0] status;
+    longint fire;
+    longint edges_before;
+    longint time_before;
+    word_queue_t frame;
+    word_queue_t corrupted;
+    correction_settings_t frame_settings;
+    set_deadline_us(1500);
+    power_up();
+    load_channels(8'h01);
+
+    // Readback frames of each source, word for word
+    $display("%s: readback frames", stamp_text());
+    expect_register(REGISTER_ID, CHIP_ID, "ID");
+    check(same_words(last_readback_words, readback_frame(8'h00, 8'h00, 16'h0000, CHIP_ID)), "ID readback frame");
+    value = $urandom();
+    write_register(REGISTER_LASER_OFFSET_PS, value);
+    expect_register(REGISTER_LASER_OFFSET_PS, value, "LASER_OFFSET_PS");
+    check(same_words(last_readback_words, readback_frame(8'h00, 8'h00, 16'h000A, value)), "register readback frame");
+    expect_register(8'h77, 32'h0, "unlisted register");
+    check(same_words(last_readback_words, readback_frame(8'h00, 8'h00, 16'h0077, 32'h0)), "unlisted readback frame");
+    for (int t = TABLE_LEAD; t <= TABLE_WALK; t++) begin
+      logic [15:0] index;
+      index = (t == TABLE_WALK) ? 16'h0011 : 16'h0023;
+      read_table(t, index, data, status);
+      check_value(data, tables.read(t, index), $sformatf("table %0d entry %0d", t, index));
+      check(same_words(last_readback_words, readback_frame(t + 1, 8'h00, index, tables.read(t, index))),
+            $sformatf("readback frame of table %0d", t));
+    end
+    write_register(REGISTER_LASER_OFFSET_PS, 32'h0);
+
+    // Histogram frame with returns; reads sent during its readout answer after it
+    $display("%s: histogram frame", stamp_text());
+    frame_settings = reset_settings();
+    frame_settings.period_ps = period_ps;
+    frame_settings.walk_base = 1000;
+    frame_settings.walk_shift = 10;
+    frame_settings.bin_shift = 8;
+    set_settings(frame_settings);
+    set_channel_enable(8'h01);
+    write_register(REGISTER_LASER, 32'h0000_0401);
+    write_register(REGISTER_SHOTS_PER_FRAME, 1);
+    set_range(120);
+    start_frame();
+    fire_shot(fire);
+    for (int i = 0; i < 12; i++)
+      pulse(0, edge_time_ps(fire + 3 + 9 * i) + random_phase_ps(), 2000 + $urandom_range(0, 40000));
+    read_table(TABLE_LEAD, 16'h0007, data, status);
+    check_value(status, 1, "status of a table read during a frame");
+    check(same_words(last_readback_words, readback_frame(8'h01, 8'h01, 16'h0007, 32'h0)), "refused readback frame");
+    for (int i = 0; i < 2000 && frame_done !== 1'b1; i++)
+      wait_cycles(1);
+    check(frame_done === 1'b1, "frame_done does not rise");
+    edges_before = ul_clk_edges;
+    time_before = now_ps();
+    #2000;
+    send_packet(register_read_packet(REGISTER_ID));
+    send_packet(register_read_packet(REGISTER_CHANNEL_ENABLE));
+    check_histogram_frame(1, 1'b0, "histogram frame", frame);
+    check_value(((now_ps() - time_before) / (ul_clk_edges - edges_before) + 500) / 1000, link_period_ps / 1000,
+                "ul_clk period in ns");
+    #3000;
+    check_value(readbacks.size(), 2, "readbacks of reads sent during the readout");
+    if (readbacks.size() == 2) begin
+      check_value(readbacks[0].address, REGISTER_ID, "first readback after the frame");
+      check_value(readbacks[1].data, 32'h01, "second readback after the frame");
+    end
+    readbacks.delete();
+
+    // DR-11: one and two flipped bits fail the CRC-32, the received frame passes
+    check(frame_intact(frame), "the received histogram frame fails the receiver's check");
+    corrupted = frame;
+    corrupted[1000] = corrupted[1000] ^ 16'h0020;
+    check(!frame_intact(corrupted), "a histogram frame with one flipped bit passes the receiver's check");
+    corrupted = frame;
+    corrupted[10] = corrupted[10] ^ 16'h0001;
+    corrupted[3000] = corrupted[3000] ^ 16'h8000;
+    check(!frame_intact(corrupted), "a histogram frame with two flipped bits passes the receiver's check");
+    corrupted = frame;
+    corrupted[HISTOGRAM_WORDS - 1] = corrupted[HISTOGRAM_WORDS - 1] ^ 16'h0100;
+    check(!frame_intact(corrupted), "a histogram frame with a flipped CRC bit passes the receiver's check");
+    corrupted = last_readback_words;
+    corrupted[3] = corrupted[3] ^ 16'h0400;
+    check(!frame_intact(corrupted), "a readback frame with one flipped bit passes the receiver's check");
+    corrupted = frame;
+    void'(corrupted.pop_back());
+    check(!frame_intact(corrupted), "a histogram frame one word short passes the receiver's check");
+    check_value(unstable_halves, 0, "uplink half-periods with a change away from the ul_clk edge");
+  endtask
+
+  // Stop and restart the clocks; a stopped clock stays low
+  task automatic stop_core_clock();
+    core_clock_enable = 1'b0;
+    #(real'(2 * period_ps) / 1000.0);
+  endtask
+
+  task automatic start_core_clock();
+    core_clock_enable = 1'b1;
+  endtask
+
+  task automatic stop_link_clock();
+    link_clock_enable = 1'b0;
+    #40;
+  endtask
+
+  // Reset values after a reset, read while the sweep may still run; a packet that starts within 100 ns of the
+  // rise of rst_n may be dropped, so the first read waits
+  task automatic expect_reset_state(string what);
+    #150;
+    for (int a = 0; a <= 'h11; a++)
+      if (a == REGISTER_STATUS)
+        expect_register_bits(a, 32'hFFFFFFEE, 32'h0, $sformatf("STATUS %s", what));
+      else
+        expect_register(a, reset_value(a), $sformatf("register 0x%02h %s", a, what));
+  endtask
+
+  // Random traffic: a frame taking shots, hits, register writes and reads in flight
+  task automatic random_traffic(int packets);
+    longint fire;
+    set_channel_enable(8'h00);
+    write_register(REGISTER_LASER, 32'h0000_0401);
+    write_register(REGISTER_SHOTS_PER_FRAME, 5);
+    send_packet(frame_start_packet());
+    for (int i = 0; i < packets; i++) begin
+      case ($urandom_range(0, 3))
+        0: send_packet(register_write_packet($urandom_range(REGISTER_CHANNEL_ENABLE, REGISTER_CAL_CONTROL),
+                                             $urandom()));
+        1: send_packet(register_read_packet($urandom_range(0, 'h11)));
+        2: send_packet(table_write_packet($urandom_range(0, 2), $urandom(), $urandom()));
+        default: begin
+          wait_mid_cycle();
+          shot_sync = ~shot_sync;
+        end
+      endcase
+      for (int c = 0; c < CHANNELS; c++)
+        pulse(c, edge_time_ps(core_edge_count + 5 + $urandom_range(0, 20)) + random_phase_ps(), 4000);
+    end
+  endtask
+
+  // Resets of each domain alone and together, in mid-traffic and at the minimum length
   task automatic run_resets();
-    fail("resets run not written");
+    logic [31:0] data;
+    word_queue_t frame;
+    int words_before;
+    int received_before;
+    set_deadline_us(2500);
+    power_up();
+
+    // A whole frame first, so that a frame number that survives a reset shows
+    $display("%s: a frame before the resets", stamp_text());
+    set_channel_enable(8'h00);
+    write_register(REGISTER_SHOTS_PER_FRAME, 0);
+    send_packet(frame_start_packet());
+    check_histogram_frame(0, 1'b0, "frame before the resets", frame);
+
+    // Link domain alone in reset, in the middle of a readback
+    $display("%s: link domain alone in reset", stamp_text());
+    send_packet(register_read_packet(REGISTER_ID));
+    wait (ul_frame === 1'b1);
+    #30;
+    stop_link_clock();
+    reset_chip();
+    words_before = ul_clk_edges;
+    wait_cycles(600);
+    check(frame_done === 1'b0 && laser_en === 1'b0 && laser_fire === 1'b0,
+          "core outputs not low after a reset with the link domain held");
+    check(ul_frame !== 1'b1 && ul_clk_edges == words_before, "uplink active while the link domain is held in reset");
+
+    // First link cycle after the link reset ends: the packet is executed whole or dropped whole, uncounted
+    link_clock_enable = 1'b1;
+    repeat (2) @(posedge dl_clk);
+    send_packet(register_write_packet(REGISTER_RANGE_CYCLES, 32'h0000_0123));
+    read_register(REGISTER_RANGE_CYCLES, data);
+    check(data == 32'h123 || data == reset_value(REGISTER_RANGE_CYCLES),
+          $sformatf("RANGE_CYCLES after a write in the first link cycle: 0x%0h", data));
+    expect_register(REGISTER_LINK_ERRORS, 32'h0, "LINK_ERRORS after the link reset");
+    expect_register(REGISTER_ID, CHIP_ID, "ID after the link reset");
+
+    // Core domain alone in reset, in mid-traffic
+    $display("%s: core domain alone in reset", stamp_text());
+    random_traffic(6);
+    stop_core_clock();
+    reset_chip();
+    #200;
+    check(frame_done === 1'b0 && laser_en === 1'b0 && laser_fire === 1'b0,
+          "core outputs not low while the core domain is in reset");
+    readbacks.delete();
+    received_before = frames_received;
+    send_packet(register_write_packet(REGISTER_CHANNEL_ENABLE, 32'h12));
+    send_packet(register_read_packet(REGISTER_ID));
+    packet_with_bad_crc();
+    #2000;
+    check_value(frames_received - received_before, 0, "uplink frames while the core domain is in reset");
+    pulse(2, now_ps() + 30_000, 5000);
+    start_core_clock();
+
+    // First core cycle after the core reset ends: a shot edge and a write meet the core leaving reset
+    repeat (2) @(posedge core_clk);
+    wait_until_ps(core_edge_ps + period_ps / 2);
+    shot_sync = ~shot_sync;
+    send_packet(register_write_packet(REGISTER_SHOTS_PER_FRAME, 32'h0000_0009));
+    shot_sync = 1'b0;
+    read_register(REGISTER_SHOTS_PER_FRAME, data);
+    check(data == 32'h9 || data == 32'h1, $sformatf("SHOTS_PER_FRAME after a write as the core leaves reset: 0x%0h",
+                                                   data));
+    write_register(REGISTER_SHOTS_PER_FRAME, 32'h1);
+    expect_reset_state("after the core reset");
+
+    // Minimum-length reset of both domains at random points of traffic
+    for (int i = 0; i < 3; i++) begin
+      $display("%s: minimum-length reset %0d at a random point of traffic", stamp_text(), i);
+      random_traffic(4 + $urandom_range(0, 4));
+      #($urandom_range(0, 3000));
+      reset_chip(100_000);
+      expect_reset_state("after a minimum-length reset");
+    end
+
+    // Minimum-length reset with one clock stopped
+    $display("%s: minimum-length reset of the link domain alone", stamp_text());
+    random_traffic(3);
+    stop_link_clock();
+    reset_chip(100_000);
+    #3000;
+    link_clock_enable = 1'b1;
+    #200;
+    expect_reset_state("after a minimum-length reset with dl_clk stopped");
+    $display("%s: minimum-length reset of the core domain alone", stamp_text());
+    random_traffic(3);
+    stop_core_clock();
+    reset_chip(100_000);
+    #1000;
+    send_packet(register_write_packet(REGISTER_CHANNEL_ENABLE, 32'h34));
+    start_core_clock();
+    #200;
+    expect_reset_state("after a minimum-length reset with core_clk stopped");
+
+    // The frame number starts again at 0
+    wait_status(32'h1F, 32'h01, 20, "idle after the resets");
+    set_channel_enable(8'h00);
+    write_register(REGISTER_SHOTS_PER_FRAME, 0);
+    send_packet(frame_start_packet());
+    check_histogram_frame(0, 1'b0, "first frame after the resets", frame);
   endtask
 
+  task automatic packet_with_bad_crc();
+    byte_queue_t packet;
+    packet = register_write_packet(REGISTER_LASER, 32'h1);
+    packet[6] = packet[6] ^ 8'h80;
+    send_packet(packet);
+  endtask
+
+  // Resets in each cycle of a transfer between the clocks, and the partner-in-reset rule
   task automatic run_crossing();
-    fail("crossing run not written");
-  endtask
+    logic [31:0] data;
+    int received_before;
+    int words_before;
+    set_deadline_us(2000);
+    power_up();
 
+    // A downlink packet: reset in each core cycle from its last nibble until it has been executed
+    $display("%s: reset during a downlink packet crossing", stamp_text());
+    for (int i = 0; i < 16; i++) begin
+      fork
+        send_packet(i % 2 == 0 ? register_write_packet(REGISTER_CHANNEL_ENABLE, 32'h40 + i)
+                               : register_read_packet(REGISTER_CHANNEL_ENABLE));
+        begin
+          @(negedge dl_frame);
+          repeat (i) @(posedge core_clk);
+          reset_chip(100_000);
+        end
+      join
+      #200;
+      readbacks.delete();
+      expect_register(REGISTER_CHANNEL_ENABLE, 32'hFF, $sformatf("CHANNEL_ENABLE after a reset %0d cycles into a write", i));
+      expect_register(REGISTER_LINK_ERRORS, 32'h0, "LINK_ERRORS after a reset during a packet");
+    end
+
+    // An uplink readback: reset in each core cycle from the read's last nibble to the end of the frame
+    $display("%s: reset during an uplink readback", stamp_text());
+    for (int i = 0; i < 40; i++) begin
+      received_before = frames_received;
+      fork
+        send_packet(register_read_packet(REGISTER_ID));
+        begin
+          @(negedge dl_frame);
+          repeat (i) @(posedge core_clk);
+          reset_chip(100_000);
+        end
+      join
+      #300;
+      check(frames_received - received_before <= 1, "more than one frame for one read");
+      readbacks.delete();
+      expect_register(REGISTER_ID, CHIP_ID, $sformatf("ID read after a reset %0d cycles into a readback", i));
+      check(same_words(last_readback_words, readback_frame(8'h00, 8'h00, 16'h0000, CHIP_ID)),
+            $sformatf("readback frame after a reset %0d cycles into a readback", i));
+      check_value(readbacks.size(), 0, "readbacks left after the reset");
+    end
+    $display("%s: %0d frames cut short by a reset", stamp_text(), cut_frames);
+    check(cut_frames > 0, "no readback was cut by a reset");
+
+    // Partner in reset: the link domain drops packets, uncounted, while the core domain is in reset
+    $display("%s: packets while the core domain is in reset", stamp_text());
+    stop_core_clock();
+    reset_chip(200_000);
+    received_before = frames_received;
+    send_packet(register_write_packet(REGISTER_CHANNEL_ENABLE, 32'h21));
+    packet_with_bad_crc();
+    send_packet(register_read_packet(REGISTER_ID));
+    send_packet(seal('{8'h09}));
+    #3000;
+    check(ul_frame !== 1'b1 && frames_received == received_before, "uplink frame while the core domain is in reset");
+    start_core_clock();
+    wait_cycles(20);
+    expect_register(REGISTER_LINK_ERRORS, 32'h0, "LINK_ERRORS after packets during the core reset");
+    expect_register(REGISTER_CHANNEL_ENABLE, 32'hFF, "CHANNEL_ENABLE after a write during the core reset");
+
+    // Partner in reset: no uplink word leaves while the link domain is in reset
+    $display("%s: core running while the link domain is in reset", stamp_text());
+    stop_link_clock();
+    reset_chip(200_000);
+    words_before = words_received;
+    wait_cycles(800);
+    check(ul_frame !== 1'b1, "ul_frame high while the link domain is in reset");
+    link_clock_enable = 1'b1;
+    #2000;
+    check_value(words_received - words_before, 0, "uplink words after the link domain left reset");
+    expect_register(REGISTER_ID, CHIP_ID, "ID after the link reset");
+    expect_register(REGISTER_LINK_ERRORS, 32'h0, "LINK_ERRORS after the link reset");
+  endtask
 
   // Fronts at many phases of the sampling clock, at one corner of the tap delay
   task automatic run_line();
@@ -1321,17 +2236,7 @@ module tdc_chip_bench;
              leads_reported[0], trails_reported[0], leads_reported[1], trails_reported[1]);
   endtask
 
-  task automatic run_correction();
-    fail("correction run not written");
-  endtask
 
-  task automatic run_histogram();
-    fail("histogram run not written");
-  endtask
-
-  task automatic run_uplink();
-    fail("uplink run not written");
-  endtask
 
 
   // One process a run

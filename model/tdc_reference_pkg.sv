@@ -492,6 +492,22 @@ package tdc_reference_pkg;
     return int'(bin);
   endfunction
 
+  // Walk bin before the clamp: -1 below walk_base, 32 beyond bin 31
+  function automatic int walk_position(event_t value, int channel, table_model tables,
+                                       correction_settings_t settings);
+    longint lead_t;
+    longint trail_t;
+    longint d;
+    lead_t = tables.lead[channel * 64 + value.lead_fine] & 16'hFFFF;
+    trail_t = tables.trail[channel * 64 + value.trail_fine] & 16'hFFFF;
+    d = longint'(value.width_cycles) * settings.period_ps + lead_t - trail_t - settings.walk_base;
+    if (d < 0)
+      return -1;
+    if ((d >>> settings.walk_shift) > 31)
+      return 32;
+    return int'(d >>> settings.walk_shift);
+  endfunction
+
   // Calibration table of one line from its 64 code counts
   function automatic void build_table(int counts[TAPS], int log2_hits, longint period_ps, output int entries[TAPS]);
     longint cumulative;

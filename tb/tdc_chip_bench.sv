@@ -52,9 +52,10 @@ module tdc_chip_bench;
   longint link_period_ps = 20000;
   bit settings_ready = 1'b0;
 
-  // Check results
+  // Check results and the watchdog's deadline
   int error_count = 0;
   int check_count = 0;
+  longint deadline_ps = 64'd10_000_000_000;
 
   // Time in ps; $realtime goes through a variable, because the simulator reads it as whole ns inside a
   // cast or conversion
@@ -69,10 +70,6 @@ module tdc_chip_bench;
     delta = target - now_ps();
     if (delta > 0)
       #(real'(delta) / 1000.0);
-  endtask
-
-  task automatic wait_ns(real delay);
-    #(delay);
   endtask
 
   function automatic string stamp_text();
@@ -115,8 +112,6 @@ module tdc_chip_bench;
   endtask
 
   // Watchdog
-  longint deadline_ps = 64'd10_000_000_000;
-
   initial begin : watchdog
     forever begin
       #1000;
@@ -186,9 +181,6 @@ module tdc_chip_bench;
   end
 
   // Downlink driver
-  bit downlink_busy = 1'b0;
-  int packets_sent = 0;
-
   function automatic real launch_delay();
     return real'($urandom_range(1000, 4500)) / 1000.0;
   endfunction
@@ -223,7 +215,7 @@ module tdc_chip_bench;
 
   // Host process: one downlink transfer at a time, and the readback that it asks for
   logic [3:0] host_nibbles[$];
-  int host_gap = 2;
+  int host_gap = 1;
   bit host_wants_readback = 1'b0;
   int host_requests = 0;
   int host_completed = 0;
@@ -247,22 +239,21 @@ module tdc_chip_bench;
     wait (host_completed == host_requests);
   endtask
 
-  task automatic send_nibbles(logic [3:0] nibbles[$], int gap_cycles = 2);
+  // A gap of one more rising edge leaves dl_frame low for two dl_clk cycles, the shortest gap allowed
+  task automatic send_nibbles(logic [3:0] nibbles[$], int gap_cycles = 1);
     host_transfer(nibbles, gap_cycles, 1'b0);
   endtask
 
   task automatic send_packet(byte_queue_t bytes);
     logic [3:0] nibbles[$];
     append_nibbles(nibbles, bytes);
-    packets_sent++;
-    host_transfer(nibbles, 2, 1'b0);
+    host_transfer(nibbles, 1, 1'b0);
   endtask
 
   task automatic request_packet(byte_queue_t bytes);
     logic [3:0] nibbles[$];
     append_nibbles(nibbles, bytes);
-    packets_sent++;
-    host_transfer(nibbles, 2, 1'b1);
+    host_transfer(nibbles, 1, 1'b1);
   endtask
 
   initial begin : host_process
@@ -284,12 +275,10 @@ module tdc_chip_bench;
   int words_received = 0;
   int frames_received = 0;
   int cut_frames = 0;
-  bit receiver_strict = 1'b1;
 
   readback_t readbacks[$];
   word_queue_t histogram_frames[$];
   word_queue_t last_readback_words;
-  longint last_histogram_end_ps = 0;
 
   bit receiver_enabled = 1'b0;
   bit word_cut = 1'b0;
@@ -341,7 +330,7 @@ module tdc_chip_bench;
     if (high_seen && receiver_enabled) begin
       if (high_frame === 1'b1 && low_frame === 1'b1)
         take_word({high_byte, low_byte});
-      else if (high_frame !== low_frame && receiver_strict && !word_cut)
+      else if (high_frame !== low_frame && !word_cut)
         fail("ul_frame changed inside a word");
     end
     high_seen = 1'b0;
@@ -355,8 +344,7 @@ module tdc_chip_bench;
       else if (word == READBACK_HEADER)
         receive_length = READBACK_WORDS;
       else begin
-        if (receiver_strict)
-          fail($sformatf("uplink frame starts with 0x%04h", word));
+        fail($sformatf("uplink frame starts with 0x%04h", word));
         return;
       end
     end
@@ -370,8 +358,7 @@ module tdc_chip_bench;
     intact = frame_intact(receive_words);
     frames_received++;
     if (!intact) begin
-      if (receiver_strict)
-        fail($sformatf("uplink frame of type 0x%04h fails its CRC-32", receive_words[0]));
+      fail($sformatf("uplink frame of type 0x%04h fails its CRC-32", receive_words[0]));
       cut_frames++;
     end else if (receive_words[0] == READBACK_HEADER) begin
       readback_t value;
@@ -383,7 +370,6 @@ module tdc_chip_bench;
       last_readback_words = receive_words;
     end else begin
       histogram_frames.push_back(receive_words);
-      last_histogram_end_ps = now_ps();
     end
     receive_words.delete();
   endfunction
@@ -510,14 +496,14 @@ module tdc_chip_bench;
   int events_pushed[CHANNELS];
   int leads_reported[CHANNELS];
   int trails_reported[CHANNELS];
-  int last_lead_code[CHANNELS];
-  int last_trail_code[CHANNELS];
-  longint last_lead_edge[CHANNELS];
-  longint last_trail_edge[CHANNELS];
   bit frame_done_before = 1'b0;
-  longint frame_done_rise_ps = 0;
   longint frame_done_rise_edge = 0;
   bit trace_fronts = 1'b0;
+
+  // Events by walk position: below walk_base, inside the 32 bins, beyond bin 31
+  int walk_below = 0;
+  int walk_inside = 0;
+  int walk_beyond = 0;
 
   // Bins that a lossy train may fill; events counted while marking is on set them
   bit loss_marking = 1'b0;
@@ -557,8 +543,17 @@ module tdc_chip_bench;
         calibration_lead_counts[channel][value.lead_fine]++;
         calibration_trail_counts[channel][value.trail_fine]++;
       end
-    end else
+    end else begin
+      int position;
+      position = walk_position(value, channel, tables, settings);
+      if (position < 0)
+        walk_below++;
+      else if (position > 31)
+        walk_beyond++;
+      else
+        walk_inside++;
       expected.count_event(value, channel, tables, settings);
+    end
   endfunction
 
   // Model of the sampling edge just passed, run 1 ps before the next one
@@ -581,7 +576,6 @@ module tdc_chip_bench;
     laser_fire_before = (laser_fire === 1'b1);
 
     if (frame_done === 1'b1 && !frame_done_before) begin
-      frame_done_rise_ps = core_edge_ps;
       frame_done_rise_edge = stamp;
     end
     frame_done_before = (frame_done === 1'b1);
@@ -604,13 +598,9 @@ module tdc_chip_bench;
       end
       if (lead.valid) begin
         leads_reported[c]++;
-        last_lead_code[c] = lead.code;
-        last_lead_edge[c] = stamp;
       end
       if (trail.valid) begin
         trails_reported[c]++;
-        last_trail_code[c] = trail.code;
-        last_trail_edge[c] = stamp;
       end
       if (trace_fronts && (lead.valid || trail.valid))
         $display("%s: channel %0d edge %0d lead %0d/%0d trail %0d/%0d", stamp_text(), c, stamp, lead.valid,
@@ -828,15 +818,12 @@ module tdc_chip_bench;
   endtask
 
   // Frames
-  int shots_in_frame = 0;
-
   task automatic start_frame();
     send_packet(frame_start_packet());
     wait_status(32'h02, 32'h02, 20, "frame start");
     for (int c = 0; c < CHANNELS; c++)
       frontend[c].clear_counters();
     expected.clear();
-    shots_in_frame = 0;
     model_acquiring = 1'b1;
   endtask
 
@@ -1713,10 +1700,13 @@ module tdc_chip_bench;
                stamp_text(), f, frame_settings.period_ps, frame_settings.walk_base, frame_settings.walk_shift,
                frame_settings.laser_offset_ps, frame_settings.window_start, frame_settings.bin_shift);
       set_settings(frame_settings);
-      write_register(REGISTER_SHOTS_PER_FRAME, 5);
+      write_register(REGISTER_SHOTS_PER_FRAME, f == 0 ? 5 : 9);
       set_range(f == 0 ? 90 : 30);
+      walk_below = 0;
+      walk_inside = 0;
+      walk_beyond = 0;
       start_frame();
-      for (int s = 0; s < 5; s++) begin
+      for (int s = 0; s < (f == 0 ? 5 : 9); s++) begin
         fire_shot(fire);
 
         // Widths below walk_base, inside the 32 walk bins and beyond them
@@ -1732,7 +1722,7 @@ module tdc_chip_bench;
         end
 
         // DR-10: a lead near the end of this window and its trail after the next laser fire
-        if (s == 1 || s == 3) begin
+        if (s == 1 || s == 5) begin
           straddle_lead = edge_time_ps(fire + range_cycles - 3) + random_phase_ps();
           schedule_edge(0, straddle_lead, 1'b1);
           wait_until_ps(edge_time_ps(fire + range_cycles + 1));
@@ -1742,9 +1732,12 @@ module tdc_chip_bench;
         end
         wait_until_ps(edge_time_ps(fire + range_cycles + 6));
       end
-      check_histogram_frame(5, 1'b0, $sformatf("correction frame %0d", f), frame);
-      $display("%s: %0d counted, %0d out of range", stamp_text(), frame_events(frame), frame_counter_sum(frame, 3));
+      check_histogram_frame(f == 0 ? 5 : 9, 1'b0, $sformatf("correction frame %0d", f), frame);
+      $display("%s: %0d counted, %0d out of range; walk %0d below walk_base, %0d inside, %0d beyond bin 31",
+               stamp_text(), frame_events(frame), frame_counter_sum(frame, 3), walk_below, walk_inside, walk_beyond);
       check(frame_counter_sum(frame, 3) > 0 && frame_events(frame) > 0, "frame has no returns in or out of range");
+      check(walk_beyond > 0 && walk_inside > 0 && (f == 1 || walk_below > 0),
+            "frame misses a walk position: below walk_base, inside the bins or beyond bin 31");
     end
   endtask
 

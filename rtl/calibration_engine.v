@@ -168,8 +168,10 @@ module calibration_engine #(
         end
     end
 
-    // Pick the lowest line that is done and not yet built
-    wire [15:0] waiting = enabled_lines & done & ~built;
+    // Pick the lowest line that is done and not yet built. A build starts only while counting: after
+    // an abort or a time-out the line in build is finished, and a line done later keeps its old table.
+    wire        counting = phase == PHASE_COUNT;
+    wire [15:0] waiting = enabled_lines & done & ~built & {16{counting}};
     reg  [3:0]  lowest_waiting;
 
     always @(*) begin
@@ -230,7 +232,7 @@ module calibration_engine #(
                     if (flushed) begin
                         phase <= PHASE_IDLE;
                         finished <= 1'b1;
-                        incomplete <= enabled_lines & ~done;
+                        incomplete <= enabled_lines & ~built;
                     end
                 end
             endcase

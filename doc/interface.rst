@@ -784,7 +784,8 @@ table gives the outcome wherever two requests can meet on one address or resourc
    * - ``shot_sync`` edge outside the shots phase or after the last shot
      - Ignored, not counted
    * - Calibration abort or time-out while a line is being built
-     - The line's table is either finished or not written at all. Which one is free.
+     - The line's table is finished. No build starts after the abort or time-out, and every line left unbuilt is
+       flagged in CAL_INCOMPLETE.
    * - A flag set in the cycle in which you clear it
      - The flag stays set.
    * - A link error counted in the cycle of a LINK_ERRORS write

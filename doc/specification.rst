@@ -246,8 +246,8 @@ FLAGS.calibration_aborted), or when CAL_CONTROL.cal_timeout expires (units of 10
 FLAGS.calibration_timed_out). At every end the channels stop accepting, the FIFOs, arbiter and pipeline drain, the
 pending increments are written, and bins 0 to 127 of every bank are swept to zero (128 cycles). Only then is idle
 entered, so no event of the calibration reaches a later frame. A line that is not built keeps its old table and valid
-flag, and its bit is set in CAL_INCOMPLETE. A line that is being built when an abort or time-out arrives is either
-finished or not written at all, never left half written.
+flag, and its bit is set in CAL_INCOMPLETE. A line that is being built when an abort or time-out arrives is finished.
+No other build starts after that, so a line that reaches its 2^N hits during the drain is not built and is flagged.
 
 Acquisition
 ===========

@@ -137,7 +137,8 @@ package tdc_line_cells_pkg;
       update(c);
   endfunction
 
-  // Find channel, tap and cell role from an instance path; role 0 means not a line cell
+  // Channel and tap of a line buffer from its instance path, in RTL (channel[3].u_lead_line.tap[17].u_buffer)
+  // or in a flat netlist (channel\[3\].u_lead_line.tap\[17\].u_buffer)
   function automatic int find_text(string text, string pattern, int from);
     for (int i = from; i + pattern.len() <= text.len(); i++)
       if (text.substr(i, i + pattern.len() - 1) == pattern)
@@ -160,44 +161,28 @@ package tdc_line_cells_pkg;
     return i;
   endfunction
 
-  function automatic void parse_path(string path, bit want_delay, output int role, output int channel,
-                                     output bit trail, output int tap);
+  // The parser is kept out of line; the simulator would otherwise copy it into every buffer instance
+  function automatic bit find_tap(string path, output int channel, output int tap);
     /* verilator no_inline_task */
     int at;
-    int line_at;
-    int tap_at;
-    string tail;
     string trimmed;
-    role = 0;
     channel = 0;
-    trail = 1'b0;
     tap = 0;
     trimmed = path;
     while (trimmed.len() > 0 && (trimmed[trimmed.len() - 1] == " " || trimmed[trimmed.len() - 1] == "\\"))
       trimmed = trimmed.substr(0, trimmed.len() - 2);
-    tail = want_delay ? "u_delay" : "u_buffer";
-    if (trimmed.len() < tail.len() || trimmed.substr(trimmed.len() - tail.len(), trimmed.len() - 1) != tail)
-      return;
+    if (trimmed.len() < 8 || trimmed.substr(trimmed.len() - 8, trimmed.len() - 1) != "u_buffer")
+      return 1'b0;
     at = find_text(trimmed, "channel", 0);
-    if (at < 0)
-      return;
-    if (number_after(trimmed, at + 7, channel) < 0)
-      return;
-    line_at = find_text(trimmed, "u_lead_line", at);
-    if (line_at < 0) begin
-      line_at = find_text(trimmed, "u_trail_line", at);
-      trail = 1'b1;
-    end
-    if (line_at < 0)
-      return;
-    tap_at = find_text(trimmed, "tap", line_at + 11);
-    if (tap_at < 0)
-      return;
-    if (number_after(trimmed, tap_at + 3, tap) < 0)
-      return;
-    if (channel >= CHANNELS || tap >= TAPS)
-      return;
-    role = want_delay ? 1 : 2;
+    if (at < 0 || number_after(trimmed, at + 7, channel) < 0)
+      return 1'b0;
+    at = find_text(trimmed, "_line", at);
+    if (at < 0 || (find_text(trimmed, "u_lead_line", 0) < 0 && find_text(trimmed, "u_trail_line", 0) < 0))
+      return 1'b0;
+    at = find_text(trimmed, "tap", at);
+    if (at < 0 || number_after(trimmed, at + 3, tap) < 0)
+      return 1'b0;
+    return channel < CHANNELS && tap < TAPS;
   endfunction
 
 endpackage
@@ -215,16 +200,15 @@ module sg13g2_buf_1 (X, A);
   output X;
   input A;
 
-  int role = 0;
+  bit line_tap = 1'b0;
   int channel = 0;
   int tap = 0;
-  bit trail = 1'b0;
   string path;
 
   initial begin
     $sformat(path, "%m");
-    tdc_line_cells_pkg::parse_path(path, 1'b0, role, channel, trail, tap);
+    line_tap = tdc_line_cells_pkg::find_tap(path, channel, tap);
   end
 
-  assign X = (role != 0) ? tdc_line_cells_pkg::node[channel][tap] : A;
+  assign X = line_tap ? tdc_line_cells_pkg::node[channel][tap] : A;
 endmodule

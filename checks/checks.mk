@@ -28,7 +28,7 @@ signoff-function:
 signoff-early: $(REPORTS)/place.png
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
 
-ci: signoff-function place check-floorplan equivalence-place signoff-early
+ci: signoff-function reset-xcheck place check-floorplan equivalence-place signoff-early
 	@echo "ci: all steps passed"
 
 # Whole sign-off of the routed chip, then the project's own target checks
@@ -43,7 +43,7 @@ $(SIGNOFF_ODB): $(FINAL)/tdc_chip.def checks/def_to_odb.tcl
 signoff-run: $(SIGNOFF_ODB) final handoff
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
 
-target-checks: final check-floorplan scan-shift-route
+target-checks: final check-floorplan scan-shift-route reset-xcheck
 	@mkdir -p $(CHECKS)
 	ODB=$(FINAL)/tdc_chip.odb SPEF=$(FINAL)/tdc_chip_fast.spef $(LAYOUT_EXE) -no_init -exit checks/line_delay.tcl \
 		> $(CHECKS)/line_delay.log 2>&1; status=$$?; grep -E "^Line|FIGURE|LINE DELAY" $(CHECKS)/line_delay.log; [ $$status -eq 0 ]
@@ -60,3 +60,9 @@ target-checks: final check-floorplan scan-shift-route
 signoff:
 	status=0; $(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory target-checks || status=1; exit $$status
+
+# Four-state reset check of the RTL, and the same check without a reset, which must fail
+.PHONY: reset-xcheck
+reset-xcheck:
+	tools/reset_xcheck.sh $(CHECKS)/reset_xcheck
+	tests/check_reset_xcheck_fault.sh

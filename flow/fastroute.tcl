@@ -8,6 +8,6 @@ set_routing_layers -signal Metal1-Metal5 -clock Metal3-Metal5
 # detailed router finds space where global routing planned it
 set_global_routing_layer_adjustment Metal1 0.4
 set_global_routing_layer_adjustment Metal2 0.35
-set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.15

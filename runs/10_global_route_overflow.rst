@@ -22,22 +22,22 @@ tracks) and was dropped. Metal3's adjustment then went to 0.3.
 
 Cells kept out of the bank gap left 15 tracks over, beside the walk table; the next run, with the
 uplink and shift fixes, 9. Since every detailed route had finished in under a minute with no
-marker, the adjustments were eased in two more steps, to 0.4, 0.35, 0.2, 0.1 and 0.15 on Metal1
-to Metal5 (Metal5 carries 9% of its tracks). A trial that also let clocks route on Metal2 put the
-routed insertion of ``core_clk`` at 3.8 to 4.5 ns, against 1.7 to 1.9 on Metal3 to Metal5, since
-Metal2 is thin; clocks stay on Metal3 to Metal5.
+marker, the reservations were eased in three more steps, to 0.4, 0.35, 0.15, 0.1 and 0.15 on
+Metal1 to Metal5 (Metal5 carries 9% of its tracks). A trial that also let clocks route on Metal2
+put the routed insertion of ``core_clk`` at 3.8 to 4.5 ns, against 1.7 to 1.9 on Metal3 to Metal5,
+since Metal2 is thin; clocks stay on Metal3 to Metal5.
 
-=============================  =======  =========  ==========  ==========  =========
-Figure                         First    Upright    Every gap   Bank gap    Eased
-                                        eased      kept        kept        twice
-=============================  =======  =========  ==========  ==========  =========
-Overflow (tracks)              50       9          45          15          1
-Tightest area (um)             1454,    1440,      936, 1598   907, 1498   958, 1490
+=============================  =======  =========  ==========  ==========  =========  =========
+Figure                         First    Upright    Every gap   Bank gap    Eased      Metal3
+                                        eased      kept        kept        twice      0.15
+=============================  =======  =========  ==========  ==========  =========  =========
+Overflow (tracks)              50       9          45          15          1          0
+Tightest area (um)             1454,    1440,      936, 1598   907, 1498   958, 1490  see log
                                1037     1022
-Detailed route markers         0        0          0           0           0
-=============================  =======  =========  ==========  ==========  =========
+Detailed route markers         0        0          0           0           0          0
+=============================  =======  =========  ==========  ==========  =========  =========
 
-The one track left over is on Metal3 beside the walk table's south-west corner, in the column of
-a TopMetal1 supply stripe whose via stack takes the horizontal tracks of that gcell (capacity 23
-against 37 beside it). Every overflow counted here is against the adjusted capacity; the router
-reported free tracks on every edge, and detailed routing left no marker.
+The last track over had been on Metal3 beside the walk table's south-west corner, in the column
+of a TopMetal1 supply stripe whose via stack takes the horizontal tracks of that gcell (capacity
+23 against 37 beside it). Every overflow counted here is against the adjusted capacity; the
+router reported free tracks on every edge, and detailed routing left no marker.

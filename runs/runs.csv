@@ -23,4 +23,5 @@ run,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2)
 11_shift_hold after,final,0.000,0.000,0.004,9,0,773666
 10_global_route_overflow eased twice,final,0.000,0.000,0.051,1,0,774789
 12_routed_chip first fill,final,0.000,0.000,0.114,2,0,
-12_routed_chip last fill and ECO,final,0.000,0.000,0.051,1,0,774789
+10_global_route_overflow Metal3 0.15,final,0.000,0.000,0.049,0,0,774950
+12_routed_chip last fill and ECO,final,0.000,0.000,0.049,0,0,774950

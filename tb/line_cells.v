@@ -195,7 +195,9 @@ module sg13g2_dlygate4sd2_1 (X, A);
   assign X = A;
 endmodule
 
-// Buffer cell of a line tap, or a plain buffer elsewhere
+// Buffer cell of a line tap, or a plain buffer elsewhere. A tap passes its own input on, in place of the
+// package's node, when that input disagrees with the node before it, so that a broken or stuck line
+// node reaches the sample flops and the decode.
 module sg13g2_buf_1 (X, A);
   output X;
   input A;
@@ -210,5 +212,8 @@ module sg13g2_buf_1 (X, A);
     line_tap = tdc_line_cells_pkg::find_tap(path, channel, tap);
   end
 
-  assign X = line_tap ? tdc_line_cells_pkg::node[channel][tap] : A;
+  wire previous = tdc_line_cells_pkg::node[channel][tap == 0 ? 0 : tap - 1];
+  wire intact = tap == 0 || A === previous;
+
+  assign X = line_tap && intact ? tdc_line_cells_pkg::node[channel][tap] : A;
 endmodule

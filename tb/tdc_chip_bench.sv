@@ -316,6 +316,11 @@ module tdc_chip_bench;
     end
   endtask
 
+  // Count every rising edge apart from the receiver, which is busy for most of a half-period
+  int ul_clk_rises = 0;
+  always @(posedge ul_clk)
+    ul_clk_rises++;
+
   always @(posedge ul_clk) begin
     ul_clk_edges++;
     word_cut = 1'b0;
@@ -1270,6 +1275,24 @@ module tdc_chip_bench;
     check_value(data, lead_entry(40), "lead entry kept by an aborted calibration");
     read_table(TABLE_WALK, 32 + 5, data, status);
     check_value(data, tables.walk[32 + 5], "walk entry written during a calibration");
+
+    // Test mode forces the laser outputs low and clocks the link domain, and so ul_clk, from core_clk
+    $display("%s: test mode", stamp_text());
+    write_register(REGISTER_LASER, 32'h0000_0701);
+    check(laser_en === 1'b1, "laser_en before test mode");
+    receiver_enabled = 1'b0;
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    wait_cycles(20);
+    check(laser_en === 1'b0 && laser_fire === 1'b0, "laser outputs not forced low in test mode");
+    base = ul_clk_rises;
+    wait_cycles(40);
+    check(ul_clk_rises - base >= 39 && ul_clk_rises - base <= 41,
+          $sformatf("ul_clk gave %0d rising edges in 40 core cycles of test mode, not 40", ul_clk_rises - base));
+    @(negedge core_clk);
+    test_mode = 1'b0;
+    wait_cycles(20);
+    check(laser_en === 1'b1, "laser_en after test mode");
   endtask
 
   // Sustained load: every channel one pulse every 8 cycles

@@ -3,10 +3,9 @@ Clock tree structure
 
 The tree builder's own run on the placed chip (leaves of 8, no other settings) gave 1.09 ns of
 skew on ``core_clk`` and built the link domain into ``core_clk``'s tree through the link clock
-mux, although the functional constraints hold that mux on ``dl_clk``::
-
-    [INFO CTS-0901]  Latency 1454.8 - 2543.6 ps, skew 1088.8 ps, largest slew at a register 101.8 ps
-    [INFO CTS-0010]  Clock net "dl_clk" has 2 sinks.
+mux, although the functional constraints hold that mux on ``dl_clk``: its report gave a latency
+of 1.45 to 2.54 ns over ``core_clk``'s sinks, and two sinks on ``dl_clk``. The report lines are
+kept with the tools' log excerpts (``tools/log_excerpts.rst``).
 
 The builder follows the netlist, not the case analysis, so it found the 400 link registers
 behind the mux's ``core_clk`` input. It also spread each delay line's 64 sample flops over eight

@@ -2,10 +2,9 @@ Uplink window at the pads
 =========================
 
 On the first tree the uplink window missed on both sides at the slow corner, while the fast
-corner met it::
-
-    ul_data[7] (output)                    17.60   17.91   -0.31 (VIOLATED)     setup
-    ul_frame (output)                       5.78    5.49   -0.29 (VIOLATED)     hold
+corner met it. ``ul_data[7]`` missed setup by 0.31 ns (arrival 17.91 ns against 17.60) and
+``ul_frame`` missed hold by 0.29 ns (5.49 ns against 5.78); the report lines are kept with the
+tools' log excerpts (``tools/log_excerpts.rst``).
 
 The setup side was set by the paths from the DDR flops through the mux's data inputs. Each flop
 is loaded on the edge that deselects its mux input and reaches the port only through the select

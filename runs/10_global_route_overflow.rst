@@ -5,11 +5,9 @@ The first global route of the chip used the cells' own track grid (0.48 um acros
 upward on Metal1 to Metal5, ``flow/tracks.tcl``) and kept room on the lower layers for the
 detailed router: adjustments of 0.6, 0.5, 0.4, 0.25 and 0.25 on Metal1 to Metal5. It left an
 overflow of 50 tracks against the adjusted capacity, all in the 41 um gap between the two columns
-of histogram banks::
-
-    Metal2          328166         64564           19.67%             0 /  2 / 30
-    [INFO GRT-9011] Tightest area (1454.4, 1036.8) (1483.2, 1065.6) um: 97% of what detailed
-    routing can fill; 0.0% of the die is above 100%.
+of histogram banks. Metal2 used 19.7% of its tracks and carried 30 of the 50, and the tightest
+gcell, at (1454, 1037) um, was filled to 97% of what detailed routing can take. The report lines
+are kept with the tools' log excerpts (``tools/log_excerpts.rst``).
 
 The detailed router still finished in 34 s with no marker, so the adjustments held back more
 than the router needed. Two changes followed. The adjustment on the upright layers was eased to

@@ -2,13 +2,10 @@ Hold in scan shift
 ==================
 
 The first routed chip met setup and hold in the functional mode at both corners, but missed hold
-in scan shift, by 0.49 ns at the slow corner and 0.25 ns at the fast one::
-
-    Startpoint: u_core.u_link_tx.u_fifo.write_gray[2]$_DFFE_PN0P_
-    Endpoint: u_core.u_link_tx.u_fifo.u_write_pointer_sync.first_stage[2]$_DFF_PN0_
-                              1.502    1.502   clock network delay (propagated)
-                              2.715    2.715   clock network delay (propagated)
-                                      -0.492   slack (VIOLATED)
+in scan shift, by 0.49 ns at the slow corner and 0.25 ns at the fast one. The worst path ran from
+the uplink FIFO's write pointer ``u_core.u_link_tx.u_fifo.write_gray[2]`` into the first stage of
+its synchronizer, with the launching clock at 1.50 ns and the capturing one at 2.72 ns; the
+report lines are kept with the tools' log excerpts (``tools/log_excerpts.rst``).
 
 In shift, ``test_mode`` clocks the link domain from ``core_clk`` through the link clock mux, so
 the link registers sit about 1.2 ns behind the core tree, and the crossing FIFOs' Gray pointers

@@ -20,9 +20,9 @@ check-floorplan: $(REPORTS)/place.checked $(REPORTS)/place.png
 	@grep -E "^(PASS|FAIL)" $(CHECKS)/placed_stage.log
 	LAYOUT_EXE=$(LAYOUT_EXE) tests/check_floorplan_faults.sh $(RESULTS)/3_place.odb
 
-# Function sign-off: lock, design and bench, then mutants
+# Function sign-off: lock, design, bench, coverage and mutants
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Constraints and taps on the placed layout
 signoff-early: $(REPORTS)/place.png

@@ -25,3 +25,4 @@ run,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2)
 12_routed_chip first fill,final,0.000,0.000,0.114,2,0,
 10_global_route_overflow Metal3 0.15,final,0.000,0.000,0.049,0,0,774950
 12_routed_chip last fill and ECO,final,0.000,0.000,0.049,0,0,774950
+13_signoff_probe on d8de758,signoff (no function group),0.000,0.000,0.089,0,97,774990

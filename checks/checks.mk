@@ -29,7 +29,7 @@ signoff-early: $(REPORTS)/place.png
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
 
 ci: signoff-function reset-xcheck place check-floorplan equivalence-place signoff-early
-	@echo "ci: all steps passed"
+	@echo "ci: 6 passed, 0 failed"
 
 # Whole sign-off of the routed chip, then the project's own target checks
 SIGNOFF_ODB := $(FINAL)/tdc_chip_signoff.odb

@@ -112,7 +112,7 @@ proc pad_of {block port} {
 }
 
 # SRAMs: take each clock pin up the tree
-set sram_levels 2
+set sram_levels 3
 set macros [lsearch -all -inline -not [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : ""} }] {}]
 foreach inst $macros {
     foreach pin {A_CLK B_CLK} {

@@ -41,7 +41,10 @@ set trail_x [expr {$band + $table_width + $table_gap}]
 set table_y [expr {$height - $capture_strip - $table_height}]
 place_at u_core.u_correction.u_lead_table.u_macro $lead_x $table_y R0
 place_at u_core.u_correction.u_trail_table.u_macro $trail_x $table_y R0
-set walk_x [expr {$band + ($table_width * 2 + $table_gap - $walk_width) / 2.0}]
+# Align the walk table's east edge with the trail table's: centred under the two tables, it left
+# only 48 um between its west end and the front-end band, where the routes to the lead table's
+# pins pass, and global routing overflowed there
+set walk_x [expr {$trail_x + $table_width - $walk_width}]
 place_at u_core.u_correction.u_walk_table.u_macro $walk_x [expr {$table_y - $read_channel - $walk_height}] MX
 
 # Histogram banks in two columns of four at the east side, below the keep-out and west of the uplink

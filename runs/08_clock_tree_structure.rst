@@ -24,9 +24,11 @@ The clock-tree stage (``make cts``) now builds the trees in these steps:
   ``dl_clk`` gets the link domain's tree through the mux. The mux now sits under the ``dl_clk``
   pad (``flow/port_cells.tcl``), and the two weak inverters that the builder put between pad and
   mux are removed.
-* On the built tree, every SRAM clock pin moves two levels up, the ten downlink capture flops
-  move to a buffer beside the mux, and the mux takes ``core_clk`` again from the nearest tree net
-  in phase with the pad, for test mode.
+* On the built tree, every SRAM clock pin moves up the tree, the ten downlink capture flops move
+  to a buffer beside the mux, and the mux takes ``core_clk`` again from the nearest tree net in
+  phase with the pad, for test mode. Two levels left the lead table 27 ps behind its read
+  registers at the fast corner on placement estimates, so the SRAMs now move three levels; the
+  address and data paths into the SRAMs had about 5 ns to spare.
 
 The builder gets a skew bound of 0.3 ns. Figures at the slow corner, without on-chip variation,
 before timing repair:
@@ -42,6 +44,8 @@ link_clk sinks                         2                408
 scan_en tree depth                     33               4
 =====================================  ===============  ===============
 
-The clock checks (``make cts``, ``flow/clock_report.tcl``) also list the earliest and latest
-registers. The latest are the register file's acquisition registers behind their clock gates,
+The routed trees of the last run (``12_routed_chip``) have 0.22 ns of skew at 1.80 to 2.03 ns
+of insertion at the slow corner, 0.08 ns at the fast one, and every SRAM clocked 0.47 ns (slow)
+and 0.19 ns (fast) ahead of its read registers. The clock checks (``make cts``, ``make final``,
+``flow/clock_report.tcl``) also list the earliest and latest registers. The latest are the register file's acquisition registers behind their clock gates,
 about 0.3 ns after the mean.

@@ -50,10 +50,10 @@ fast one):
 =============  ==========  ==========  =========  ==========  ==========  ==========
 Corner, side   First tree  Cut, moved  Routed     Pad buffer  Centred     After ECO
 =============  ==========  ==========  =========  ==========  ==========  ==========
-slow, setup    -0.31       +0.02       +0.073     +0.015      +0.060      +0.107
-slow, hold     -0.28       -0.03       -0.041     +0.147      +0.004      +0.049
+slow, setup    -0.31       +0.02       +0.073     +0.015      +0.060      +0.095
+slow, hold     -0.28       -0.03       -0.041     +0.147      +0.004      +0.071
 fast, setup    +0.17       +0.28       +0.319     +0.284      +0.301      +0.316
-fast, hold     +0.17       +0.28       +0.269     +0.343      +0.298      +0.300
+fast, hold     +0.17       +0.28       +0.269     +0.343      +0.298      +0.320
 =============  ==========  ==========  =========  ==========  ==========  ==========
 
 The window is met at both corners. At the slow corner it has about 0.15 ns in all, which the

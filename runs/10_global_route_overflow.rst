@@ -25,17 +25,24 @@ Metal1 to Metal5 (Metal5 carries 9% of its tracks). A trial that also let clocks
 put the routed insertion of ``core_clk`` at 3.8 to 4.5 ns, against 1.7 to 1.9 on Metal3 to Metal5,
 since Metal2 is thin; clocks stay on Metal3 to Metal5.
 
-=============================  =======  =========  ==========  ==========  =========  =========
-Figure                         First    Upright    Every gap   Bank gap    Eased      Metal3
-                                        eased      kept        kept        twice      0.15
-=============================  =======  =========  ==========  ==========  =========  =========
-Overflow (tracks)              50       9          45          15          1          0
-Tightest area (um)             1454,    1440,      936, 1598   907, 1498   958, 1490  see log
-                               1037     1022
-Detailed route markers         0        0          0           0           0          0
-=============================  =======  =========  ==========  ==========  =========  =========
+Moving the SRAM clocks three levels up changed the tree and brought one track back, now on
+Metal2 at (950, 1505) um. Every overflow since the bank gap was kept free had stood within 60 um
+of the walk table's south-west corner: centred under the two tables, the walk table left 48 um
+between its west end and the front-end band, and the routes to the lead table's pins from the
+south pass there. The walk table now ends flush with the trail table's east edge
+(``flow/macros.tcl``), which leaves that passage 97 um wide.
 
-The last track over had been on Metal3 beside the walk table's south-west corner, in the column
-of a TopMetal1 supply stripe whose via stack takes the horizontal tracks of that gcell (capacity
-23 against 37 beside it). Every overflow counted here is against the adjusted capacity; the
-router reported free tracks on every edge, and detailed routing left no marker.
+=========================  ======  =======  =========  ========  ========  ========  ========
+Figure                     First   Upright  Every gap  Bank gap  Eased     Metal3    Walk
+                                   eased    kept       kept      twice     0.15      table
+                                                                                     moved
+=========================  ======  =======  =========  ========  ========  ========  ========
+Overflow (tracks)          50      9        45         15        1         0, then 1 0
+Tightest area (um)         1454,   1440,    936, 1598  907, 1498 958, 1490 950, 1505 979, 1598
+                           1037    1022
+Detailed route markers     0       0        0          0         0         0         0
+Routed wire demand         304207  301298   300994     297811    295328    293190    287614
+=========================  ======  =======  =========  ========  ========  ========  ========
+
+Every overflow counted here is against the adjusted capacity; the router reported free tracks
+on every edge, and detailed routing left no marker. The last run has no overflow on any layer.

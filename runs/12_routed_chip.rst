@@ -47,10 +47,10 @@ parasitics, after the ECO stage (``make final``):
 ==================  ==============  ==============  ==================
 Mode and corner     Worst setup     Worst hold      Uplink window
 ==================  ==============  ==============  ==================
-func, slow          met (0 TNS)     +0.049          +0.107 / +0.049
-func, fast          met (0 TNS)     +0.070          +0.316 / +0.300
-shift, slow         met (0 TNS)     +0.246          not timed in shift
-shift, fast         met (0 TNS)     +0.070          not timed in shift
+func, slow          met (0 TNS)     +0.071          +0.095 / +0.071
+func, fast          met (0 TNS)     +0.085          +0.316 / +0.320
+shift, slow         met (0 TNS)     +0.293          not timed in shift
+shift, fast         met (0 TNS)     +0.085          not timed in shift
 ==================  ==============  ==============  ==================
 
 The worst setup path of the functional mode is the scan lockup latch of the link domain, which
@@ -60,18 +60,18 @@ final``, ``flow/clock_report.tcl``):
 ======================================  ==============  ==============
 Figure                                  slow            fast
 ======================================  ==============  ==============
-core_clk insertion from the pin (ns)    1.717 to 1.929  0.688 to 0.788
-core_clk skew (ns)                      0.212           0.100
-Worst sample-rank skew of a line (ps)   8.9             3.6
-SRAM clock ahead of its read regs (ns)  0.303           0.119
-Downlink capture flops (ns)             0.938 to 1.020  0.381 to 0.409
-Uplink data mux selects, skew (ps)      41.2            20.5
+core_clk insertion from the pin (ns)    1.804 to 2.025  0.720 to 0.799
+core_clk skew (ns)                      0.221           0.079
+Worst sample-rank skew of a line (ps)   10.5            4.5
+SRAM clock ahead of its read regs (ns)  0.474           0.189
+Downlink capture flops (ns)             0.857 to 0.947  0.349 to 0.380
+Uplink data mux selects, skew (ps)      48.5            8.8
 ======================================  ==============  ==============
 
-The shortest line at the fast corner on extracted parasitics is channel 1's lead line at
-10.02 ns, against the 8.95 ns that the specification asks (the project's line-delay check).
-The sign-off command's slack, electrical and clock checks passed on this layout, with a worst
-hold slack of 0.047 ns. Global routing left no overflow (``10_global_route_overflow``).
+The shortest line at the fast corner on extracted parasitics is 10.03 ns, against the 8.95 ns
+that the specification asks (the project's line-delay check). The sign-off command's slack,
+electrical and clock checks passed on the layout before the walk table moved, with a worst hold
+slack of 0.047 ns. Global routing left no overflow (``10_global_route_overflow``).
 
 ``route.png`` is this run's routed chip and ``congestion.png`` its global routing congestion,
 drawn by OpenROAD's own global route of the placed tree with the flow's reservations.

@@ -24,5 +24,7 @@ run,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2)
 10_global_route_overflow eased twice,final,0.000,0.000,0.051,1,0,774789
 12_routed_chip first fill,final,0.000,0.000,0.114,2,0,
 10_global_route_overflow Metal3 0.15,final,0.000,0.000,0.049,0,0,774950
-12_routed_chip last fill and ECO,final,0.000,0.000,0.049,0,0,774950
 13_signoff_probe on d8de758,signoff (no function group),0.000,0.000,0.089,0,97,774990
+08_clock_tree_structure SRAMs three levels up,final,0.000,0.000,0.043,1,0,
+10_global_route_overflow walk table moved,final,0.000,0.000,0.071,0,0,772062
+12_routed_chip last fill and ECO,final,0.000,0.000,0.071,0,0,772062

@@ -41,7 +41,7 @@ Overflow (tracks)          50      9        45         15        1         0, th
 Tightest area (um)         1454,   1440,    936, 1598  907, 1498 958, 1490 950, 1505 979, 1598
                            1037    1022
 Detailed route markers     0       0        0          0         0         0         0
-Routed wire demand         304207  301298   300994     297811    295328    293190    287614
+Global route demand        304207  301298   300994     296681    295328    295263    287614
 =========================  ======  =======  =========  ========  ========  ========  ========
 
 Every overflow counted here is against the adjusted capacity; the router reported free tracks

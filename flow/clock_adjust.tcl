@@ -160,7 +160,7 @@ set pad_input [[pad_of $block ul_clk] findITerm c2p]
 set delayed [$pad_input getNet]
 if {[[$delayed getFirstOutput] getInst] eq $delay_cell} {
     set drive [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] clock_ul_drive]
-    set driven [odb::dbNet_create $block clock_ul_drive]
+    set driven [odb::dbNet_create $block clock_ul_drive_out]
     $driven setSigType CLOCK
     $pad_input disconnect
     $pad_input connect $driven

@@ -1,6 +1,7 @@
 # Uplink window ECO: the change
 
-# Give the forwarded clock's two cells the sizes that were chosen on extracted parasitics, then
+# Give the cells of the forwarded clock and of the uplink branch the sizes that were chosen on
+# extracted parasitics, then
 # legalize them and route their nets again; the rest of the routed layout stays as it is.
 read_db $::env(RESULTS_DIR)/5_route.odb
 set block [ord::get_db_block]
@@ -11,9 +12,10 @@ while {[gets $handle line] >= 0} {
     lassign $line name master
     set inst [$block findInst $name]
     if {[[$inst getMaster] getName] eq $master} continue
+    set kept [$inst isDoNotTouch]
     $inst setDoNotTouch 0
     $inst swapMaster [$db findMaster $master]
-    $inst setDoNotTouch 1
+    $inst setDoNotTouch $kept
     lappend changed $inst
     puts "ECO: $name now $master"
 }

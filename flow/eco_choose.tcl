@@ -3,7 +3,8 @@
 # The uplink window is centred on placement estimates, and lands up to 0.1 ns off centre once
 # routed. Here it is timed again at the slow corner on extracted parasitics, and the two cells that
 # drive the forwarded clock, the one that takes its mux select from the uplink branch and the one
-# that drives its pad, are sized to share the window's slack evenly. The sizes are written to a
+# that drives its pad, are sized to share the window's slack evenly, and the leaves that drive the
+# data muxes' selects are sized to even them out. The sizes are written to a
 # file for the step that applies them to the routed layout.
 set platform $::env(PLATFORM_DIR)
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -64,6 +65,46 @@ foreach {inst masters} $cells master $best { $inst swapMaster $master }
 lassign [window] setup hold
 puts [format "ECO: %s, setup %.3f ns, hold %.3f ns" \
     [join [lmap {inst masters} $cells { format "%s %s" [$inst getName] [[$inst getMaster] getName] }] ", "] $setup $hold]
+
+# Even out the data muxes' selects: size the leaves of the tree that drive them, one move at a time,
+# keeping a move only where the window's worse side gains and no other path of the slow corner
+# loses its setup or hold
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![regexp {u_link_tx\.(data_output\\?\[\d\\?\]\.u_output|u_frame_output)\.u_mux$} [$inst getName]]} continue
+    set driver [[[$inst findITerm S] getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set leaf [$driver getInst]
+    if {[regexp {^(sg13g2_(?:buf|inv))_\d+$} [[$leaf getMaster] getName] -> family] && $leaf ni $leaves} {
+        lappend leaves $leaf
+        lappend cells $leaf [lmap size {1 2 4 8 16} { $db findMaster ${family}_$size }]
+    }
+}
+set floor_setup [expr {min(0.0, [worst_slack -max])}]
+set floor_hold [expr {min(0.0, [worst_slack -min])}]
+set best_slack [expr {min($setup, $hold)}]
+for {set round 0} {$round < 8} {incr round} {
+    set move ""
+    foreach {inst masters} $cells {
+        set kept [$inst getMaster]
+        $inst setDoNotTouch 0
+        foreach master $masters {
+            if {$master eq "NULL" || $master eq $kept} continue
+            $inst swapMaster $master
+            lassign [window] setup hold
+            if {min($setup, $hold) > $best_slack + 0.001 && [worst_slack -max] >= $floor_setup - 0.0005
+                    && [worst_slack -min] >= $floor_hold - 0.0005} {
+                set best_slack [expr {min($setup, $hold)}]
+                set move [list $inst $master]
+            }
+        }
+        $inst swapMaster $kept
+    }
+    if {$move eq ""} break
+    [lindex $move 0] swapMaster [lindex $move 1]
+    lassign [window] setup hold
+    puts [format "ECO: %s to %s, setup %.3f ns, hold %.3f ns" [[lindex $move 0] getName] [[lindex $move 1] getName] $setup $hold]
+}
 set handle [open $::env(RESULTS_DIR)/5_eco_cells.txt w]
 foreach {inst masters} $cells { puts $handle "[$inst getName] [[$inst getMaster] getName]" }
 close $handle

@@ -34,8 +34,9 @@ def free_area(layer_number, clearance, avoid):
     return (allowed_base - avoid) - drawn.sized(um(clearance))
 
 
-def fill(name, layer_number, region, sizes, space, extra=()):
+def fill(name, layer_number, region, sizes, space, extra=(), reach=None):
     target = layout.layer(layer_number, 22)
+    reach = space if reach is None else reach
     placed_area = 0.0
     remaining = region
     for size in sizes:
@@ -45,15 +46,43 @@ def fill(name, layer_number, region, sizes, space, extra=()):
         for number, (left_x, bottom, right, top_y) in extra:
             pattern.shapes(layout.layer(number, 22)).insert(db.Box(um(left_x), um(bottom), um(right), um(top_y)))
         step = um(size + space)
+
         left = db.Region()
         top.fill_region(remaining, pattern.cell_index(), box, db.Vector(step, 0), db.Vector(0, step),
-                        None, left, db.Vector(um(space), um(space)), None)
+                        None, left, db.Vector(um(reach), um(reach)), None)
+        remaining = left
         tiles = sum(instance.size() for instance in top.each_inst() if instance.cell_index == pattern.cell_index())
         placed_area += tiles * size * size
-        remaining = left
     share = placed_area / (die_inner.area() * dbu * dbu) * 100.0
     print(f"Fill: {name} fill covers {share:.1f}% of the die ({time.time() - started:.0f} s)")
     return remaining
+
+
+def remove_close(name, layer_number, space):
+    """Remove one tile of each pair closer than the space, until none is left. The tiles are
+    aligned polygon by polygon, so those of two neighbouring free polygons can come closer than
+    within one."""
+    fills = {cell.cell_index() for cell in layout.each_cell() if cell.name.startswith("fill_")}
+    removed = 0
+    for _ in range(5):
+        tiles = db.Region(top.begin_shapes_rec(layout.layer(layer_number, 22)))
+        pairs = tiles.space_check(um(space))
+        if pairs.is_empty():
+            break
+        for polygon in tiles.interacting(pairs.first_edges()).each():
+            tile = polygon.bbox()
+            for instance in list(top.each_overlapping_inst(tile)):
+                if instance.cell_index in fills and instance.is_regular_array():
+                    instance.explode()
+            for instance in list(top.each_overlapping_inst(tile)):
+                if instance.cell_index in fills and instance.bbox().inside(tile.enlarged(1, 1)):
+                    instance.delete()
+                    removed += 1
+                    break
+    left = db.Region(top.begin_shapes_rec(layout.layer(layer_number, 22))).space_check(um(space)).count()
+    if left:
+        raise SystemExit(f"Fill: {name} keeps {left} pairs of tiles under {space} um")
+    print(f"Fill: {name} {removed} tiles removed that came within {space} um of another")
 
 
 # Find the region inside the seal ring, the keep-out, and the outlines of cells, SRAMs and pads
@@ -84,20 +113,24 @@ print(f"Fill: {top.child_instances()} instances in the top cell, keep-out {keepo
 allowed_base = die_inner - keepout_box
 activ = free_area(1, 1.1, cells.sized(um(1.8)))
 bars = [(5, (0.1, -0.4, 1.3, 3.8)), (5, (2.1, -0.4, 3.3, 3.8))]
-left = fill("Activ", 1, activ, [3.4], 1.6, bars)
-fill("GatPoly", 5, left, [1.0], 0.8)
+left = fill("Activ", 1, activ, [3.4], 1.6, bars, reach=1.6)
+fill("GatPoly", 5, left, [1.0, 0.8], 0.8)
+remove_close("GatPoly", 5, 0.8)
+remove_close("Activ", 1, 0.42)
 
 # Metal1 to Metal5: clear of drawn metal, of SRAMs and pads, and of the keep-out. Metal2 and Metal3,
 # whose routes leave the narrowest gaps, take closer and smaller tiles as well.
-for name, number, clearance, sizes, space in (("Metal1", 8, 1.0, [5.0, 2.0], 1.2), ("Metal2", 10, 0.5, [5.0, 2.0, 1.0], 0.6),
-                                               ("Metal3", 30, 0.6, [5.0, 2.0, 1.0], 0.7), ("Metal4", 50, 1.0, [5.0, 2.0], 1.2),
+for name, number, clearance, sizes, space in (("Metal1", 8, 1.0, [5.0, 2.0], 1.2), ("Metal2", 10, 0.45, [5.0, 2.0, 1.0, 0.6], 0.6),
+                                               ("Metal3", 30, 0.6, [5.0, 2.0, 1.0, 0.6], 0.7), ("Metal4", 50, 1.0, [5.0, 2.0], 1.2),
                                                ("Metal5", 67, 1.0, [5.0, 2.0], 1.2)):
     fill(name, number, free_area(number, clearance, blocks.sized(um(1.0))), sizes, space)
+    remove_close(name, number, 0.42)
 
 # TopMetal1 and TopMetal2: clear of drawn metal by 3 um and of pads; these may cross the keep-out
 allowed_base = die_inner
 for name, number in (("TopMetal1", 126), ("TopMetal2", 134)):
     fill(name, number, free_area(number, 3.0, blocks.sized(um(3.0))), [5.0], 3.0)
+    remove_close(name, number, 3.0)
 
 layout.write(output)
 print(f"Fill: wrote {output} ({time.time() - started:.0f} s)")

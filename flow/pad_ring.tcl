@@ -98,3 +98,30 @@ connect_by_abutment
 set pad_names [lmap pin [lsort -integer [dict keys $pads]] { [dict get $pads $pin] getName }]
 place_bondpad -bond $::env(IO_BONDPAD_NAME) -offset [list 5.0 [expr {-1.0 * $::env(IO_BONDPAD_SIZE)}]] $pad_names
 remove_io_rows
+
+# Draw each signal port's pin on its bond pad's Metal5, the top signal layer, in place of the
+# TopMetal2 that the bond pad placement gives it; only supplies may stand above Metal5
+set tech [[ord::get_db] getTech]
+set metal5 [$tech findLayer Metal5]
+set moved 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        set boxes {}
+        foreach box [$bpin getBoxes] {
+            lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        if {![llength [lsearch -all -index 0 $boxes TopMetal2]]} continue
+        set status [$bpin getPlacementStatus]
+        odb::dbBPin_destroy $bpin
+        set pin [odb::dbBPin_create $bterm]
+        foreach box $boxes {
+            lassign $box layer x0 y0 x1 y1
+            if {$layer eq "TopMetal2"} { set layer Metal5 }
+            odb::dbBox_create $pin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+        }
+        $pin setPlacementStatus $status
+        incr moved
+    }
+}
+puts "Pad ring: $moved port pins drawn on Metal5"

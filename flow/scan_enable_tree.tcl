@@ -1,10 +1,11 @@
 # Scan enable tree
 
-# Replace the buffers that design repair strung on scan_en, which run up to 33 deep, with a tree of
-# fanout 8 built by location: the pins are taken in strips from south to north, alternating west-east
-# and east-west, so that each run of eight lies together; a buffer at the centre of each run drives
-# it, and the buffers are grouped the same way, level by level, up to the pad. The tree is the same
-# in both modes, since scan_en is held constant in each.
+# Replace the buffers and inverters that design repair strung on scan_en, which run up to 33 deep,
+# with a tree of fanout 8 built by location: the pins are taken in strips from south to north,
+# alternating west-east and east-west, so that each run of eight lies together; a buffer at the
+# centre of each run drives it, and the buffers are grouped the same way, level by level, up to
+# the pad. Pins that took scan_en through an odd number of inverters get a tree of their own behind
+# one inverter. The tree is the same in both modes, since scan_en is held constant in each.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set fanout 8
@@ -15,33 +16,42 @@ foreach inst [$block getInsts] {
 }
 if {$root eq ""} { utl::error FLW 981 "The scan_en pad is not in the netlist." }
 
-# Collect the pins that scan_en reaches through buffers, and remove those buffers
-set sinks {}
-set buffers {}
-set frontier [list $root]
-set removed 0
+proc loads_of {net} {
+    lsearch -all -inline -not -exact [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? "" : $iterm} }] ""
+}
+
+proc output_of {inst} {
+    [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]] getNet
+}
+
+# Collect the pins that scan_en reaches through buffers and inverters, each with its phase, and
+# remove those cells
+set sinks {0 {} 1 {}}
+set cells {}
+set frontier [list $root 0]
 while {[llength $frontier]} {
     set next {}
-    foreach net $frontier {
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
+    foreach {net phase} $frontier {
+        foreach iterm [loads_of $net] {
             set inst [$iterm getInst]
-            if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
-                lappend next [[$inst findITerm X] getNet]
-                lappend buffers $inst
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_(buf|inv)_} $master] && ![$inst isDoNotTouch]} {
+                lappend next [output_of $inst] [expr {[string match sg13g2_inv_* $master] ? !$phase : $phase}]
+                lappend cells $inst
             } else {
-                lappend sinks $iterm
+                dict lappend sinks $phase $iterm
             }
         }
     }
     set frontier $next
 }
-foreach iterm $sinks { $iterm disconnect }
-foreach inst $buffers {
-    set net [[$inst findITerm X] getNet]
+foreach phase {0 1} {
+    foreach iterm [dict get $sinks $phase] { $iterm disconnect }
+}
+foreach inst $cells {
+    set net [output_of $inst]
     odb::dbInst_destroy $inst
     if {$net ne "NULL" && $net ne $root} { odb::dbNet_destroy $net }
-    incr removed
 }
 
 proc pin_point {iterm} {
@@ -65,38 +75,73 @@ proc runs_of {iterms strip fanout} {
     return $runs
 }
 
-# Build the levels; each level's strips are wider, as its runs spread further
-set level 0
-set strip [ord::microns_to_dbu 40.0]
-set pins $sinks
-set masters {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set added 0
-while {[llength $pins] > $fanout} {
-    set master [$db findMaster [lindex $masters [expr {min($level, [llength $masters] - 1)}]]]
-    set inputs {}
-    set index 0
-    foreach run [runs_of $pins $strip $fanout] {
-        set name "scan_enable_${level}_$index"
-        set inst [odb::dbInst_create $block $master $name]
-        set net [odb::dbNet_create $block $name]
-        [$inst findITerm X] connect $net
-        set x 0
-        set y 0
-        foreach iterm $run {
-            $iterm connect $net
-            lassign [pin_point $iterm] px py
-            incr x $px
-            incr y $py
-        }
-        $inst setLocation [expr {$x / [llength $run] - [$master getWidth] / 2}] [expr {$y / [llength $run]}]
-        $inst setPlacementStatus PLACED
-        lappend inputs [$inst findITerm A]
-        incr index
-        incr added
+# Pick a buffer by the span of the pins it drives, so that sparse pins such as the clock gates'
+# test enables get a strong one
+proc buffer_for {run} {
+    set xs {}
+    set ys {}
+    foreach iterm $run {
+        lassign [pin_point $iterm] x y
+        lappend xs $x
+        lappend ys $y
     }
-    set pins $inputs
-    set strip [expr {$strip * 3}]
-    incr level
+    set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    foreach {limit size} {100 2 250 4 600 8} {
+        if {$span < $limit} { return [[ord::get_db] findMaster sg13g2_buf_$size] }
+    }
+    return [[ord::get_db] findMaster sg13g2_buf_16]
 }
-foreach iterm $pins { $iterm connect $root }
-puts "Scan enable: $removed repair buffers replaced by a tree of $added buffers in $level levels over [llength $sinks] pins"
+
+proc add_at_centre {block master name run} {
+    set inst [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_out]
+    [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]] connect $net
+    set x 0
+    set y 0
+    foreach iterm $run {
+        $iterm connect $net
+        lassign [pin_point $iterm] px py
+        incr x $px
+        incr y $py
+    }
+    $inst setLocation [expr {$x / [llength $run] - [$master getWidth] / 2}] [expr {$y / [llength $run]}]
+    $inst setPlacementStatus PLACED
+    return [$inst findITerm A]
+}
+
+# Build the levels of one tree; each level's strips are wider, as its runs spread further
+proc build_tree {block pins source prefix fanout} {
+    set level 0
+    set strip [ord::microns_to_dbu 40.0]
+    set added 0
+    while {[llength $pins] > $fanout} {
+        set inputs {}
+        set index 0
+        foreach run [runs_of $pins $strip $fanout] {
+            lappend inputs [add_at_centre $block [buffer_for $run] "${prefix}_${level}_$index" $run]
+            incr index
+            incr added
+        }
+        set pins $inputs
+        set strip [expr {$strip * 3}]
+        incr level
+    }
+    foreach iterm $pins { $iterm connect $source }
+    return [list $added $level]
+}
+
+lassign [build_tree $block [dict get $sinks 0] $root scan_enable $fanout] added levels
+set inverted [dict get $sinks 1]
+if {[llength $inverted]} {
+    set inverter [odb::dbInst_create $block [$db findMaster sg13g2_inv_8] scan_enable_inverted]
+    [$inverter findITerm A] connect $root
+    set source [odb::dbNet_create $block scan_enable_inverted_out]
+    [$inverter findITerm Y] connect $source
+    $inverter setLocation {*}[[[lindex $inverted 0] getInst] getLocation]
+    $inverter setPlacementStatus PLACED
+    lassign [build_tree $block $inverted $source scan_enable_inverted $fanout] more
+    incr added [expr {$more + 1}]
+}
+puts "Scan enable: [llength $cells] repair buffers and inverters replaced by a tree of $added cells in $levels levels\
+    over [llength [dict get $sinks 0]] pins, and [llength $inverted] pins behind an inverter"

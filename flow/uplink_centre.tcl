@@ -59,7 +59,7 @@ proc hang {level size} {
     }
     set family [expr {[lindex $phases $level] ? "sg13g2_inv" : "sg13g2_buf"}]
     set cell [odb::dbInst_create $block [$db findMaster ${family}_$size] clock_ul_select]
-    set output [odb::dbNet_create $block clock_ul_select]
+    set output [odb::dbNet_create $block clock_ul_select_out]
     $output setSigType CLOCK
     [$cell findITerm A] connect [lindex $nets $level]
     [$cell findITerm [expr {[$cell findITerm X] ne "NULL" ? "X" : "Y"}]] connect $output

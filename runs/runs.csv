@@ -28,3 +28,5 @@ run,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2)
 08_clock_tree_structure SRAMs three levels up,final,0.000,0.000,0.043,1,0,
 10_global_route_overflow walk table moved,final,0.000,0.000,0.071,0,0,772062
 12_routed_chip last fill and ECO,final,0.000,0.000,0.071,0,0,772062
+13_signoff_findings TopMetal2 pins,final,0.000,0.000,0.041,0,0,776028
+13_signoff_findings Metal5 pins,final,0.000,0.000,-0.015,0,0,776028

@@ -57,9 +57,30 @@ A 16 mA pad for ``ul_clk`` alone (about 0.07 ns) or a smaller spread of the 30 m
 and both are changes to the RTL. The fast corner keeps +0.287 and +0.277 ns.
 
 The same run's clock tree came out with 0.59 ns of ``core_clk`` skew at the slow corner, against
-0.22 ns in the runs before, its latest registers the uplink FIFO's write slots behind their clock
-gate; it is within the 0.6 ns limit, but the clock stage's own check on placement estimates
-(0.62 ns) fails. The cause was not found in this session.
+0.22 ns in the runs before, its latest registers the uplink FIFO's write slots. Their path from
+the pad ran through a ``sg13g2_buf_2`` of the builder's that drove two long branches, 900 um in
+all, towards the east side. The builder now takes buffers of drive 4, 8 and 16 only
+(``tools/tools.mk``).
+
+In the last run, with those buffers, the ECO stage also sized two leaves of the uplink branch
+(``sg13g2_buf_8`` for two that drive data muxes) and met the window at both corners:
+
+==================================  ==============  ==============
+Figure                              Skew at 0.59    Last run
+==================================  ==============  ==============
+core_clk skew, slow / fast (ns)     0.594 / 0.193   0.265 / 0.095
+core_clk insertion, slow (ns)       2.42 to 3.01    2.13 to 2.39
+SRAM lead, slow / fast (ns)         0.043 / 0.018   0.396 / 0.151
+Uplink window, slow (ns)            +0.010 / -0.015 +0.009 / +0.001
+Uplink window, fast (ns)            +0.287 / +0.277 +0.282 / +0.295
+Worst hold, all modes (ns)          -0.015          +0.001
+==================================  ==============  ==============
+
+The slow corner's window now holds 0.01 ns in all by the flow's own extraction, so it is met
+but has no margin; the sign-off command's extraction of the port nets read 0.04 ns more on the
+previous run. Placement estimates after the tree put one SRAM clock 0.04 ns after its read
+registers at the fast corner, where the routed layout has it 0.15 ns ahead, so the clock
+stage reports its figures and ``make final`` holds the routed trees to the targets.
 
 The sign-off command's slack, electrical, clock, routing and antenna checks were run again on
 this layout. Slack, electrical and antenna passed, with a worst hold slack of 0.027 ns, and the

@@ -30,3 +30,4 @@ run,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2)
 12_routed_chip last fill and ECO,final,0.000,0.000,0.071,0,0,772062
 13_signoff_findings TopMetal2 pins,final,0.000,0.000,0.041,0,0,776028
 13_signoff_findings Metal5 pins,final,0.000,0.000,-0.015,0,0,776028
+13_signoff_findings drive-4 tree buffers,final,0.000,0.000,0.001,0,0,775123

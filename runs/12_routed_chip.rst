@@ -41,7 +41,7 @@ The fill runs in KLayout in about 2.5 minutes and the kit's density deck in abou
 Metal2 pass by 0.6 and 0.9 points, so a larger core area of cells would need the fill looked at
 again. The full DRC and LVS decks were not run here.
 
-Timing of the last run, each mode and corner in a session of its own on its extracted
+Timing of this run, each mode and corner in a session of its own on its extracted
 parasitics, after the ECO stage (``make final``):
 
 ==================  ==============  ==============  ==================
@@ -75,3 +75,6 @@ slack of 0.047 ns. Global routing left no overflow (``10_global_route_overflow``
 
 ``route.png`` is this run's routed chip and ``congestion.png`` its global routing congestion,
 drawn by OpenROAD's own global route of the placed tree with the flow's reservations.
+
+Later runs moved the port pins and changed the clock tree (``13_signoff_findings``), which holds
+the figures of the last layout.

@@ -26,6 +26,7 @@ taken while the rest of the RTL was being written; from run 04 on, the runs used
 channel front ends, FIFOs and arbiter, cyan correction pipeline, magenta histogram banks, red link,
 dark green acquisition, calibration and registers.
 
-``route.png`` shows the routed chip of run 12 without its supply grid, and ``congestion.png`` the
-global routing congestion of that run over its macros and pads, which decided the gap between
-the bank columns.
+``route.png`` shows the routed chip of the last run of record 13 without its supply grid, and
+``congestion.png`` the global routing congestion of that run over its macros and pads; the
+congestion beside the walk table and between the bank columns decided the two floorplan changes
+of record 10.

@@ -89,3 +89,7 @@ top layer, under which nothing fails any more. Its own extraction of the port ne
 uplink window more than the flow's does, so the flow's -0.015 ns at the slow corner is the
 stricter figure. The netlist written from the layout now reads in Yosys without error; the
 netlist checks themselves were not run here.
+
+On the last layout the sign-off command's slack, electrical and antenna checks passed, with a
+worst hold slack of 0.047 ns by its own extraction, and the clock and routing checks failed only
+on the same two open-list entries, under which nothing fails.

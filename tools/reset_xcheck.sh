@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Four-state reset check of the RTL in the simulator
 #
-# tools/reset_xcheck.sh WORK_DIR [+no_reset], from the repository root
+# tools/reset_xcheck.sh WORK_DIR [+no_reset], from the repository root; NETLIST=FILE checks a netlist in
+# place of the RTL
 set -uo pipefail
 
 work=$1
@@ -19,7 +20,11 @@ mkdir -p "$work"
     for macro in RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist; do
         echo "$kit/sg13g2_sram/verilog/$macro.v"
     done
-    ls rtl/*.v | xargs realpath
+    if [ -n "${NETLIST:-}" ]; then
+        realpath "$NETLIST"
+    else
+        ls rtl/*.v | xargs realpath
+    fi
     realpath tests/cases/reset_xcheck_tb.sv
 } > "$work/files.f"
 

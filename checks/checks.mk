@@ -43,7 +43,7 @@ $(SIGNOFF_ODB): $(FINAL)/tdc_chip.def checks/def_to_odb.tcl
 signoff-run: $(SIGNOFF_ODB) final handoff
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
 
-target-checks: final check-floorplan scan-shift-route reset-xcheck
+target-checks: final check-floorplan scan-shift-final reset-xcheck-final
 	@mkdir -p $(CHECKS)
 	ODB=$(FINAL)/tdc_chip.odb SPEF=$(FINAL)/tdc_chip_fast.spef $(LAYOUT_EXE) -no_init -exit checks/line_delay.tcl \
 		> $(CHECKS)/line_delay.log 2>&1; status=$$?; grep -E "^Line|FIGURE|LINE DELAY" $(CHECKS)/line_delay.log; [ $$status -eq 0 ]
@@ -66,3 +66,12 @@ signoff:
 reset-xcheck:
 	tools/reset_xcheck.sh $(CHECKS)/reset_xcheck
 	tests/check_reset_xcheck_fault.sh
+
+# The same check, and its fault, on the final netlist without the pad ring's physical cells
+.PHONY: reset-xcheck-final
+reset-xcheck-final: final
+	@mkdir -p $(CHECKS)
+	ODB=$(FINAL)/tdc_chip.odb NETLIST=$(CHECKS)/final_netlist.v $(LAYOUT_EXE) -no_init -exit -threads $(THREADS) \
+		flow/write_netlist.tcl > $(CHECKS)/final_netlist.log 2>&1 || { tail -5 $(CHECKS)/final_netlist.log; exit 1; }
+	NETLIST=$(CHECKS)/final_netlist.v tools/reset_xcheck.sh $(CHECKS)/reset_xcheck_final
+	NETLIST=$(CHECKS)/final_netlist.v tests/check_reset_xcheck_fault.sh

@@ -3,15 +3,15 @@
 SCAN_SHIFT := build/scan_shift
 SCAN_CHAINS = $(FLOW_REPORTS)/scan_chains.txt
 
-.PHONY: scan-shift-place scan-shift-route
+.PHONY: scan-shift-place scan-shift-final
 
 # Shift the placed netlist, then see the shift fail on a copy with one chain cut
 scan-shift-place: $(RESULTS)/3_place.odb
 	$(call scan_shift,$(RESULTS)/3_place.odb,placed)
 	THREADS=$(THREADS) tests/scan_shift_broken_chain.sh $(SCAN_SHIFT)/placed/netlist.v $(SCAN_CHAINS) $(SCAN_SHIFT)/broken
 
-scan-shift-route: $(RESULTS)/5_route.odb
-	$(call scan_shift,$(RESULTS)/5_route.odb,routed)
+scan-shift-final: $(FINAL)/tdc_chip.odb
+	$(call scan_shift,$(FINAL)/tdc_chip.odb,final)
 
 # Write the netlist of a stage and shift it: database, folder
 define scan_shift

@@ -54,7 +54,10 @@ set_output_delay -clock ul_clk -min 1.0 $uplink
 set_output_delay -clock ul_clk -clock_fall -max -1.0 -add_delay $uplink
 set_output_delay -clock ul_clk -clock_fall -min 1.0 -add_delay $uplink
 # Compare data with the ul_clk edge that leaves on the same link_clk edge, since the host samples
-# the data with that edge: setup and hold both on edge zero.
+# the data with that edge: setup and hold both on edge zero. The testbench asserts this pairing in
+# every run: its uplink receiver samples each half-word 1.05 ns after its own ul_clk edge, in the
+# middle and 1.05 ns before the next edge, fails any change inside the half-period, and checks
+# each word against the reference model and each frame's CRC.
 set_multicycle_path 0 -setup -from [get_clocks link_clk] -to [get_clocks ul_clk]
 # Move hold to that same edge too, so that the window is judged on both sides of it.
 set_multicycle_path -1 -hold -from [get_clocks link_clk] -to [get_clocks ul_clk]

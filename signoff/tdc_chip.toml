@@ -113,12 +113,6 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "In test mode the reset synchronizers are bypassed, so that the tester drives every clear from rst_n directly; rst_n is held high while the chains shift."
 
-[[crossing]]
-scheme = "other"
-from = ["dl_data", "dl_frame"]
-modes = ["shift"]
-reason = "In test mode the link domain runs on core_clk and the downlink pins are idle; shift moves data only along the chains."
-
 # Link registers at the pads, clocked apart from the rest of the link tree
 [[timing.offset]]
 name = ["u_core.u_link_rx.data_capture[*].u_capture.*", "u_core.u_link_rx.u_frame_capture.*"]

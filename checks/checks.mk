@@ -7,7 +7,11 @@ CHECKS := build/checks
 SIGNOFF_CONFIG := signoff/tdc_chip.toml
 PLACED_DEF := $(RESULTS)/3_place.def
 
-.PHONY: check-floorplan signoff-function signoff-early ci
+.PHONY: check-floorplan check-outline signoff-function signoff-early ci
+
+# Hold the frozen outline to the synthesized netlist, and see it refuse a planted drift
+check-outline: $(RESULTS)/2_floorplan.odb
+	LAYOUT_EXE=$(LAYOUT_EXE) tests/check_outline_drift.sh $(RESULTS)/1_synth.odb
 
 # Hold the floorplan and placement to their targets, and see the check catch planted faults
 check-floorplan: $(REPORTS)/place.checked $(REPORTS)/place.png
@@ -28,8 +32,8 @@ signoff-function:
 signoff-early: $(REPORTS)/place.png
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
 
-ci: signoff-function reset-xcheck place check-floorplan equivalence-place signoff-early
-	@echo "ci: 6 passed, 0 failed"
+ci: signoff-function reset-xcheck place check-outline check-floorplan equivalence-place signoff-early
+	@echo "ci: 7 passed, 0 failed"
 
 # Whole sign-off of the routed chip, then the project's own target checks
 SIGNOFF_ODB := $(FINAL)/tdc_chip_signoff.odb
@@ -43,7 +47,7 @@ $(SIGNOFF_ODB): $(FINAL)/tdc_chip.def checks/def_to_odb.tcl
 signoff-run: $(SIGNOFF_ODB) final handoff
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
 
-target-checks: final check-floorplan scan-shift-final reset-xcheck-final
+target-checks: final check-outline check-floorplan scan-shift-final reset-xcheck-final
 	@mkdir -p $(CHECKS)
 	ODB=$(FINAL)/tdc_chip.odb SPEF=$(FINAL)/tdc_chip_fast.spef $(LAYOUT_EXE) -no_init -exit checks/line_delay.tcl \
 		> $(CHECKS)/line_delay.log 2>&1; status=$$?; grep -E "^Line|FIGURE|LINE DELAY" $(CHECKS)/line_delay.log; [ $$status -eq 0 ]

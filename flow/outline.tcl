@@ -2,7 +2,10 @@
 
 # Size the core for 52% utilization of what SRAMs, their halos and the keep-out leave free.
 # Flops count at the area of their scan twins, which replace them after the floorplan.
+# The cell area is frozen at the figure measured at RTL freeze, so that the outline stays put; a
+# netlist more than 3% away from it stops the floorplan, since the outline must then be derived again.
 set utilization 0.52
+set frozen_cell_area 706907.0
 set macro_halo 10.0
 set keepout_side 300.0
 set ring_depth [expr {$::env(IO_SEALRING_OFFSET) + $::env(IO_BONDPAD_SIZE) + $::env(IO_LENGTH)}]
@@ -27,6 +30,13 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $width * $height}]
     }
 }
+# Check the netlist against the frozen area
+set drift [expr {($cell_area - $frozen_cell_area) / $frozen_cell_area}]
+puts [format "Outline: measured cells %.0f um2, frozen %.0f um2 (%+.2f%%)" $cell_area $frozen_cell_area [expr {100 * $drift}]]
+if {abs($drift) > 0.03} {
+    error "cell area $cell_area um2 is more than 3% from the frozen $frozen_cell_area um2: derive the outline again"
+}
+set cell_area $frozen_cell_area
 set core_area [expr {$cell_area / $utilization + $macro_area + $keepout_side * $keepout_side}]
 
 # Snap the core to whole rows and the die to whole microns

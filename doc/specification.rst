@@ -373,30 +373,35 @@ by the project's own scripts.
 Floorplan
 =========
 
-The die is square and core-limited. The outline is estimated below and fixed at RTL freeze from the measured cell
-area, at 52% utilization of the core left after the SRAMs, their halos and the keep-out.
+The die is square and core-limited. The RTL is frozen, and the outline is fixed from the cell area measured at
+freeze: 52% utilization of the core left after the SRAMs, their halos and the keep-out. Flops count at the area of
+their scan twins, which replace them after the floorplan. The die is 2,262 um square, 5,116,644 um2.
 
-.. list-table:: Outline, first estimate
+.. list-table:: Outline at RTL freeze
    :header-rows: 1
    :widths: 60 40
 
    * - Item
      - Size
-   * - Standard cells, about 0.74 mm2 at 52%
-     - 1.42 mm2
-   * - 11 SRAMs, 0.848 mm2, with 20 um halos
-     - 1.12 mm2
+   * - Standard cells at synthesis, 706,907 um2 at 52%
+     - 1,359,437 um2
+   * - 11 SRAMs with 10 um halos
+     - 979,775 um2
    * - Keep-out, 300 x 300 um
-     - 0.09 mm2
-   * - Core
-     - 2.63 mm2, about 1,620 x 1,620 um
-   * - Die, 250 um a side for the 180 um pad row and the core ring
-     - about 2,120 x 2,120 um
-   * - Side needed by 16 pads of 80 um, corner cells and seal ring
-     - about 1,740 um
+     - 90,000 um2
+   * - Core, 2,429,212 um2, rounded up to 413 rows of 3.78 um
+     - 1,561.14 um square
+   * - Pad ring (70 um seal ring offset, 70 um bond pad, 180 um pad cell) and a 30 um gap, each side
+     - 350 um
+   * - Die, the core rounded up to a whole micron plus two ring margins
+     - 2,262 um square, 5,116,644 um2
 
-Pads on the west and south sides are spread evenly (110 um pitch on the first outline), which puts ``hit[0]``
-(pin 2) at a core height of about 1,525 um. Pads on the north and east sides sit at 80 um pitch from their west and
+The floorplan stops when a synthesized netlist's cell area lies more than 3% from the frozen 706,907 um2, since the
+outline must then be derived again. After freeze an RTL change needs a reason from a report, a review or a failing
+test.
+
+Pads on the west and south sides are spread evenly (101.375 um pitch), which puts ``hit[0]`` (pin 2) at a core
+height of about 1,438 um. Pads on the north and east sides sit at 80 um pitch from their west and
 south ends, so the ring's spare length lies at the north-east corner and no signal pad faces the keep-out. Core
 coordinates below are from the core's south-west corner.
 
@@ -407,8 +412,8 @@ coordinates below are from the core's south-west corner.
    * - Region
      - Place
    * - Keep-out
-     - 300 x 300 um at the north-east corner of the core (x and y from 1,320 to 1,620 um on the first outline). No
-       cells, and a routing blockage on Metal1 to Metal5, so only TopMetal1 and TopMetal2 cross it. It holds the
+     - 300 x 300 um at the north-east corner of the core (x from 1,260.48 to 1,560.48 um, y from 1,257.36 to
+       1,557.36 um, since the core snaps to 1,560.48 x 1,557.36 um on the site grid). No cells, and a routing blockage on Metal1 to Metal5, so only TopMetal1 and TopMetal2 cross it. It holds the
        process monitor that is added at assembly.
    * - Channel front ends
      - West band about 560 um deep, one slice of about 160 um a channel, channel 0 at the north edge, so each slice

@@ -44,8 +44,10 @@ $(SIGNOFF_ODB): $(FINAL)/tdc_chip.def checks/def_to_odb.tcl
 	DEF=$(FINAL)/tdc_chip.def ODB=$@ openroad -no_init -exit checks/def_to_odb.tcl > $(FINAL)/signoff_odb.log 2>&1 \
 		|| { tail -5 $(FINAL)/signoff_odb.log; exit 1; }
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 signoff-run: $(SIGNOFF_ODB) final handoff
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 target-checks: final check-outline check-floorplan scan-shift-final reset-xcheck-final
 	@mkdir -p $(CHECKS)

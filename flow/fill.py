@@ -119,9 +119,9 @@ remove_close("GatPoly", 5, 0.8)
 remove_close("Activ", 1, 0.42)
 
 # Metal1 to Metal5: clear of drawn metal, of SRAMs and pads, and of the keep-out. Metal2 and Metal3,
-# whose routes leave the narrowest gaps, take closer and smaller tiles as well.
-for name, number, clearance, sizes, space in (("Metal1", 8, 1.0, [5.0, 2.0], 1.2), ("Metal2", 10, 0.45, [5.0, 2.0, 1.0, 0.6], 0.6),
-                                               ("Metal3", 30, 0.6, [5.0, 2.0, 1.0, 0.6], 0.7), ("Metal4", 50, 1.0, [5.0, 2.0], 1.2),
+# whose routes leave the narrowest gaps, also take 1 um tiles, the filler's minimum width, at 0.45 um.
+for name, number, clearance, sizes, space in (("Metal1", 8, 1.0, [5.0, 2.0], 1.2), ("Metal2", 10, 0.45, [5.0, 2.0, 1.0], 0.45),
+                                               ("Metal3", 30, 0.6, [5.0, 2.0, 1.0], 0.45), ("Metal4", 50, 1.0, [5.0, 2.0], 1.2),
                                                ("Metal5", 67, 1.0, [5.0, 2.0], 1.2)):
     fill(name, number, free_area(number, clearance, blocks.sized(um(1.0))), sizes, space)
     remove_close(name, number, 0.42)

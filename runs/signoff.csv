@@ -1,0 +1,17 @@
+name,figure,value
+tdc_chip,bench_burst_drain_cycles,8
+tdc_chip,bench_events_per_1000_cycles,1000
+tdc_chip,cell_area_um2,775123
+tdc_chip,core_area_um2,2.43023e+06
+tdc_chip,die_area_um2,5.11664e+06
+tdc_chip,excepted_endpoints,19072
+tdc_chip,exceptions,34
+tdc_chip,hold_slack_ns,0.046878
+tdc_chip,max_delays_ns,68.51
+tdc_chip,multicycles,-1
+tdc_chip,period_ns,8.51
+tdc_chip,power_mw,76.9038
+tdc_chip,setup_slack_ns,0
+tdc_chip,synth_cells,33310
+tdc_chip,timed_endpoints,44481
+tdc_chip,wire_length_um,2.14366e+06

@@ -2250,6 +2250,163 @@ module tdc_chip_bench;
     check_histogram_frame(shots, 1'b0, "line frame", frame);
     $display("%s: %0d leads and %0d trails reported on channel 0, %0d and %0d on channel 1", stamp_text(),
              leads_reported[0], trails_reported[0], leads_reported[1], trails_reported[1]);
+    run_line_pairs(test_name == "line_slow" ? 8'hF0 : 8'h0F);
+  endtask
+
+  // Front pair on one line: the second front is seen first at code and the first front, one sample before,
+  // at code + step
+  typedef struct {
+    int lead_code;
+    int lead_step;
+    int trail_code;
+    int trail_step;
+    bit trail_later;
+  } front_pair_t;
+
+  // Time in ps from a front's entry to the edge that finds it in the middle of code k, doubled
+  function automatic longint doubled_depth_ps(int code, int tap_ps);
+    return longint'(2 * code + 3) * tap_ps;
+  endfunction
+
+  // Pulse widths and the gap of a pair, in ps; the trail pair ends one sample after the lead pair when
+  // trail_later is set, and in the same sample otherwise
+  function automatic bit pair_fits(front_pair_t pair);
+    longint rise;
+    longint fall;
+    longint first_lead;
+    longint second_lead;
+    longint first_trail;
+    longint second_trail;
+    longint limit;
+    rise = tdc_line_cells_pkg::rise_ps;
+    fall = tdc_line_cells_pkg::fall_ps;
+    limit = 2 * period_ps;
+    if (pair.lead_code + pair.lead_step < 0 || pair.trail_code + pair.trail_step < 0)
+      return 1'b0;
+
+    // Every front enters after the edge before the one that first sees it
+    first_lead = doubled_depth_ps(pair.lead_code + pair.lead_step, rise);
+    second_lead = doubled_depth_ps(pair.lead_code, rise);
+    first_trail = doubled_depth_ps(pair.trail_code + pair.trail_step, fall);
+    second_trail = doubled_depth_ps(pair.trail_code, fall);
+    if (first_lead >= limit || second_lead >= limit || first_trail >= limit || second_trail >= limit)
+      return 1'b0;
+
+    // Both pulses and the gap between them last at least 1 ns
+    if (pair.trail_later)
+      return limit + first_lead - first_trail >= 2000 && first_trail - second_lead >= 2000 &&
+             limit + second_lead - second_trail >= 2000;
+    return first_lead - first_trail >= 2000 && limit + first_trail - second_lead >= 2000 &&
+           second_lead - second_trail >= 2000;
+  endfunction
+
+  // Drive a pair whose second lead is first seen at edge number second_edge
+  function automatic void drive_pair(int channel, longint second_edge, front_pair_t pair);
+    longint rise;
+    longint fall;
+    longint trail_edge;
+    rise = tdc_line_cells_pkg::rise_ps;
+    fall = tdc_line_cells_pkg::fall_ps;
+    trail_edge = pair.trail_later ? second_edge + 1 : second_edge;
+    schedule_edge(channel, edge_time_ps(second_edge - 1) - doubled_depth_ps(pair.lead_code + pair.lead_step, rise) / 2,
+                  1'b1);
+    schedule_edge(channel, edge_time_ps(trail_edge - 1) - doubled_depth_ps(pair.trail_code + pair.trail_step, fall) / 2,
+                  1'b0);
+    schedule_edge(channel, edge_time_ps(second_edge) - doubled_depth_ps(pair.lead_code, rise) / 2, 1'b1);
+    schedule_edge(channel, edge_time_ps(trail_edge) - doubled_depth_ps(pair.trail_code, fall) / 2, 1'b0);
+  endfunction
+
+  // Random partner on the other line for a pair that probes one code and step
+  function automatic bit complete_pair(ref front_pair_t pair, input bit probe_trail);
+    for (int tries = 0; tries < 400; tries++) begin
+      if (probe_trail) begin
+        pair.lead_code = $urandom_range(0, TAPS - 1);
+        pair.lead_step = $urandom_range(0, 2) - 1;
+      end else begin
+        pair.trail_code = $urandom_range(0, TAPS - 1);
+        pair.trail_step = $urandom_range(0, 2) - 1;
+      end
+      pair.trail_later = $urandom_range(0, 1);
+      if (pair_fits(pair))
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Every code and step of both lines that the shortest line can show, in random order
+  function automatic void pair_sweep(output front_pair_t pairs[$]);
+    pairs.delete();
+    for (int probe_trail = 0; probe_trail < 2; probe_trail++)
+      for (int code = 0; code < TAPS; code++)
+        for (int step = -1; step <= 1; step++) begin
+          front_pair_t pair;
+          pair.lead_code = code;
+          pair.lead_step = step;
+          pair.trail_code = code;
+          pair.trail_step = step;
+          if (complete_pair(pair, probe_trail))
+            pairs.push_back(pair);
+        end
+    pairs.shuffle();
+  endfunction
+
+  // DR-1: on the shortest line that meets the 8.95 ns target, fronts are first seen up to code 59, and two fronts
+  // of one kind about one period apart are reported by the rule of the previous sample's nearest front
+  task automatic run_line_pairs(logic [7:0] mask);
+    longint fire;
+    word_queue_t frame;
+    correction_settings_t pair_settings;
+    front_pair_t pairs[CHANNELS][$];
+    int shots;
+    int longest;
+
+    // Taps of the shortest line: 64 rises of 140 ps give 8.96 ns
+    wait_cycles(20);
+    tdc_line_cells_pkg::rise_ps = 140;
+    tdc_line_cells_pkg::fall_ps = 141;
+    $display("%s: shortest line, tap %0d ps rising, %0d ps falling, channels %08b", stamp_text(),
+             tdc_line_cells_pkg::rise_ps, tdc_line_cells_pkg::fall_ps, mask);
+
+    // Steep walk slopes, so that one code more or less moves the bin
+    for (int c = 0; c < CHANNELS; c++)
+      if (mask[c]) begin
+        load_line_tables(c);
+        load_walk_table(c, 2000, 30000);
+      end
+    pair_settings = reset_settings();
+    pair_settings.period_ps = period_ps;
+    pair_settings.walk_shift = 8;
+    pair_settings.bin_shift = 10;
+    set_settings(pair_settings);
+    set_channel_enable(mask);
+
+    // Two pairs a channel in each shot, channels two cycles apart
+    longest = 0;
+    for (int c = 0; c < CHANNELS; c++)
+      if (mask[c]) begin
+        pair_sweep(pairs[c]);
+        if (pairs[c].size() > longest)
+          longest = pairs[c].size();
+      end
+    shots = (longest + 1) / 2;
+    write_register(REGISTER_LASER, 32'h0000_0201);
+    write_register(REGISTER_SHOTS_PER_FRAME, shots);
+    set_range(48);
+    start_frame();
+    $display("%s: %0d shots of front pairs", stamp_text(), shots);
+    for (int s = 0; s < shots; s++) begin
+      fire_shot(fire);
+      for (int c = 0; c < CHANNELS; c++)
+        for (int j = 0; j < 2; j++)
+          if (mask[c] && 2 * s + j < pairs[c].size())
+            drive_pair(c, fire + 6 + 2 * c + 20 * j, pairs[c][2 * s + j]);
+      wait_until_ps(edge_time_ps(fire + range_cycles + 6));
+    end
+    check_histogram_frame(shots, 1'b0, "shortest line frame", frame);
+    for (int c = 0; c < CHANNELS; c++)
+      if (mask[c])
+        $display("%s: channel %0d: %0d pairs, %0d events, %0d leads dropped, %0d orphan trails", stamp_text(), c,
+                 pairs[c].size(), events_pushed[c], frontend[c].lead_drop_count, frontend[c].orphan_trail_count);
   endtask
 
 

@@ -1776,24 +1776,29 @@ module tdc_chip_bench;
     power_up();
     load_channels(8'h03, 0, 0);
 
-    // DR-4: a calibration that counts ambient hits into bins 0 to 127 and is aborted
-    $display("%s: aborted calibration with ambient hits", stamp_text());
-    write_register(REGISTER_PERIOD_PS, period_ps);
-    set_channel_enable(8'h03);
-    write_register(REGISTER_CAL_CONTROL, 32'h0000_000A);
-    write_register(REGISTER_CONTROL, 32'h1);
-    wait_status(32'h04, 32'h04, 10, "calibration start");
-    ambient_hits(8'h03, 150, core_edge_count + 20);
-    wait_cycles(150 * 12 + 100);
-    write_register(REGISTER_CONTROL, 32'h2);
-    wait_status(32'h1F, 32'h01, 20, "idle after the abort");
-    expect_register(REGISTER_CAL_INCOMPLETE, 32'h0000_000F, "CAL_INCOMPLETE after the abort");
-
-    // Frame 1: every return of a channel in bin 0, so consecutive increments always meet one bin
+    // DR-4: a calibration that counts ambient hits into bins 0 to 127 and is aborted while the hits go on.
+    // Eight channels at one hit every 10 to 14 cycles outrun a grant every other cycle, so every FIFO is
+    // full at the abort, and the drain must take its events in before the banks are swept. The settings of
+    // frame 1 are written first: with 2^30 ps bins, an event that escaped the drain would stay in bin 0.
+    $display("%s: calibration aborted in ambient hits", stamp_text());
     frame_settings = reset_settings();
     frame_settings.period_ps = period_ps;
     frame_settings.bin_shift = 30;
     set_settings(frame_settings);
+    set_channel_enable(8'hFF);
+    write_register(REGISTER_CAL_CONTROL, 32'h0000_000A);
+    write_register(REGISTER_CONTROL, 32'h1);
+    wait_status(32'h04, 32'h04, 10, "calibration start");
+    start = core_edge_count + 20;
+    ambient_hits(8'hFF, 150, start);
+    wait_cycles(20 + 900);
+    write_register(REGISTER_CONTROL, 32'h2);
+    wait_status(32'h1F, 32'h01, 20, "idle after the abort");
+    expect_register(REGISTER_CAL_INCOMPLETE, 32'h0000_FFFF, "CAL_INCOMPLETE after the abort");
+    wait_until_ps(edge_time_ps(start + 150 * 14 + 40));
+    set_channel_enable(8'h03);
+
+    // Frame 1: every return of a channel in bin 0, so consecutive increments always meet one bin
     write_register(REGISTER_LASER, 32'h0000_0401);
     write_register(REGISTER_SHOTS_PER_FRAME, 2);
     set_range(36000);

@@ -1491,10 +1491,11 @@ module tdc_chip_bench;
 
   // Calibrate the enabled channels from the given hits; returns once the chip is idle again
   task automatic calibrate(logic [7:0] hit_mask, int pulses, longint first_offset, int timeout_units,
-                           int idle_tries, string what, int abort_after = 0);
+                           int idle_tries, string what, int abort_after = 0, int log2_hits = 10,
+                           int spacing = 12);
     longint start;
     $display("%s: %s", stamp_text(), what);
-    write_register(REGISTER_CAL_CONTROL, {16'(timeout_units), 16'(10)});
+    write_register(REGISTER_CAL_CONTROL, {16'(timeout_units), 16'(log2_hits)});
     write_register(REGISTER_FLAGS, 32'h1F);
     write_register(REGISTER_CONTROL, 32'h1);
     start = core_edge_count;
@@ -1504,13 +1505,14 @@ module tdc_chip_bench;
     for (int c = 0; c < CHANNELS; c++)
       if (hit_mask[c])
         for (int i = 0; i < pulses; i++)
-          pulse(c, edge_time_ps(start + first_offset + 12 * i + c) + random_phase_ps(), 1500 + $urandom_range(0, 18000));
+          pulse(c, edge_time_ps(start + first_offset + spacing * i + c) + random_phase_ps(),
+                1500 + $urandom_range(0, 18000));
     wait_status(32'h04, 32'h04, 10, "calibration start");
     if (abort_after > 0) begin
-      wait_until_ps(edge_time_ps(start + first_offset + 12 * (pulses > 0 ? pulses - 1 : 0) + abort_after));
+      wait_until_ps(edge_time_ps(start + first_offset + spacing * (pulses > 0 ? pulses - 1 : 0) + abort_after));
       write_register(REGISTER_CONTROL, 32'h2);
     end else
-      wait_cycles(first_offset + 12 * pulses);
+      wait_cycles(first_offset + spacing * pulses);
     wait_status(32'h1F, 32'h01, idle_tries, $sformatf("idle after %s", what));
     model_calibrating = 1'b0;
     model_acquiring = 1'b0;
@@ -1654,6 +1656,46 @@ module tdc_chip_bench;
       wait_until_ps(edge_time_ps(fire + range_cycles + 6));
     end
     check_histogram_frame(2, 1'b0, "first frame after calibration", frame);
+
+    // Every channel with 2^11 hits a line: a line is done only at its 2048th increment, its entries scale by
+    // 2^-12, and each line is built from its own bank. Hits 18 cycles apart on each channel stay within a
+    // grant every other cycle, so no FIFO overflows.
+    wait_status(32'h1F, 32'h01, 20, "idle before the calibration of every channel");
+    calibration_target = 1 << 11;
+    set_channel_enable(8'hFF);
+    calibrate(8'hFF, calibration_target + 40, 20, 0, 400, "calibration of every channel with 2^11 hits a line", 0, 11,
+              18);
+    for (int c = 0; c < CHANNELS; c++)
+      check_value(calibration_events[c], calibration_target,
+                  $sformatf("model calibration events of channel %0d at 2^11 hits", c));
+    expect_flags(32'h0, "FLAGS after a calibration of 2^11 hits");
+    expect_register(REGISTER_CAL_INCOMPLETE, 32'h0, "CAL_INCOMPLETE after a calibration of 2^11 hits");
+    expect_register_bits(REGISTER_CAL_CONTROL, 32'hF, 32'hB, "CAL_CONTROL.cal_log2_hits as written");
+    for (int c = 0; c < CHANNELS; c++) begin
+      build_table(calibration_lead_counts[c], 11, period_ps, built);
+      tables.load_line(TABLE_LEAD, c, built);
+      build_table(calibration_trail_counts[c], 11, period_ps, built);
+      tables.load_line(TABLE_TRAIL, c, built);
+    end
+    expect_valid_flags("valid flags after the calibration of every channel");
+
+    // Read channel 0 whole, and of every other line the entries that sum its codes up to 55
+    for (int t = TABLE_LEAD; t <= TABLE_TRAIL; t++) begin
+      line_entries(t, 0, built);
+      compare_line(t, 0, built, mismatches);
+      check_value(mismatches, 0, $sformatf("%s entries of channel 0 at 2^11 hits that differ from the model",
+                                           t == TABLE_LEAD ? "lead" : "trail"));
+      for (int c = 1; c < CHANNELS; c++) begin
+        logic [31:0] values[$];
+        read_table_entries(t, c * 64 + 48, 8, values);
+        mismatches = 0;
+        foreach (values[k])
+          if (values[k] !== tables.read(t, c * 64 + 48 + k))
+            mismatches++;
+        check_value(mismatches, 0, $sformatf("%s entries 48 to 55 of channel %0d at 2^11 hits that differ from the model",
+                                             t == TABLE_LEAD ? "lead" : "trail", c));
+      end
+    end
   endtask
 
   // Correction arithmetic with random tables and settings

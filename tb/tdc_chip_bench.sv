@@ -1247,6 +1247,23 @@ module tdc_chip_bench;
     check_value(data, lead_entry(3), "lead entry written during the frame");
     expect_register_bits(REGISTER_STATUS, 32'h1F, 32'h01, "STATUS after the aborted frame");
 
+    // Shot edges inside one window count up through ten bits of shot_ignored_count
+    $display("%s: 1023 shot edges inside one window", stamp_text());
+    write_register(REGISTER_SHOTS_PER_FRAME, 1);
+    set_range(7000);
+    start_frame();
+    fire_shot(fire);
+    for (int i = 0; i < 1023; i++) begin
+      wait_mid_cycle();
+      shot_sync = 1'b1;
+      wait_cycles(3);
+      shot_sync = 1'b0;
+      wait_cycles(2);
+    end
+    write_register(REGISTER_CONTROL, 32'h4);
+    check_histogram_frame(1, 1'b1, "frame with ignored shot edges", frame);
+    expect_register(REGISTER_SHOT_COUNT, {16'd1023, 16'd1}, "SHOT_COUNT after 1023 ignored shot edges");
+
     // CONTROL bits outside their states are ignored
     write_register(REGISTER_CONTROL, 32'h4);
     write_register(REGISTER_CONTROL, 32'h2);

@@ -2120,6 +2120,32 @@ module tdc_chip_bench;
     write_register(REGISTER_SHOTS_PER_FRAME, 32'h1);
     expect_reset_state("after the core reset");
 
+    // A packet that starts while the core domain is in reset is dropped uncounted, also when the core leaves
+    // reset before the packet ends
+    $display("%s: packets across the end of a core reset", stamp_text());
+    for (int i = 0; i < 2; i++) begin
+      byte_queue_t packet;
+      packet = register_write_packet(REGISTER_CHANNEL_ENABLE, 32'h5C);
+      if (i == 1)
+        packet[6] = packet[6] ^ 8'h10;
+      stop_core_clock();
+      reset_chip(100_000);
+      #500;
+      fork
+        send_packet(packet);
+        begin
+          @(posedge dl_frame);
+          #30;
+          start_core_clock();
+        end
+      join
+      #500;
+      expect_register(REGISTER_CHANNEL_ENABLE, 32'hFF,
+                      $sformatf("CHANNEL_ENABLE after a %s write across the end of a core reset", i == 1 ? "bad" : "good"));
+      expect_register(REGISTER_LINK_ERRORS, 32'h0,
+                      $sformatf("LINK_ERRORS after a %s write across the end of a core reset", i == 1 ? "bad" : "good"));
+    end
+
     // Minimum-length reset of both domains at random points of traffic
     for (int i = 0; i < 3; i++) begin
       $display("%s: minimum-length reset %0d at a random point of traffic", stamp_text(), i);

@@ -26,7 +26,12 @@ taken while the rest of the RTL was being written; from run 04 on, the runs used
 channel front ends, FIFOs and arbiter, cyan correction pipeline, magenta histogram banks, red link,
 dark green acquisition, calibration and registers.
 
-``route.png`` shows the routed chip of the last run of record 13 without its supply grid, and
-``congestion.png`` the global routing congestion of that run over its macros and pads; the
-congestion beside the walk table and between the bank columns decided the two floorplan changes
-of record 10.
+``route.png`` shows the routed chip of run 14 (``make pictures`` after the whole sign-off on
+commit ebf4248) without its supply grid. ``congestion.png`` shows the global routing congestion
+over the macros and pads of the last run of record 13; the congestion beside the walk table and
+between the bank columns decided the two floorplan changes of record 10.
+
+Rows of stage ``signoff`` give the sign-off command's figures for a whole ``make signoff`` from a
+clean checkout, with its verdict in the stage column and the DRC count of the kit's deck.
+``signoff.csv`` is written by that command's ``--record`` option from the run of commit bd67d61,
+and every later run is held to it.

@@ -31,3 +31,6 @@ run,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2)
 13_signoff_findings TopMetal2 pins,final,0.000,0.000,0.041,0,0,776028
 13_signoff_findings Metal5 pins,final,0.000,0.000,-0.015,0,0,776028
 13_signoff_findings drive-4 tree buffers,final,0.000,0.000,0.001,0,0,775123
+14_whole_signoff first,signoff (OPEN: drc),0.000,0.000,0.047,0,102243,775123
+14_whole_signoff 1 um fill,signoff (FAIL: stale pending row),0.000,0.000,0.047,0,0,775123
+14_whole_signoff pending removed,signoff PASS,0.000,0.000,0.047,0,0,775123

@@ -86,3 +86,9 @@ Not checked by this run: the flow's SDC after the floorplan leaves out the false
 uplink's DDR flops to the uplink ports, since the scan swap replaces those flops, so the flow's own
 placement and tree stages time those paths; the tree stage sources the full SDC again, and
 sign-off reads it whole.
+
+A fourth whole run, on commit 9f6cb17 with five new bench checks for the mutant survivors and no
+other change, gave SIGNOFF PASS again (30 checks), with 93.3% of 30 mutants and 95% of 20 in
+control caught (86.7% and 85% before), coverage of 99.4% of lines and 97.8% of branches, and every
+target check passing. Its survivors: a read-data register whose reset is never seen, a clock
+gate's test enable, and a frame counter condition that only histogram words can reach.

@@ -102,3 +102,9 @@ min = 1000
 [[goal]]
 figure = "bench_burst_drain_cycles"
 max = 8
+
+# The outline fixed at RTL freeze: 52% utilization of the core left after the SRAMs, their halos and
+# the keep-out, from the cell area measured at freeze, gives a square die of 2,262 um a side.
+[[goal]]
+figure = "die_area_um2"
+max = 5116644

@@ -50,9 +50,7 @@ signoff-run: $(SIGNOFF_ODB) final handoff
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 target-checks: final check-outline check-floorplan scan-shift-final reset-xcheck-final
-	@mkdir -p $(CHECKS)
-	ODB=$(FINAL)/tdc_chip.odb SPEF=$(FINAL)/tdc_chip_fast.spef $(LAYOUT_EXE) -no_init -exit checks/line_delay.tcl \
-		> $(CHECKS)/line_delay.log 2>&1; status=$$?; grep -E "^Line|FIGURE|LINE DELAY" $(CHECKS)/line_delay.log; [ $$status -eq 0 ]
+	$(MAKE) --no-print-directory check-line-delay check-exceptions
 	LAYOUT_EXE=$(LAYOUT_EXE) tests/check_line_delay_fault.sh $(FINAL)/tdc_chip.odb $(FINAL)/tdc_chip_fast.spef
 	for corner in slow fast; do \
 		CORNER=$$corner ODB=$(FINAL)/tdc_chip.odb SPEF=$(FINAL)/tdc_chip_$$corner.spef $(LAYOUT_EXE) -no_init -exit \
@@ -81,3 +79,49 @@ reset-xcheck-final: final
 		flow/write_netlist.tcl > $(CHECKS)/final_netlist.log 2>&1 || { tail -5 $(CHECKS)/final_netlist.log; exit 1; }
 	NETLIST=$(CHECKS)/final_netlist.v tools/reset_xcheck.sh $(CHECKS)/reset_xcheck_final
 	NETLIST=$(CHECKS)/final_netlist.v tests/check_reset_xcheck_fault.sh
+
+# Own checks on what is built, with nothing made first, and the faults that the sign-off plants in
+# its copy of the project before it runs them
+.PHONY: check-line-delay check-outline-netlist check-floorplan-placed check-reset-xcheck check-exceptions
+.PHONY: plant-short-line plant-floorplan-faults plant-cut-chain
+
+check-line-delay:
+	@mkdir -p $(CHECKS)
+	ODB=$(FINAL)/tdc_chip.odb SPEF=$(FINAL)/tdc_chip_fast.spef $(LAYOUT_EXE) -no_init -exit checks/line_delay.tcl \
+		> $(CHECKS)/line_delay.log 2>&1; status=$$?; grep -E "^Line|FIGURE|LINE DELAY" $(CHECKS)/line_delay.log; [ $$status -eq 0 ]
+
+check-outline-netlist:
+	@mkdir -p $(CHECKS)/outline
+	IO_SEALRING_OFFSET=70 IO_BONDPAD_SIZE=70 IO_LENGTH=180 ODB=$(RESULTS)/1_synth.odb OUTLINE=flow/outline.tcl \
+		$(LAYOUT_EXE) -no_init -exit tests/cases/outline_run.tcl > $(CHECKS)/outline/netlist.log 2>&1; status=$$?; \
+		grep -h "^Outline:\|^outline:\|derive the outline again" $(CHECKS)/outline/netlist.log; \
+		[ $$status -eq 0 ] && grep -q "^outline: DIE_AREA" $(CHECKS)/outline/netlist.log
+
+check-floorplan-placed:
+	@mkdir -p $(CHECKS)
+	ODB=$(RESULTS)/3_place.odb STAGE=placed CONFIG=flow/config.mk $(LAYOUT_EXE) -no_init -exit checks/floorplan.tcl \
+		> $(CHECKS)/placed_stage.log 2>&1; status=$$?; grep -E "^(PASS|FAIL)|FLOORPLAN CHECK" $(CHECKS)/placed_stage.log; \
+		[ $$status -eq 0 ]
+
+check-reset-xcheck:
+	tools/reset_xcheck.sh $(CHECKS)/reset_xcheck
+
+# The uplink hold-flop false path names the same cells in every stage's constraints as in sign-off
+check-exceptions:
+	python3 checks/exception_cells.py $(SIGNOFF_OUT)/timing/func/slow_1p08V_125C/sta.tsv \
+		$(foreach stage,2_floorplan 3_place 4_cts 5_1_grt 5_route,$(RESULTS)/$(stage).sdc)
+
+plant-short-line:
+	ODB=$(FINAL)/tdc_chip.odb BAD_ODB=$(FINAL)/tdc_chip.odb $(LAYOUT_EXE) -no_init -exit tests/cases/line_short.tcl \
+		> $(FINAL)/plant_short_line.log 2>&1 || { tail -5 $(FINAL)/plant_short_line.log; exit 1; }
+	grep "^planted:" $(FINAL)/plant_short_line.log
+
+plant-floorplan-faults:
+	ODB=$(RESULTS)/3_place.odb BAD_ODB=$(RESULTS)/3_place.odb $(LAYOUT_EXE) -no_init -exit tests/cases/floorplan_faults.tcl \
+		> $(RESULTS)/plant_floorplan.log 2>&1 || { tail -5 $(RESULTS)/plant_floorplan.log; exit 1; }
+	grep "^planted:" $(RESULTS)/plant_floorplan.log
+
+plant-cut-chain:
+	ODB=$(FINAL)/tdc_chip.odb BAD_ODB=$(FINAL)/tdc_chip.odb SCAN_CHAINS=$(SCAN_CHAINS) $(LAYOUT_EXE) -no_init -exit \
+		tests/cases/cut_chain.tcl > $(FINAL)/plant_cut_chain.log 2>&1 || { tail -5 $(FINAL)/plant_cut_chain.log; exit 1; }
+	grep "^planted:" $(FINAL)/plant_cut_chain.log

@@ -29,9 +29,7 @@ cts: $(REPORTS)/cts_clock.txt
 route: $(REPORTS)/route.checked
 eco: $(REPORTS)/eco.checked
 final: $(REPORTS)/final_timing.txt $(REPORTS)/final_clock.checked $(REPORTS)/gds.checked
-pictures: $(REPORTS)/route.png $(REPORTS)/congestion.png
-handoff: $(HANDOFF)/tdc_chip.gds $(HANDOFF)/tdc_chip.lef $(HANDOFF)/tdc_chip.v $(HANDOFF)/func.sdc \
-	$(foreach corner,slow fast,$(HANDOFF)/tdc_chip_$(corner).lib $(HANDOFF)/tdc_chip_$(corner).spef)
+pictures: $(REPORTS)/place.png $(REPORTS)/clock.png $(REPORTS)/route.png $(REPORTS)/congestion.png
 
 # Sign each stage's inputs by content; the signature's date moves only when one of them changes
 define sign
@@ -232,41 +230,28 @@ $(REPORTS)/gds.checked: $(FINAL)/tdc_chip.gds flow/keepout_check.py
 	python3 flow/density_report.py $(FINAL)/density | tee $(REPORTS)/density.txt
 	touch $@
 
-# Hand-off views: layout, abstract, netlist, parasitics, constraints and a timing model per corner
-$(HANDOFF)/tdc_chip.gds: $(FINAL)/tdc_chip.gds $(REPORTS)/gds.checked
-	@mkdir -p $(HANDOFF)
-	cp $< $@
+# Hand-off views, pin list and its check
+include flow/handoff.mk
 
-$(HANDOFF)/tdc_chip.lef: $(FINAL)/tdc_chip.def flow/handoff_lef.tcl
-	@mkdir -p $(HANDOFF)
-	ODB=$(FINAL)/tdc_chip.odb LEF=$@ $(LAYOUT_EXE) -no_init -exit flow/handoff_lef.tcl > $(HANDOFF)/lef.log 2>&1 \
-		|| { tail $(HANDOFF)/lef.log; exit 1; }
-
-$(HANDOFF)/tdc_chip.v $(HANDOFF)/tdc_chip_slow.spef $(HANDOFF)/tdc_chip_fast.spef: $(FINAL)/tdc_chip.def
-	@mkdir -p $(HANDOFF)
-	cp $(FINAL)/tdc_chip.v $(FINAL)/tdc_chip_slow.spef $(FINAL)/tdc_chip_fast.spef $(HANDOFF)/
-
-$(HANDOFF)/func.sdc: constraints/func.sdc constraints/shift.sdc
-	@mkdir -p $(HANDOFF)
-	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
-
-# A model must not carry the board's driver, which names the slow library
-$(HANDOFF)/tdc_chip_%.lib: $(FINAL)/tdc_chip.def flow/handoff_model.tcl constraints/func.sdc
-	@mkdir -p $(HANDOFF)
-	sed '/^set_driving_cell/d' constraints/func.sdc > $(HANDOFF)/model_$*.sdc
-	CORNER=$* ODB=$(FINAL)/tdc_chip.odb SDC=$(HANDOFF)/model_$*.sdc SPEF=$(FINAL)/tdc_chip_$*.spef LIBERTY=$@ \
-		$(LAYOUT_EXE) -no_init -exit -threads $(THREADS) flow/handoff_model.tcl > $(HANDOFF)/model_$*.log 2>&1 \
-		|| { tail $(HANDOFF)/model_$*.log; exit 1; }
-	rm $(HANDOFF)/model_$*.sdc
-
-# Pictures: the routed layout, and the congestion of global routing over the placed tree
+# Pictures: the routed layout, the clock trees after CTS by branch kind, and the congestion of
+# global routing over the placed tree. The placement picture has its own rule above.
 $(REPORTS)/route.png: $(FINAL)/tdc_chip.def flow/picture.tcl flow/picture_routed.tcl
+	@mkdir -p $(REPORTS)
 	DEF=$(FINAL)/tdc_chip.def DRAW=picture_routed.tcl IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit \
 		-threads $(THREADS) flow/picture.tcl > $(REPORTS)/route_picture.log 2>&1 || { tail -5 $(REPORTS)/route_picture.log; exit 1; }
 
-$(REPORTS)/congestion.png: $(RESULTS)/4_cts.odb flow/congestion.tcl flow/picture_congestion.tcl flow/fastroute.tcl
-	ODB=$(RESULTS)/4_cts.odb DEF=$(RESULTS)/4_cts.def $(LAYOUT_EXE) -no_init -exit flow/write_def.tcl > $(REPORTS)/write_def_cts.log 2>&1
-	DEF=$(RESULTS)/4_cts.def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(THREADS) \
+$(RESULTS)/4_cts.def: $(RESULTS)/4_cts.odb flow/write_def.tcl
+	@mkdir -p $(REPORTS)
+	ODB=$< DEF=$@ $(LAYOUT_EXE) -no_init -exit flow/write_def.tcl > $(REPORTS)/write_def_cts.log 2>&1 \
+		|| { tail -5 $(REPORTS)/write_def_cts.log; exit 1; }
+
+$(REPORTS)/clock.png: $(RESULTS)/4_cts.def flow/picture.tcl flow/picture_clock.tcl
+	DEF=$< DRAW=picture_clock.tcl IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(THREADS) \
+		flow/picture.tcl > $(REPORTS)/clock_picture.log 2>&1 || { tail -5 $(REPORTS)/clock_picture.log; exit 1; }
+	grep "^Clock picture:" $(REPORTS)/clock_picture.log
+
+$(REPORTS)/congestion.png: $(RESULTS)/4_cts.def flow/congestion.tcl flow/picture_congestion.tcl flow/fastroute.tcl
+	DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(THREADS) \
 		flow/congestion.tcl > $(REPORTS)/congestion.log 2>&1 || { tail -5 $(REPORTS)/congestion.log; exit 1; }
 
 clean-flow:

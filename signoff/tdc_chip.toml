@@ -156,3 +156,10 @@ build = "make plant-cut-chain"
 command = "make scan-shift-final"
 says = "Scan shift: FAIL"
 needs = ["build/flow/final/tdc_chip.odb", "build/flow/orfs/reports/ihp-sg13g2/tdc_chip/base/scan_chains.txt"]
+
+[[fault]]
+name = "swapped_pads"
+build = "make plant-swapped-pads"
+command = "make check-pins"
+says = "mismatches between doc/pin_list.csv"
+needs = ["build/flow/final/tdc_chip.def"]

@@ -35,3 +35,4 @@ run,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2)
 14_whole_signoff 1 um fill,signoff (FAIL: stale pending row),0.000,0.000,0.047,0,0,775123
 14_whole_signoff pending removed,signoff PASS,0.000,0.000,0.047,0,0,775123
 14_whole_signoff bench checks,signoff PASS,0.000,0.000,0.047,0,0,775123
+16_release_bars,signoff PASS (--release),0.000,0.000,0.047,0,0,775123

@@ -21,7 +21,7 @@ RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(WORK) NUM_CORES=$(THREADS)
 
-.PHONY: synth floorplan place cts route eco final handoff pictures clean-flow FORCE
+.PHONY: synth floorplan place cts route eco final handoff pictures uplink-budget clean-flow FORCE
 synth: $(NETLIST)
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(REPORTS)/place.checked $(REPORTS)/place.png
@@ -198,6 +198,15 @@ $(REPORTS)/final_timing.txt: $(FINAL)/tdc_chip.def flow/final_timing.tcl constra
 		grep "^Timing:" $(REPORTS)/final_$${mode}_$$corner.log | tee -a $@.new; \
 	done; done
 	mv $@.new $@
+
+# Break the uplink window down at each corner on the final layout
+uplink-budget: $(FINAL)/tdc_chip.def flow/uplink_budget.tcl constraints/func.sdc
+	@mkdir -p $(REPORTS)
+	for corner in slow fast; do \
+		CORNER=$$corner ODB=$(FINAL)/tdc_chip.odb SPEF=$(FINAL)/tdc_chip_$$corner.spef $(LAYOUT_EXE) -no_init -exit \
+			-threads $(THREADS) flow/uplink_budget.tcl > $(REPORTS)/uplink_budget_$$corner.log 2>&1; status=$$?; \
+		grep "^Uplink budget" $(REPORTS)/uplink_budget_$$corner.log; [ $$status -eq 0 ] || exit 1; \
+	done
 
 # Hold the routed trees to their targets at each corner, on that corner's parasitics
 $(REPORTS)/final_clock.checked: $(FINAL)/tdc_chip.def flow/clock_report.tcl

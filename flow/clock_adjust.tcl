@@ -1,9 +1,10 @@
 # Clock tree adjustments
 
-# The tree builder balances every sink of a clock alike. Three groups want otherwise, and are moved
+# The tree builder balances every sink of a clock alike. Four groups want otherwise, and are moved
 # on the built tree by connectivity: the SRAM clock pins go up the tree so that each SRAM is clocked
-# ahead of the registers that take its read data; the downlink capture flops get a short branch of
-# their own from the link clock mux; and the link clock mux takes core_clk again for test mode. A
+# ahead of the registers that take its read data; the downlink capture flops and the uplink DDR
+# selects get short branches of their own from the link clock mux; and the link clock mux takes
+# core_clk again for test mode. A
 # buffer also drives the ul_clk pad; the forwarded clock's mux is placed on the tree later, by
 # timing at one corner.
 set block [ord::get_db_block]
@@ -172,24 +173,62 @@ if {[[$delayed getFirstOutput] getInst] eq $delay_cell} {
     puts "Clock adjust: ul_clk pad driven by a buffer behind the delay cell"
 }
 
-# Drive the link clock mux from the dl_clk pad itself; the builder put two weak inverters between
-# them, which only add delay, and on-chip variation with it, to the forwarded clock and its data
+# Drive the link clock mux from the dl_clk pad itself. The builder puts a buffer or a pair of weak
+# inverters between them, which only add delay, and on-chip variation with it, to the forwarded
+# clock and its data.
 set a0 [$mux findITerm A0]
 set pad_net [[[pad_of $block dl_clk] findITerm p2c] getNet]
 set chain {}
+set inverters 0
 set net [$a0 getNet]
 while {$net ne $pad_net && [$net getFirstOutput] ne "NULL" && [sink_count $net] == 1} {
     set inst [[$net getFirstOutput] getInst]
-    if {![string match sg13g2_inv_* [[$inst getMaster] getName]]} break
+    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} break
+    if {[string match sg13g2_inv_* [[$inst getMaster] getName]]} { incr inverters }
     lappend chain $inst
     set net [[$inst findITerm A] getNet]
 }
-if {$net eq $pad_net && [llength $chain] % 2 == 0 && [llength $chain] > 0} {
+if {$net eq $pad_net && $inverters % 2 == 0 && [llength $chain] > 0} {
     $a0 disconnect
     $a0 connect $pad_net
     remove_if_unloaded [lindex $chain 0]
-    puts "Clock adjust: link clock mux takes dl_clk from its pad, [llength $chain] inverters removed"
+    puts "Clock adjust: link clock mux takes dl_clk from its pad, [llength $chain] cells removed"
 }
+
+# Uplink: move the selects of the ten DDR cells off the builder's leaves onto a branch of their
+# own, a buffer beside the link clock mux and one amid the DDR cells. On the builder's tree they
+# shared five levels with the rest of the link domain, and the timer adds each level's variation
+# to both sides of the window, since a clock that is data earns no reconvergence credit. The DDR
+# flops stay on the leaves, behind the selects, which is the safe order.
+set ports {ul_clk ul_frame}
+for {set lane 0} {$lane < 8} {incr lane} { lappend ports ul_data_$lane }
+set selects {}
+set sum_x 0
+set sum_y 0
+foreach port $ports {
+    set driver [[[[[pad_of $block $port] findITerm c2p] getNet] getFirstOutput] getInst]
+    while {[[$driver getMaster] getName] ne "sg13g2_mux2_2"} {
+        set driver [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
+    }
+    set select [$driver findITerm S]
+    if {[in_phase [$select getNet]] != [in_phase $link]} {
+        utl::error FLW 992 "The select of the $port DDR cell is not in phase with the link clock."
+    }
+    lappend selects $select
+    lassign [$driver getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+}
+set root [add_cell [$db findMaster sg13g2_buf_16] clock_uplink_root $link $mux_x $mux_y]
+set branch [add_cell [$db findMaster sg13g2_buf_16] clock_uplink $root \
+    [expr {$sum_x / [llength $selects]}] [expr {$sum_y / [llength $selects]}]]
+foreach select $selects {
+    set old [[$select getNet] getFirstOutput]
+    $select disconnect
+    $select connect $branch
+    if {$old ne "NULL"} { remove_if_unloaded [$old getInst] }
+}
+puts "Clock adjust: [llength $selects] uplink DDR selects on a branch of their own"
 
 # Test mode: feed the link clock mux from the core_clk tree net nearest it, in phase with the pad
 set frontier [list [[[pad_of $block core_clk] findITerm p2c] getNet]]

@@ -173,6 +173,28 @@ if {[[$delayed getFirstOutput] getInst] eq $delay_cell} {
     puts "Clock adjust: ul_clk pad driven by a buffer behind the delay cell"
 }
 
+# Drive each uplink data pad from a buffer beside its DDR cell, as the ul_clk pad is driven. The
+# pad's rising delay grows with the slew at its input, and the DDR mux alone gives the pad's 37 fF
+# input a 0.21 ns rise at the slow corner, which delays data rising late, on the setup side.
+set ports {ul_frame}
+for {set lane 0} {$lane < 8} {incr lane} { lappend ports ul_data_$lane }
+foreach port $ports {
+    set pad_input [[pad_of $block $port] findITerm c2p]
+    set output [$pad_input getNet]
+    set ddr_mux [[$output getFirstOutput] getInst]
+    if {[[$ddr_mux getMaster] getName] ne "sg13g2_mux2_2"} continue
+    set drive [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] ${port}_drive]
+    set driven [odb::dbNet_create $block ${port}_drive_out]
+    $pad_input disconnect
+    $pad_input connect $driven
+    [$drive findITerm A] connect $output
+    [$drive findITerm X] connect $driven
+    $drive setLocation {*}[$ddr_mux getLocation]
+    $drive setPlacementStatus PLACED
+    $drive setDoNotTouch 1
+}
+puts "Clock adjust: uplink data pads driven by buffers beside their DDR cells"
+
 # Drive the link clock mux from the dl_clk pad itself. The builder puts a buffer or a pair of weak
 # inverters between them, which only add delay, and on-chip variation with it, to the forwarded
 # clock and its data.

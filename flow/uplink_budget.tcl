@@ -39,9 +39,9 @@ proc segment {pin shared} {
         if {[string match *u_mux/S $pin]} { return "own branch" }
         if {[string match *u_mux/X $pin]} { return "DDR select S to X" }
     }
-    if {[string match *u_ul_clk_delay/A $pin] || [string match clock_ul_drive/A $pin]} { return "wire to the pad" }
+    if {[string match *u_ul_clk_delay/A $pin] || [string match *_drive/A $pin]} { return "wire to the pad" }
     if {[string match *u_ul_clk_delay/X $pin]} { return "delay cell" }
-    if {[string match clock_ul_drive/X $pin]} { return "pad buffer" }
+    if {[string match *_drive/X $pin]} { return "pad buffer" }
     if {[string match *u_link_clock_mux* $pin] || [string match clkbuf_0__016_* $pin]} { return "link clock mux" }
     return [expr {$pin in $shared ? "shared tree" : "own branch"}]
 }

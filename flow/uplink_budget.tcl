@@ -27,8 +27,9 @@ set half_period [expr {[get_property [get_clocks link_clk] period] / 2.0}]
 set uplink [get_ports {ul_data[*] ul_frame}]
 set clock_mux u_core.u_link_tx.u_clock_output.u_mux
 
-# Name the part of the window that the arc ending at a pin belongs to
-proc segment {pin shared} {
+# Name the part of the window that the arc ending at a pin belongs to; any cell between the dl_clk
+# pad and the link clock mux counts with the mux
+proc segment {pin shared ahead_of_mux} {
     set instance [file dirname $pin]
     if {$pin eq "dl_clk" || [string match pad_*_dl_clk.* $pin]} { return "board and dl_clk pad" }
     if {[string match pad_* $pin]} {
@@ -42,7 +43,7 @@ proc segment {pin shared} {
     if {[string match *u_ul_clk_delay/A $pin] || [string match *_drive/A $pin]} { return "wire to the pad" }
     if {[string match *u_ul_clk_delay/X $pin]} { return "delay cell" }
     if {[string match *_drive/X $pin]} { return "pad buffer" }
-    if {[string match *u_link_clock_mux* $pin] || [string match clkbuf_0__016_* $pin]} { return "link clock mux" }
+    if {$ahead_of_mux} { return "link clock mux" }
     return [expr {$pin in $shared ? "shared tree" : "own branch"}]
 }
 set segments {"board and dl_clk pad" "link clock mux" "shared tree" "own branch" "DDR select S to X"
@@ -74,9 +75,11 @@ proc clock_points {check edge} {
 proc sum_segments {points shared edge_time} {
     set sums {}
     set previous $edge_time
+    set ahead_of_mux 1
     foreach point $points {
         lassign $point pin arrival
-        set name [segment $pin $shared]
+        set name [segment $pin $shared $ahead_of_mux]
+        if {[string match *u_link_clock_mux.u_mux/X $pin]} { set ahead_of_mux 0 }
         set sum [expr {[dict exists $sums $name] ? [dict get $sums $name] : 0.0}]
         dict set sums $name [expr {$sum + $arrival - $previous}]
         set previous $arrival

@@ -50,7 +50,7 @@ signoff-run: $(SIGNOFF_ODB) final handoff pictures
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 target-checks: final check-outline check-floorplan scan-shift-final reset-xcheck-final
-	$(MAKE) --no-print-directory check-line-delay check-exceptions check-pins check-pins-fault
+	$(MAKE) --no-print-directory check-line-delay check-exceptions check-pins check-pins-fault uplink-budget
 	LAYOUT_EXE=$(LAYOUT_EXE) tests/check_line_delay_fault.sh $(FINAL)/tdc_chip.odb $(FINAL)/tdc_chip_fast.spef
 	for corner in slow fast; do \
 		CORNER=$$corner ODB=$(FINAL)/tdc_chip.odb SPEF=$(FINAL)/tdc_chip_$$corner.spef $(LAYOUT_EXE) -no_init -exit \

@@ -36,3 +36,6 @@ run,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2)
 14_whole_signoff pending removed,signoff PASS,0.000,0.000,0.047,0,0,775123
 14_whole_signoff bench checks,signoff PASS,0.000,0.000,0.047,0,0,775123
 16_release_bars,signoff PASS (--release),0.000,0.000,0.047,0,0,775123
+15_uplink_window before,final,0.000,0.000,0.001,0,0,
+15_uplink_window uplink branch,final,0.000,0.000,0.035,0,0,
+15_uplink_window data pad buffers,final,0.000,0.000,0.065,0,0,

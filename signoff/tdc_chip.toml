@@ -163,3 +163,8 @@ build = "make plant-swapped-pads"
 command = "make check-pins"
 says = "mismatches between doc/pin_list.csv"
 needs = ["build/flow/final/tdc_chip.def"]
+
+[[fault]]
+name = "clock_gate_test_enable"
+patch = "tests/cases/clock_gate_test_enable.patch"
+fails = "bench"

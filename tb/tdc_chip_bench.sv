@@ -1312,6 +1312,101 @@ module tdc_chip_bench;
     check(laser_en === 1'b1, "laser_en after test mode");
   endtask
 
+  // Change the scan inputs and sample scan_out a quarter period after the rising edge, away from the
+  // negative-edge flops at the head of a chain
+  int shift_limit = 4096;
+
+  task automatic shift_quarter();
+    @(posedge core_clk);
+    wait_until_ps(core_edge_ps + period_ps / 4);
+  endtask
+
+  // Shift one value into every chain and count the cycles until each scan_out shows it; 0 where none does
+  task automatic shift_value(logic value, output int length[4]);
+    int shown;
+    scan_in = {4{value}};
+    length = '{0, 0, 0, 0};
+    shown = 0;
+    for (int cycle = 1; cycle <= shift_limit && shown < 4; cycle++) begin
+      shift_quarter();
+      for (int k = 0; k < 4; k++)
+        if (length[k] == 0 && scan_out[k] === value) begin
+          length[k] = cycle;
+          shown++;
+        end
+    end
+  endtask
+
+  // Every clock gate is open while scan_en is high. Where the chains are stitched, ones and then zeros must pass
+  // every chain. The RTL has no chains, so every gated register of the register file must then hold the last
+  // command's data, which it loads on every cycle of the shift.
+  task automatic run_scan_gates();
+    logic [31:0] last_data;
+    int fill_length[4];
+    int drain_length[4];
+    bit chains;
+    set_deadline_us(1000);
+    last_data = 32'h5A3C_96E4;
+
+    // Load the complement, then leave the last command's data in the register file
+    $display("%s: clock gates in scan shift", stamp_text());
+    for (int a = REGISTER_CHANNEL_ENABLE; a <= REGISTER_CAL_CONTROL; a++)
+      write_register(a, ~last_data);
+    write_register(REGISTER_ID, last_data);
+    wait_cycles(100);
+
+    // Flush every chain with zeros, then shift ones and zeros through it
+    receiver_enabled = 1'b0;
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    wait_cycles(4);
+    shift_quarter();
+    scan_in = 4'h0;
+    scan_en = 1'b1;
+    repeat (shift_limit)
+      shift_quarter();
+    shift_value(1'b1, fill_length);
+    chains = fill_length[0] != 0 || fill_length[1] != 0 || fill_length[2] != 0 || fill_length[3] != 0;
+    if (chains) begin
+      shift_value(1'b0, drain_length);
+      for (int k = 0; k < 4; k++) begin
+        check(fill_length[k] != 0, $sformatf("scan chain %0d passes no one in %0d shift cycles", k, shift_limit));
+        check(drain_length[k] == fill_length[k],
+              $sformatf("scan chain %0d passes a one in %0d cycles and a zero in %0d", k, fill_length[k],
+                        drain_length[k]));
+      end
+      $display("%s: scan chains of %0d, %0d, %0d and %0d cycles", stamp_text(), fill_length[0], fill_length[1],
+               fill_length[2], fill_length[3]);
+    end
+    shift_quarter();
+    scan_en = 1'b0;
+    scan_in = 4'h0;
+
+    // Without chains, read every gated register back in functional mode
+    if (!chains) begin
+      $display("%s: no scan chain, reading the registers loaded in shift", stamp_text());
+      wait_cycles(4);
+      @(negedge core_clk);
+      test_mode = 1'b0;
+      wait_cycles(20);
+      flush_receiver();
+      receiver_enabled = 1'b1;
+      for (int a = REGISTER_CHANNEL_ENABLE; a <= REGISTER_CAL_CONTROL; a++)
+        expect_register(a, last_data & register_mask(a), $sformatf("register 0x%02h after scan shift", a));
+    end
+
+    // Leave test mode inside a reset, since the shift leaves the chip in no defined state
+    wait_mid_cycle();
+    rst_n = 1'b0;
+    reset_fall_ps = now_ps();
+    wait_cycles(4);
+    test_mode = 1'b0;
+    reset_chip();
+    wait_cycles(20);
+    wait_status(32'h1F, 32'h01, 40, "bank sweep after scan shift");
+    expect_reset_state("after scan shift");
+  endtask
+
   // Sustained load: every channel one pulse every 8 cycles
   task automatic run_workload();
     longint fire;
@@ -2597,6 +2692,7 @@ module tdc_chip_bench;
     wait (tests_ready);
     if (test_name == "control") begin
       run_control();
+      run_scan_gates();
       finish_run();
     end
   end

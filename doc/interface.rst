@@ -783,6 +783,10 @@ table gives the outcome wherever two requests can meet on one address or resourc
      - Ignored, counted in shot_ignored_count
    * - ``shot_sync`` edge outside the shots phase or after the last shot
      - Ignored, not counted
+   * - ``shot_sync`` edge in the cycle in which CONTROL.frame_abort takes effect
+     - The shot fires and its window stays open for RANGE_CYCLES after the frame, so a shot edge of the next frame
+       inside that window is ignored and counted. To avoid it, start the next frame no sooner than RANGE_CYCLES
+       core cycles after an abort. This is a known fault of the design, not its intended behaviour.
    * - Calibration abort or time-out while a line is being built
      - The line's table is finished. No build starts after the abort or time-out, and every line left unbuilt is
        flagged in CAL_INCOMPLETE.

@@ -215,28 +215,39 @@ $(REPORTS)/final_clock.checked: $(FINAL)/tdc_chip.def flow/clock_report.tcl
 	done; [ $$failed -eq 0 ]
 	touch $@
 
-# GDS: the flow's merge of the final DEF with the cells' layouts, the kit's seal ring, and tiled fill
-$(FINAL)/tdc_chip.gds: $(FINAL)/tdc_chip.def flow/fill.py
+# GDS: the flow's merge of the final DEF with the cells' layouts, the kit's seal ring, and fill.
+# The kit's Activ and GatPoly step does not end on this die, and its Metal2 to Metal5 fill leaves
+# 800 um windows among the cells west of the SRAMs under 25%, so these layers take the tiles instead.
+$(FINAL)/tdc_chip.gds: $(FINAL)/tdc_chip.def flow/fill_markers.py flow/fill.py
 	cp $(FINAL)/tdc_chip.def $(RESULTS)/6_final.def
 	$(ORFS) do-gds
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py \
 		-rd width=$$(cut -d' ' -f1 $(FINAL)/die.txt) -rd height=$$(cut -d' ' -f2 $(FINAL)/die.txt) \
 		-rd input=$(RESULTS)/6_final.gds -rd output=$(FINAL)/tdc_chip_sealed.gds > $(FINAL)/seal.log 2>&1 \
 		|| { tail $(FINAL)/seal.log; exit 1; }
-	klayout -zz -r flow/fill.py -rd input=$(FINAL)/tdc_chip_sealed.gds -rd output=$(FINAL)/tdc_chip_filled.gds \
+	klayout -zz -r flow/fill_markers.py -rd input=$(FINAL)/tdc_chip_sealed.gds -rd output=$(FINAL)/tdc_chip_marked.gds \
 		-rd keepout="$$(cat $(FINAL)/keepout.txt)" > $(FINAL)/fill.log 2>&1 \
 		|| { tail $(FINAL)/fill.log; exit 1; }
+	started=$$(date +%s); PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
+		klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd output_file=$(abspath $(FINAL)/tdc_chip_kit_fill.gds) \
+		$(FINAL)/tdc_chip_marked.gds > $(FINAL)/kit_fill.log 2>&1 || { tail $(FINAL)/kit_fill.log; exit 1; }; \
+		echo "Fill: the kit's Metal1 to TopMetal2 fill took $$(( $$(date +%s) - started )) s" >> $(FINAL)/fill.log
+	klayout -zz -r flow/fill.py -rd input=$(FINAL)/tdc_chip_kit_fill.gds -rd output=$(FINAL)/tdc_chip_filled.gds \
+		-rd layers="Activ GatPoly Metal2 Metal3 Metal4 Metal5" >> $(FINAL)/fill.log 2>&1 \
+		|| { tail $(FINAL)/fill.log; exit 1; }
 	grep "^Fill:" $(FINAL)/fill.log
+	rm $(FINAL)/tdc_chip_marked.gds $(FINAL)/tdc_chip_kit_fill.gds
 	mv $(FINAL)/tdc_chip_filled.gds $@
 
 # Hold the GDS to the keep-out and to the kit's density rules
-$(REPORTS)/gds.checked: $(FINAL)/tdc_chip.gds flow/keepout_check.py
+$(REPORTS)/gds.checked: $(FINAL)/tdc_chip.gds flow/keepout_check.py flow/density_report.py
 	klayout -zz -r flow/keepout_check.py -rd input=$< -rd keepout="$$(cat $(FINAL)/keepout.txt)" \
 		> $(REPORTS)/keepout_check.log 2>&1; status=$$?; cat $(REPORTS)/keepout_check.log; [ $$status -eq 0 ]
 	rm -rf $(FINAL)/density
 	python3 $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$(abspath $<) --topcell=tdc_chip \
 		--run_dir=$(abspath $(FINAL)/density) --density_only --density_thr=$(THREADS) > $(REPORTS)/density.log 2>&1
-	python3 flow/density_report.py $(FINAL)/density | tee $(REPORTS)/density.txt
+	python3 flow/density_report.py $(FINAL)/density > $(REPORTS)/density.txt; status=$$?; \
+		cat $(REPORTS)/density.txt; [ $$status -eq 0 ]
 	touch $@
 
 # Hand-off views, pin list and its check

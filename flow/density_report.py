@@ -1,6 +1,7 @@
 # Density markers of the kit's deck
 
-# Counts the markers of each density rule in the deck's result database and fails on any.
+# Prints the density of each layer from the deck's log, counts the markers of each density rule
+# in its result database and fails on any.
 import collections
 import pathlib
 import sys
@@ -11,6 +12,14 @@ databases = sorted(folder.rglob("*.lyrdb"))
 if not databases:
     print(f"CHECK FAIL: no density result in {folder}")
     sys.exit(1)
+
+# Print each layer's density from the deck's log
+for log in sorted(folder.glob("*_density.log")):
+    for line in log.read_text().splitlines():
+        if "Density % =" in line:
+            print("Density: " + " ".join(line.split(" : ", 1)[-1].split()))
+
+# Count the markers of each rule
 markers = collections.Counter()
 for database in databases:
     for item in tree.parse(database).getroot().iter("item"):

@@ -1,12 +1,13 @@
 # Density fill in tiles
 
 # Adds Activ, GatPoly and metal fill to the sealed GDS in its top cell, on the kit's fill datatypes,
-# and keeps it out of the process monitor's keep-out on every layer below TopMetal1. Activ and
-# GatPoly fill stay clear of every cell outline, so that they meet no device; metal fill stays
-# clear of drawn metal, pads, SRAMs and the seal ring, whose insides are not read. Each layer's
-# free area is filled with large squares and, in what is left, smaller ones.
+# and keeps each layer's fill off that layer's no-fill markers (datatype 23). Activ and GatPoly
+# fill stay clear of every cell outline, so that they meet no device; metal fill stays clear of
+# drawn metal, pads, SRAMs and the seal ring, whose insides are not read. Each layer's free area
+# is filled with large squares and, in what is left, smaller ones. The layers argument limits the
+# fill to the layers it names.
 #
-# klayout -zz -r fill.py -rd input=SEALED.gds -rd output=FILLED.gds -rd keepout="x0 y0 x1 y1"
+# klayout -zz -r fill.py -rd input=MARKED.gds -rd output=FILLED.gds [-rd layers="Activ GatPoly"]
 import time
 
 import klayout.db as db
@@ -22,6 +23,12 @@ def um(value):
     return int(round(float(value) / dbu))
 
 
+def allowed(layer_number):
+    """Area inside the seal ring clear of a layer's no-fill markers."""
+    markers = db.Region(top.begin_shapes_rec(layout.layer(layer_number, 23)))
+    return die_inner - markers
+
+
 def free_area(layer_number, clearance, avoid):
     """Area inside the seal ring clear of a layer's own shapes; blocks count by their outlines."""
     drawn = db.Region()
@@ -31,7 +38,30 @@ def free_area(layer_number, clearance, avoid):
             shapes = top.begin_shapes_rec(index)
             shapes.unselect_cells(block_cells)
             drawn.insert(shapes)
-    return (allowed_base - avoid) - drawn.sized(um(clearance))
+    return (allowed(layer_number) - avoid) - drawn.sized(um(clearance))
+
+
+def fill_layers(cell):
+    """Layers of a cell that holds fill shapes alone, or an empty set for any other cell."""
+    if cell.child_cells():
+        return set()
+    used = {index for index in layout.layer_indexes() if not cell.shapes(index).is_empty()}
+    if used and all(layout.get_info(index).datatype == 22 for index in used):
+        return used
+    return set()
+
+
+def clear_fill(name, layer_number):
+    """Delete the fill cells that an earlier fill left on one layer, and its loose fill shapes."""
+    target = layout.layer(layer_number, 22)
+    top.shapes(target).clear()
+    found = [cell for cell in layout.each_cell() if fill_layers(cell) == {target}]
+    tiles = 0
+    for cell in found:
+        tiles += sum(1 for _ in cell.each_parent_inst())
+        layout.delete_cell(cell.cell_index())
+    if found:
+        print(f"Fill: {name} {tiles} earlier fill instances of {len(found)} cells removed")
 
 
 def fill(name, layer_number, region, sizes, space, extra=(), reach=None):
@@ -85,18 +115,17 @@ def remove_close(name, layer_number, space):
     print(f"Fill: {name} {removed} tiles removed that came within {space} um of another")
 
 
-# Find the region inside the seal ring, the keep-out, and the outlines of cells, SRAMs and pads
+# Find the region inside the seal ring and the outlines of cells, SRAMs and pads
 seal = db.Region(top.begin_shapes_rec(layout.layer(39, 0)))
 if seal.is_empty():
     raise SystemExit("Fill: no seal ring in the input")
 die_inner = seal.merged().holes().sized(um(-5.0))
-x0, y0, x1, y1 = (float(value) for value in keepout.split())
-keepout_box = db.Region(db.Box(um(x0), um(y0), um(x1), um(y1)))
 cells = db.Region()
 blocks = db.Region()
+fill_cells = {cell.cell_index() for cell in layout.each_cell() if fill_layers(cell)}
 for instance in top.each_inst():
     name = instance.cell.name
-    if name.startswith(("VIA", "via", "fill_", "sealring")):
+    if name.startswith(("VIA", "via", "sealring")) or instance.cell_index in fill_cells:
         continue
     cells.insert(instance.bbox())
     if name.startswith(("RM_IHPSG13", "sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad")):
@@ -105,30 +134,43 @@ cells.merge()
 blocks.merge()
 block_cells = [cell.cell_index() for cell in layout.each_cell()
                if cell.name.startswith(("RM_IHPSG13", "sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad", "sealring"))]
-print(f"Fill: {top.child_instances()} instances in the top cell, keep-out {keepout}")
+try:
+    selected = layers.split()
+except NameError:
+    selected = ["Activ", "GatPoly", "Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+print(f"Fill: {top.child_instances()} instances in the top cell, filling {' '.join(selected)}")
 
 # Activ with two GatPoly bars across each tile, which end 0.4 um beyond it: clear of cell outlines
 # by 1.8 um, so that the bars keep 1.1 um from the cells' wells, implants and devices. GatPoly bars
-# alone then take what the Activ tiles leave, 1.6 um from them.
-allowed_base = die_inner - keepout_box
-activ = free_area(1, 1.1, cells.sized(um(1.8)))
-bars = [(5, (0.1, -0.4, 1.3, 3.8)), (5, (2.1, -0.4, 3.3, 3.8))]
-left = fill("Activ", 1, activ, [3.4], 1.6, bars, reach=1.6)
-fill("GatPoly", 5, left, [1.0, 0.8], 0.8)
-remove_close("GatPoly", 5, 0.8)
-remove_close("Activ", 1, 0.42)
+# alone then take what the Activ tiles leave, 1.6 um from them. The two layers are filled together,
+# because the bars belong to the Activ tiles' cell, and the GatPoly markers are grown by the bars' ends.
+if "Activ" in selected or "GatPoly" in selected:
+    clear_fill("Activ", 1)
+    clear_fill("GatPoly", 5)
+    bar_markers = db.Region(top.begin_shapes_rec(layout.layer(5, 23))).sized(um(0.4))
+    activ = free_area(1, 1.1, cells.sized(um(1.8))) - bar_markers
+    bars = [(5, (0.1, -0.4, 1.3, 3.8)), (5, (2.1, -0.4, 3.3, 3.8))]
+    left = fill("Activ", 1, activ, [3.4], 1.6, bars, reach=1.6)
+    fill("GatPoly", 5, left & allowed(5), [1.0, 0.8], 0.8)
+    remove_close("GatPoly", 5, 0.8)
+    remove_close("Activ", 1, 0.42)
 
-# Metal1 to Metal5: clear of drawn metal, of SRAMs and pads, and of the keep-out. Metal2 and Metal3,
-# whose routes leave the narrowest gaps, also take 1 um tiles, the filler's minimum width, at 0.45 um.
+# Metal1 to Metal5: clear of drawn metal, of SRAMs and pads. Metal2 and Metal3, whose routes
+# leave the narrowest gaps, also take 1 um tiles, the filler's minimum width, at 0.45 um.
 for name, number, clearance, sizes, space in (("Metal1", 8, 1.0, [5.0, 2.0], 1.2), ("Metal2", 10, 0.45, [5.0, 2.0, 1.0], 0.45),
                                                ("Metal3", 30, 0.6, [5.0, 2.0, 1.0], 0.45), ("Metal4", 50, 1.0, [5.0, 2.0], 1.2),
                                                ("Metal5", 67, 1.0, [5.0, 2.0], 1.2)):
+    if name not in selected:
+        continue
+    clear_fill(name, number)
     fill(name, number, free_area(number, clearance, blocks.sized(um(1.0))), sizes, space)
     remove_close(name, number, 0.42)
 
-# TopMetal1 and TopMetal2: clear of drawn metal by 3 um and of pads; these may cross the keep-out
-allowed_base = die_inner
+# TopMetal1 and TopMetal2: clear of drawn metal by 3 um and of pads
 for name, number in (("TopMetal1", 126), ("TopMetal2", 134)):
+    if name not in selected:
+        continue
+    clear_fill(name, number)
     fill(name, number, free_area(number, 3.0, blocks.sized(um(3.0))), [5.0], 3.0)
     remove_close(name, number, 3.0)
 

@@ -3,7 +3,8 @@
 # The process monitor's keep-out must hold nothing below TopMetal1: no shape of any layer but
 # TopMetal1, TopVia2 and TopMetal2 may overlap it, fill included. The boundary markers of the
 # design (prBoundary) and of the seal ring (EdgeSeal, datatype 4) cover the whole die and draw
-# nothing, so they are left out.
+# nothing, so they are left out. So are the no-fill markers (datatype 23), which only steer fill
+# and are not on any mask.
 #
 # klayout -zz -r keepout_check.py -rd input=FINAL.gds -rd keepout="x0 y0 x1 y1"
 import sys
@@ -12,6 +13,7 @@ import klayout.db as db
 
 ALLOWED = {(126, None): "TopMetal1", (133, None): "TopVia2", (134, None): "TopMetal2",
            (189, None): "prBoundary", (39, 4): "EdgeSeal boundary"}
+NO_FILL = 23
 
 layout = db.Layout()
 layout.read(input)
@@ -29,6 +31,8 @@ for index in layout.layer_indexes():
     if not count:
         continue
     name = ALLOWED.get((info.layer, None), ALLOWED.get((info.layer, info.datatype)))
+    if info.datatype == NO_FILL and not name:
+        name = "no-fill marker"
     if name:
         kept[f"{name} {info.layer}/{info.datatype}"] = count
     else:

@@ -218,15 +218,14 @@ if {$net eq $pad_net && $inverters % 2 == 0 && [llength $chain] > 0} {
 }
 
 # Uplink: move the selects of the ten DDR cells off the builder's leaves onto a branch of their
-# own, a buffer beside the link clock mux and one amid the DDR cells. On the builder's tree they
+# own, a buffer beside the link clock mux and two amid the DDR cells. On the builder's tree they
 # shared five levels with the rest of the link domain, and the timer adds each level's variation
 # to both sides of the window, since a clock that is data earns no reconvergence credit. The DDR
-# flops stay on the leaves, behind the selects, which is the safe order.
+# flops stay on the leaves, behind the selects, which is the safe order. The selects are split in
+# two halves by height, since one buffer may drive at most eight pins.
 set ports {ul_clk ul_frame}
 for {set lane 0} {$lane < 8} {incr lane} { lappend ports ul_data_$lane }
 set selects {}
-set sum_x 0
-set sum_y 0
 foreach port $ports {
     set driver [[[[[pad_of $block $port] findITerm c2p] getNet] getFirstOutput] getInst]
     while {[[$driver getMaster] getName] ne "sg13g2_mux2_2"} {
@@ -236,21 +235,31 @@ foreach port $ports {
     if {[in_phase [$select getNet]] != [in_phase $link]} {
         utl::error FLW 992 "The select of the $port DDR cell is not in phase with the link clock."
     }
-    lappend selects $select
     lassign [$driver getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
+    lappend selects [list $y $x $select]
 }
+set selects [lsort -integer -index 0 $selects]
+set half [expr {[llength $selects] / 2}]
 set root [add_cell [$db findMaster sg13g2_buf_16] clock_uplink_root $link $mux_x $mux_y]
-set branch [add_cell [$db findMaster sg13g2_buf_16] clock_uplink $root \
-    [expr {$sum_x / [llength $selects]}] [expr {$sum_y / [llength $selects]}]]
-foreach select $selects {
-    set old [[$select getNet] getFirstOutput]
-    $select disconnect
-    $select connect $branch
-    if {$old ne "NULL"} { remove_if_unloaded [$old getInst] }
+foreach group [list [lrange $selects 0 [expr {$half - 1}]] [lrange $selects $half end]] side {south north} {
+    set sum_x 0
+    set sum_y 0
+    foreach item $group {
+        lassign $item y x
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set branch [add_cell [$db findMaster sg13g2_buf_16] clock_uplink_$side $root \
+        [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    foreach item $group {
+        set select [lindex $item 2]
+        set old [[$select getNet] getFirstOutput]
+        $select disconnect
+        $select connect $branch
+        if {$old ne "NULL"} { remove_if_unloaded [$old getInst] }
+    }
 }
-puts "Clock adjust: [llength $selects] uplink DDR selects on a branch of their own"
+puts "Clock adjust: [llength $selects] uplink DDR selects on a branch of their own, in two halves of $half"
 
 # Test mode: feed the link clock mux from the core_clk tree net nearest it, in phase with the pad
 set frontier [list [[[pad_of $block core_clk] findITerm p2c] getNet]]

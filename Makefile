@@ -216,8 +216,9 @@ $(REPORTS)/final_clock.checked: $(FINAL)/tdc_chip.def flow/clock_report.tcl
 	touch $@
 
 # GDS: the flow's merge of the final DEF with the cells' layouts, the kit's seal ring, and fill.
-# The kit's Activ and GatPoly step does not end on this die, and its Metal2 to Metal5 fill leaves
-# 800 um windows among the cells west of the SRAMs under 25%, so these layers take the tiles instead.
+# Activ, GatPoly and Metal2 to Metal5 take the tiles instead of the kit's fill. The kit's Activ and
+# GatPoly step takes over 30 minutes and 17 GB here, and once kept off the pad ring and SRAMs it
+# leaves GatPoly under 15%. Its Metal2 to Metal5 fill leaves 800 um windows west of the SRAMs under 25%.
 $(FINAL)/tdc_chip.gds: $(FINAL)/tdc_chip.def flow/fill_markers.py flow/fill.py
 	cp $(FINAL)/tdc_chip.def $(RESULTS)/6_final.def
 	$(ORFS) do-gds

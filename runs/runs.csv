@@ -39,3 +39,5 @@ run,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2)
 15_uplink_window before,final,0.000,0.000,0.001,0,0,
 15_uplink_window uplink branch,final,0.000,0.000,0.035,0,0,
 15_uplink_window data pad buffers,final,0.000,0.000,0.065,0,0,
+17_kit_fill kit metal fill alone,gds (density fail: 11 window markers),,,,,,
+17_kit_fill kit and tiles,gds,,,,,0,

@@ -134,7 +134,7 @@ needs = ["build/flow/final/tdc_chip.odb", "build/flow/final/tdc_chip_fast.spef"]
 name = "outline_drift"
 patch = "tests/cases/outline_drift.patch"
 command = "make check-outline-netlist"
-says = "derive the outline again"
+says = "more than 3% from the frozen"
 needs = ["build/flow/orfs/results/ihp-sg13g2/tdc_chip/base/1_synth.odb"]
 
 [[fault]]

@@ -512,9 +512,7 @@ register's clock. The same rule helps address hold into the macros, which is 0.8
    * - ``ul_data``, ``ul_frame``
      - Within 1.0 ns of each ``ul_clk`` edge, 50 ps uncertainty
      - Data and ``ul_clk`` leave on the same ``link_clk`` edge through identical DDR cells on one branch, so the
-       host clock's jitter is common and the window is a skew limit. Pad rise and fall differ by about 0.2 ns, OCV
-       adds about 0.4 ns and the cells and leaves about 0.1 ns, about 0.70 ns with the 30 mA pads at the slow corner.
-       With 50 ps that is 0.75 ns, and about 0.25 ns is left. The delay cell ``u_ul_clk_delay`` centres the window.
+       host clock's jitter is common and the window is a skew limit. The table below breaks it down.
    * - ``laser_fire``, ``laser_en``, ``frame_done``
      - At most 12 ns from the ``core_clk`` pad, 10 pF
      - 3.5 ns insertion, about 1 ns for the flop and its wire, and about 4.1 to 4.3 ns for the output pad into
@@ -522,10 +520,161 @@ register's clock. The same rule helps address hold into the macros, which is 0.8
    * - ``scan_out``
      - 2 to 12 ns after the ``core_clk`` pad, shift
      - The same path with 16 mA pads gives about 9 ns.
-   * - ``scan_in``, ``scan_en``
+   * - ``scan_in``
      - Held 2 ns and valid 12 ns after the ``core_clk`` pad, shift
      - The clock reaches a chain's first flop up to 3.5 ns after the pad, so the input paths need hold padding of
-       up to about 1.5 ns less the pad's own delay. Setup has over 20 ns of slack.
+       up to about 1.5 ns less the pad's own delay. Setup has over 20 ns of slack. ``scan_en`` is held high by
+       case analysis in shift and low in func, so it is timed in neither mode, and you must change it only while
+       ``core_clk`` is stopped.
+
+The uplink window is 1.9 ns wide at the pads: 1.0 ns on each side of a ``ul_clk`` edge, less the 50 ps of
+uncertainty on each side. At the slow corner it is spent as follows, from ``make uplink-budget`` on the final layout
+(run 18). Each segment is the path's delay without derates, and the 5% OCV of data and clock together is given
+beside it. Setup compares data rising late with ``ul_clk`` falling early, and hold compares ``ul_clk`` rising late
+with data falling early.
+
+.. list-table:: Uplink window at the slow corner (ns)
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Segment
+     - Setup, data
+     - Setup, clock
+     - Setup, OCV
+     - Hold, data
+     - Hold, clock
+     - Hold, OCV
+   * - Board and dl_clk pad
+     - 1.751
+     - 1.686
+     - 0.172
+     - 0.810
+     - 0.864
+     - 0.084
+   * - Link clock mux
+     - 0.330
+     - 0.330
+     - 0.032
+     - 0.255
+     - 0.256
+     - 0.026
+   * - Shared tree
+     - 0.180
+     - 0.180
+     - 0.018
+     - 0.175
+     - 0.175
+     - 0.018
+   * - Own branch
+     - 0.291
+     - 0.086
+     - 0.019
+     - 0.281
+     - 0.087
+     - 0.018
+   * - DDR select S to X
+     - 0.249
+     - 0.272
+     - 0.026
+     - 0.236
+     - 0.228
+     - 0.023
+   * - Delay cell
+     - 0.000
+     - 0.265
+     - 0.013
+     - 0.000
+     - 0.238
+     - 0.012
+   * - Pad buffer
+     - 0.142
+     - 0.140
+     - 0.014
+     - 0.138
+     - 0.146
+     - 0.014
+   * - Wire to the pad
+     - 0.001
+     - 0.001
+     - 0.000
+     - 0.001
+     - 0.001
+     - 0.000
+   * - Pad into 10 pF
+     - 4.144
+     - 3.945
+     - 0.404
+     - 3.945
+     - 4.145
+     - 0.404
+   * - Pad to port
+     - 0.001
+     - 0.001
+     - 0.000
+     - 0.001
+     - 0.001
+     - 0.000
+   * - Setup slack, after 50 ps of uncertainty
+     - 0.067
+     -
+     -
+     -
+     -
+     -
+   * - Hold slack, after 50 ps of uncertainty
+     - 0.052
+     -
+     -
+     -
+     -
+     -
+
+The two 30 mA pads take most of the window, since their rising edge is about 0.2 ns slower than their falling edge
+and 5% of their 4 ns costs 0.4 ns on each side. The rest is variation on the path that data and clock share from the
+board's driver to the link clock mux and the uplink branch, which earns no reconvergence credit because the clock
+is the data. The layout therefore takes ``dl_clk`` from its pad to the link clock mux without a buffer, gives the
+ten DDR selects a branch of their own from the mux, and drives every uplink pad from a buffer beside its DDR cell,
+as ``ul_clk``'s pad is driven. The delay cell ``u_ul_clk_delay`` and the level of the tree from which the forwarded
+clock's select is taken centre the window, and the ECO on the routed layout sizes the two cells that drive
+``ul_clk``.
+
+Corners
+=======
+
+The chip is timed at three corners of the kit's libraries. The standard cells and the pads share each corner's
+voltage and temperature, but the kit characterises its SRAMs at a colder fast corner than the rest.
+
+.. list-table:: Corners as built
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Corner
+     - Standard cells
+     - Pads (core, I/O supply)
+     - SRAMs
+   * - Slow
+     - 1.08 V, 125 C
+     - 1.08 V, 3.0 V, 125 C
+     - 1.08 V, 125 C
+   * - Typical
+     - 1.20 V, 25 C
+     - 1.20 V, 3.3 V, 25 C
+     - 1.20 V, 25 C
+   * - Fast
+     - 1.32 V, -40 C
+     - 1.32 V, 3.6 V, -40 C
+     - 1.32 V, -55 C
+
+Wires take the kit's one extraction model with its capacitance scaled by 1.12 at the slow corner and 0.88 at the
+fast one. The targets ask for setup at the slow corner and hold at the slow and fast ones, and sign-off judges both at all three.
+
+At the fast corner the SRAMs are 15 C colder than the cells around them, so their clock-to-output is a little
+shorter than it would be at -40 C. Hold out of the SRAMs, from read data to the read registers, is therefore judged
+against a faster macro than the chip would hold at -40 C, which errs on the safe side. Hold into the SRAMs, from the
+address, data and enable registers to the macro pins, is judged against the macro's own hold requirement at
+-55 C, and the kit gives none at -40 C to compare. The worst hold slack at the macro input pins at the fast corner
+(+0.109 ns in run 18) covers a change of that requirement of several percent, and read data leaves each macro at least
+1.453 ns ahead of its register's hold limit.
 
 Power
 =====
@@ -535,5 +684,10 @@ TopMetal2 (horizontal) above the standard-cell rails. The macros' vertical Metal
 straps, which is why the macros are never rotated. Over the keep-out only the TopMetal1 and TopMetal2 straps pass.
 Static IR drop must stay within 2% on each rail (24 mV of the 1.2 V supply on VDD and on VSS), with the pads as the
 only sources and the activity of the bench run ``workload``. The design is flat, so the whole 2% belongs to this one
-level. The plan review estimated a drop of a few mV. The kit's seal ring and metal fill are added to the GDS, and no
-fill is placed in the keep-out below TopMetal1, while the density rules must still pass.
+level. The plan review estimated a drop of a few mV. The kit's seal ring and fill are added to the GDS. The kit's no-fill markers
+(datatype 23 of Activ, GatPoly and Metal1 to Metal5) are drawn over the keep-out first, so that no fill lands there
+below TopMetal1. The kit's filler script fills Metal1, TopMetal1 and TopMetal2. On this die its Activ and GatPoly
+step takes over 30 minutes and 17 GB and, kept off the pad ring and the SRAMs, leaves GatPoly at 14.04% against
+the 15% minimum, and its Metal2 to Metal5 fill leaves 800 um windows west of the SRAMs under 25%. Those six layers
+therefore take the project's own tiles (``flow/fill.py``), laid after the kit's fill of them is removed, and every
+density rule passes (runs 17 and 18).

@@ -22,14 +22,14 @@ router's markers. Rows of stage ``cts`` are timed with placement estimates after
 Runs 01 to 03 used an early netlist of the chip with its final ports, pads, SRAMs and delay lines,
 taken while the rest of the RTL was being written; from run 04 on, the runs used the RTL itself.
 
-``place.png`` shows the placed chip of run 05, its cells coloured by unit: green delay lines, yellow
-channel front ends, FIFOs and arbiter, cyan correction pipeline, magenta histogram banks, red link,
-dark green acquisition, calibration and registers.
-
-``route.png`` shows the routed chip of run 14 (``make pictures`` after the whole sign-off on
-commit ebf4248) without its supply grid. ``congestion.png`` shows the global routing congestion
-over the macros and pads of the last run of record 13; the congestion beside the walk table and
-between the bank columns decided the two floorplan changes of record 10.
+The pictures are drawn by ``make pictures`` in the whole sign-off of run 18 (commit 6b0969d).
+``place.png`` shows the placed chip, its cells coloured by unit: delay lines, front ends, FIFOs, arbiter,
+correction pipeline, histogram banks, calibration and link each in their own colour, with the register file and
+acquisition control in grey and named. ``clock.png`` shows the clock nets after the tree is built, coloured by
+kind: the core_clk tree, its leaf nets, the 16 delay-line sample branches, the SRAM branches and the link_clk tree.
+``route.png`` shows the routed chip without its supply grid. ``congestion.png`` shows the global routing congestion
+over the macros and pads; the congestion beside the walk table and between the bank columns of record 10's runs
+decided the two floorplan changes there.
 
 Rows of stage ``signoff`` give the sign-off command's figures for a whole ``make signoff`` from a
 clean checkout, with its verdict in the stage column and the DRC count of the kit's deck.

@@ -41,3 +41,5 @@ run,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2)
 15_uplink_window data pad buffers,final,0.000,0.000,0.065,0,0,
 17_kit_fill kit metal fill alone,gds (density fail: 11 window markers),,,,,,
 17_kit_fill kit and tiles,gds,,,,,0,
+18_release first on 4fa0d39,signoff FAIL (electrical fanout; faults),0.000,0.000,0.073,0,0,775170
+18_release 1.0 on 6b0969d,signoff PASS (--release),0.000,0.000,0.067,0,0,

@@ -1,6 +1,6 @@
 # Project checks and continuous integration
 
-include tools/eqcheck.mk
+include $(TOOL_RULES)
 include tests/scan_shift.mk
 
 CHECKS := build/checks

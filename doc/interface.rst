@@ -783,10 +783,14 @@ table gives the outcome wherever two requests can meet on one address or resourc
      - Ignored, counted in shot_ignored_count
    * - ``shot_sync`` edge outside the shots phase or after the last shot
      - Ignored, not counted
+   * - ``shot_sync`` edge in the cycle before the one in which CONTROL.frame_abort takes effect
+     - The shot is taken. ``laser_fire`` pulses for its full length, the shot counts in the aborted frame, and its
+       window closes with the abort.
    * - ``shot_sync`` edge in the cycle in which CONTROL.frame_abort takes effect
-     - The shot fires and its window stays open for RANGE_CYCLES after the frame, so a shot edge of the next frame
-       inside that window is ignored and counted. To avoid it, start the next frame no sooner than RANGE_CYCLES
-       core cycles after an abort. This is a known fault of the design, not its intended behaviour.
+     - Ignored, not counted (release 1.1). The laser does not fire, and the next frame's first shot is taken. In
+       release 1.0 this is a known fault: the shot fires, counts in the aborted frame, and its window stays open for
+       RANGE_CYCLES after the frame, so a shot edge of the next frame inside that window is ignored and counted. With
+       1.0, start the next frame no sooner than RANGE_CYCLES core cycles after an abort to avoid it.
    * - Calibration abort or time-out while a line is being built
      - The line's table is finished. No build starts after the abort or time-out, and every line left unbuilt is
        flagged in CAL_INCOMPLETE.

@@ -1601,12 +1601,8 @@ module tdc_chip_bench;
       end
   endtask
 
-  // Calibrate the enabled channels from the given hits; returns once the chip is idle again
-  task automatic calibrate(logic [7:0] hit_mask, int pulses, longint first_offset, int timeout_units,
-                           int idle_tries, string what, int abort_after = 0, int log2_hits = 10,
-                           int spacing = 12);
-    longint start;
-    $display("%s: %s", stamp_text(), what);
+  // Start a calibration in the chip and the model; start is the edge count at the start
+  task automatic start_calibration(int timeout_units, int log2_hits, output longint start);
     write_register(REGISTER_CAL_CONTROL, {16'(timeout_units), 16'(log2_hits)});
     write_register(REGISTER_FLAGS, 32'h1F);
     write_register(REGISTER_CONTROL, 32'h1);
@@ -1614,6 +1610,15 @@ module tdc_chip_bench;
     clear_calibration_counts();
     model_calibrating = 1'b1;
     model_acquiring = 1'b1;
+  endtask
+
+  // Calibrate the enabled channels from the given hits; returns once the chip is idle again
+  task automatic calibrate(logic [7:0] hit_mask, int pulses, longint first_offset, int timeout_units,
+                           int idle_tries, string what, int abort_after = 0, int log2_hits = 10,
+                           int spacing = 12);
+    longint start;
+    $display("%s: %s", stamp_text(), what);
+    start_calibration(timeout_units, log2_hits, start);
     for (int c = 0; c < CHANNELS; c++)
       if (hit_mask[c])
         for (int i = 0; i < pulses; i++)
@@ -2363,6 +2368,10 @@ module tdc_chip_bench;
     expect_register(REGISTER_LINK_ERRORS, 32'h0, "LINK_ERRORS after the link reset");
   endtask
 
+  // Taps of the shortest line that meets the 8.95 ns target: 64 rises of 140 ps give 8.96 ns
+  localparam int SHORTEST_RISE_PS = 140;
+  localparam int SHORTEST_FALL_PS = 141;
+
   // Fronts at many phases of the sampling clock, at one corner of the tap delay
   task automatic run_line();
     longint fire;
@@ -2374,8 +2383,12 @@ module tdc_chip_bench;
     int phases;
     int events_before;
     int drops_before;
+    int run_rise;
+    int run_fall;
     set_deadline_us(2500);
     power_up();
+    run_rise = tdc_line_cells_pkg::rise_ps;
+    run_fall = tdc_line_cells_pkg::fall_ps;
     $display("%s: tap %0d ps rising, %0d ps falling", stamp_text(), tdc_line_cells_pkg::rise_ps,
              tdc_line_cells_pkg::fall_ps);
     for (int c = 0; c < 2; c++) begin
@@ -2436,6 +2449,10 @@ module tdc_chip_bench;
     $display("%s: %0d leads and %0d trails reported on channel 0, %0d and %0d on channel 1", stamp_text(),
              leads_reported[0], trails_reported[0], leads_reported[1], trails_reported[1]);
     run_line_pairs(test_name == "line_slow" ? 8'hF0 : 8'h0F);
+    if (test_name == "line_slow")
+      run_deep_fronts(run_rise, run_fall);
+    else
+      run_deep_fronts(SHORTEST_RISE_PS, SHORTEST_FALL_PS);
   endtask
 
   // Front pair on one line: the second front is seen first at code and the first front, one sample before,
@@ -2545,10 +2562,10 @@ module tdc_chip_bench;
     int shots;
     int longest;
 
-    // Taps of the shortest line: 64 rises of 140 ps give 8.96 ns
+    // Taps of the shortest line
     wait_cycles(20);
-    tdc_line_cells_pkg::rise_ps = 140;
-    tdc_line_cells_pkg::fall_ps = 141;
+    tdc_line_cells_pkg::rise_ps = SHORTEST_RISE_PS;
+    tdc_line_cells_pkg::fall_ps = SHORTEST_FALL_PS;
     $display("%s: shortest line, tap %0d ps rising, %0d ps falling, channels %08b", stamp_text(),
              tdc_line_cells_pkg::rise_ps, tdc_line_cells_pkg::fall_ps, mask);
 
@@ -2592,6 +2609,132 @@ module tdc_chip_bench;
       if (mask[c])
         $display("%s: channel %0d: %0d pairs, %0d events, %0d leads dropped, %0d orphan trails", stamp_text(), c,
                  pairs[c].size(), events_pushed[c], frontend[c].lead_drop_count, frontend[c].orphan_trail_count);
+  endtask
+
+  // Time in ps from a front's entry to the first edge that sees it, for a front that lies in the middle of code
+  // at that edge or at an edge whole periods later
+  function automatic longint first_depth_ps(int code, int tap_ps);
+    longint depth;
+    depth = doubled_depth_ps(code, tap_ps) / 2;
+    return depth - ((depth - tap_ps) / period_ps) * period_ps;
+  endfunction
+
+  // Fronts that lie in the middle of codes 58 and 59 at a sampling edge, on every channel, counted by a
+  // calibration. Markers at 58 and 59 read nodes 58 to 61. On the shortest line this is the edge that first sees
+  // the front. On the longest line no front is first seen beyond code 21, so these fronts lie at 58 and 59 two
+  // edges after their first, and each must still be counted once, at its first code.
+  task automatic run_deep_fronts(int rise, int fall);
+    longint lead_depth[2];
+    longint trail_depth[2];
+    int lead_first[2];
+    int trail_first[2];
+    int lead_want[CHANNELS][TAPS];
+    int trail_want[CHANNELS][TAPS];
+    int built[TAPS];
+    int pulses;
+    int spacing;
+    longint start;
+
+    // Set the taps once the chip is idle and the lines are quiet
+    wait_status(32'h1F, 32'h01, 40, "idle before the deep fronts");
+    wait_cycles(20);
+    tdc_line_cells_pkg::rise_ps = rise;
+    tdc_line_cells_pkg::fall_ps = fall;
+    for (int d = 0; d < 2; d++) begin
+      lead_depth[d] = first_depth_ps(58 + d, rise);
+      trail_depth[d] = first_depth_ps(58 + d, fall);
+      lead_first[d] = lead_depth[d] / rise - 1;
+      trail_first[d] = trail_depth[d] / fall - 1;
+    end
+    $display("%s: fronts at codes 58 and 59, tap %0d ps rising, %0d ps falling, every channel", stamp_text(), rise,
+             fall);
+    $display("%s: leads enter %0d and %0d ps before their first edge (codes %0d and %0d), trails %0d and %0d ps (codes %0d and %0d)",
+             stamp_text(), lead_depth[0], lead_depth[1], lead_first[0], lead_first[1], trail_depth[0], trail_depth[1],
+             trail_first[0], trail_first[1]);
+
+    // Calibrate every channel with the laser off. The builds take about 1,350 cycles a line after the hits, and the
+    // time-out of 64K cycles only ends a calibration that loses hits.
+    calibration_target = 1 << 10;
+    pulses = calibration_target + 8;
+    spacing = 18;
+    write_register(REGISTER_LASER, 32'h0000_0200);
+    set_channel_enable(8'hFF);
+    foreach (lead_want[c, k]) begin
+      lead_want[c][k] = 0;
+      trail_want[c][k] = 0;
+    end
+    start_calibration(64, 10, start);
+
+    // Drive one pulse a channel every 18 cycles; its trail is first seen one edge after its lead
+    for (int c = 0; c < CHANNELS; c++)
+      for (int i = 0; i < pulses; i++) begin
+        longint edge_index;
+        int lead;
+        int trail;
+        edge_index = start + 20 + spacing * i + c;
+        lead = $urandom_range(0, 1);
+        trail = $urandom_range(0, 1);
+        schedule_edge(c, edge_time_ps(edge_index) - lead_depth[lead], 1'b1);
+        schedule_edge(c, edge_time_ps(edge_index + 1) - trail_depth[trail], 1'b0);
+        if (i < calibration_target) begin
+          lead_want[c][lead_first[lead]]++;
+          trail_want[c][trail_first[trail]]++;
+        end
+      end
+    wait_status(32'h04, 32'h04, 10, "calibration start of the deep fronts");
+    wait_cycles(20 + spacing * pulses);
+    wait_status(32'h1F, 32'h01, 400, "idle after the deep fronts");
+    model_calibrating = 1'b0;
+    model_acquiring = 1'b0;
+    $display("%s: %0d pulses a channel counted", stamp_text(), pulses);
+
+    // Check that the model saw the intended codes
+    for (int c = 0; c < CHANNELS; c++) begin
+      int differences;
+      differences = 0;
+      for (int k = 0; k < TAPS; k++)
+        if (calibration_lead_counts[c][k] != lead_want[c][k] || calibration_trail_counts[c][k] != trail_want[c][k])
+          differences++;
+      check_value(differences, 0, $sformatf("model code counts of channel %0d that differ from the deep fronts", c));
+    end
+
+    // Compare the built tables at the pins. Each line counts two adjacent codes, and its table is cumulative, so the
+    // entries from one below the first to one above the second fix every count of the line.
+    expect_flags(32'h0, "FLAGS after the calibration of deep fronts");
+    expect_register(REGISTER_CAL_INCOMPLETE, 32'h0, "CAL_INCOMPLETE after the calibration of deep fronts");
+    for (int c = 0; c < CHANNELS; c++)
+      for (int t = TABLE_LEAD; t <= TABLE_TRAIL; t++) begin
+        logic [31:0] values[$];
+        int first;
+        int last;
+        int mismatches;
+        int counts[TAPS];
+        string line_name;
+        line_name = t == TABLE_LEAD ? "lead" : "trail";
+        first = (t == TABLE_LEAD ? lead_first[0] : trail_first[0]) - 1;
+        last = (t == TABLE_LEAD ? lead_first[1] : trail_first[1]) + 1;
+        if (first < 0)
+          first = 0;
+        if (last > TAPS - 1)
+          last = TAPS - 1;
+        counts = t == TABLE_LEAD ? calibration_lead_counts[c] : calibration_trail_counts[c];
+        build_table(counts, 10, period_ps, built);
+        tables.load_line(t, c, built);
+        read_table_entries(t, c * 64 + first, last - first + 1, values);
+        mismatches = 0;
+        foreach (values[k])
+          if (values[k] !== built[first + k]) begin
+            mismatches++;
+            $display("%s: %s entry %0d of channel %0d: chip %0d, model %0d", stamp_text(), line_name, first + k, c,
+                     values[k], built[first + k]);
+          end
+        if (values.size() != last - first + 1)
+          mismatches = last - first + 1;
+        check_value(mismatches, 0, $sformatf("%s entries %0d to %0d of channel %0d that differ from the model",
+                                             line_name, first, last, c));
+        $display("%s: channel %0d %s codes %0d and %0d counted %0d and %0d, entries %0d to %0d read", stamp_text(), c,
+                 line_name, first + 1, last - 1, counts[first + 1], counts[last - 1], first, last);
+      end
   endtask
 
 

@@ -4,11 +4,9 @@ Event FIFO depth from trial synthesis
 The first full synthesis of the chip, with ``EVENT_FIFO_DEPTH`` at its planned 4, gave 33,925 cells
 (7,747 registers), 9% over the planned 31,000. The FIFOs are the only part that the depth changes,
 and at depth 4 they hold 1,408 of the flops. The depth was then tried at 2, the smallest accepted
-value, with the same RTL, script and slow-corner libraries (``gatesyn tools/synth.tcl`` on a copy of
-``rtl/`` with the parameter changed, 3 threads)::
-
-    depth 4: [FLOW-040] 33925 cells, 7747 of them registers, area 2398017.3
-    depth 2: [FLOW-040] 32484 cells, 7123 of them registers, area 2359106.7
+value, with the same RTL, synthesis script and slow-corner libraries, on a copy of ``rtl/`` with the
+parameter changed. The synthesis log lines of both trials are kept with the tools' log excerpts in
+``tools/``.
 
 Depth 2 comes nearest the plan, so the chip is built with ``EVENT_FIFO_DEPTH = 2``. Throughput does
 not depend on the depth, because the arbiter serves every channel once in 8 cycles and a channel

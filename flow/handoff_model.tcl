@@ -22,4 +22,22 @@ read_spef $::env(SPEF)
 
 # Write the model
 write_timing_model -library_name tdc_chip_$corner $::env(LIBERTY)
-puts "Handoff: wrote $::env(LIBERTY) at $cell_corner"
+
+# Give the I/O supply the voltage of this corner's pad library, since the writer gives every
+# supply the core's
+set handle [open $platform/lib/sg13g2_io_$io_corner.lib]
+set pads [read $handle]
+close $handle
+if {![regexp {voltage_map\s*\(\s*iovdd\s*,\s*([0-9.]+)\s*\)} $pads -> io_volts]} {
+    error "Handoff: no iovdd voltage in sg13g2_io_$io_corner.lib"
+}
+set handle [open $::env(LIBERTY)]
+set model [read $handle]
+close $handle
+if {![regsub {voltage_map\("IOVDD", [0-9.]+\)} $model "voltage_map(\"IOVDD\", $io_volts)" model]} {
+    error "Handoff: the model has no IOVDD voltage map"
+}
+set handle [open $::env(LIBERTY) w]
+puts -nonewline $handle $model
+close $handle
+puts "Handoff: wrote $::env(LIBERTY) at $cell_corner, I/O supply at $io_volts V"

@@ -176,9 +176,12 @@ $(REPORTS)/eco.checked: $(RESULTS)/5_eco.odb flow/check_route.tcl
 
 # Final database, DEF, routed netlist and parasitics. The kit's rules hold one model, so the slow
 # and fast corners take its capacitance scaled by 1.12 and 0.88, the spread of the kit's corners.
-$(FINAL)/tdc_chip.def: $(RESULTS)/5_eco.odb $(REPORTS)/eco.checked flow/final.tcl
+# An ECO names its own routed database and its check.
+ROUTED_ODB = $(RESULTS)/5_eco.odb
+ROUTED_CHECKED = $(REPORTS)/eco.checked
+$(FINAL)/tdc_chip.def: $(ROUTED_ODB) $(ROUTED_CHECKED) flow/final.tcl
 	@mkdir -p $(FINAL)
-	FINAL_DIR=$(FINAL) RESULTS_DIR=$(RESULTS) RCX_RULES=$(RCX_RULES) $(LAYOUT_EXE) -no_init -exit -threads $(THREADS) \
+	FINAL_DIR=$(FINAL) RESULTS_DIR=$(dir $(ROUTED_ODB)) RCX_RULES=$(RCX_RULES) $(LAYOUT_EXE) -no_init -exit -threads $(THREADS) \
 		flow/final.tcl > $(FINAL)/final.log 2>&1 || { tail -20 $(FINAL)/final.log; exit 1; }
 	grep "^Final:" $(FINAL)/final.log
 	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT 1.12 PF/' $(FINAL)/tdc_chip.spef > $(FINAL)/tdc_chip_slow.spef
@@ -219,15 +222,20 @@ $(REPORTS)/final_clock.checked: $(FINAL)/tdc_chip.def flow/clock_report.tcl
 # Activ, GatPoly and Metal2 to Metal5 take the tiles instead of the kit's fill. The kit's Activ and
 # GatPoly step takes over 30 minutes and 17 GB here, and once kept off the pad ring and SRAMs it
 # leaves GatPoly under 15%. Its Metal2 to Metal5 fill leaves 800 um windows west of the SRAMs under 25%.
+# An ECO merges in a flow variant of its own and may draw more no-fill markers.
+GDS_VARIANT = base
+GDS_RESULTS = $(WORK)/results/ihp-sg13g2/tdc_chip/$(GDS_VARIANT)
+FILL_MARKER_ARGS =
 $(FINAL)/tdc_chip.gds: $(FINAL)/tdc_chip.def flow/fill_markers.py flow/fill.py
-	cp $(FINAL)/tdc_chip.def $(RESULTS)/6_final.def
-	$(ORFS) do-gds
+	@mkdir -p $(GDS_RESULTS) $(WORK)/logs/ihp-sg13g2/tdc_chip/$(GDS_VARIANT)
+	cp $(FINAL)/tdc_chip.def $(GDS_RESULTS)/6_final.def
+	$(ORFS) FLOW_VARIANT=$(GDS_VARIANT) do-gds
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py \
 		-rd width=$$(cut -d' ' -f1 $(FINAL)/die.txt) -rd height=$$(cut -d' ' -f2 $(FINAL)/die.txt) \
-		-rd input=$(RESULTS)/6_final.gds -rd output=$(FINAL)/tdc_chip_sealed.gds > $(FINAL)/seal.log 2>&1 \
+		-rd input=$(GDS_RESULTS)/6_final.gds -rd output=$(FINAL)/tdc_chip_sealed.gds > $(FINAL)/seal.log 2>&1 \
 		|| { tail $(FINAL)/seal.log; exit 1; }
 	klayout -zz -r flow/fill_markers.py -rd input=$(FINAL)/tdc_chip_sealed.gds -rd output=$(FINAL)/tdc_chip_marked.gds \
-		-rd keepout="$$(cat $(FINAL)/keepout.txt)" > $(FINAL)/fill.log 2>&1 \
+		-rd keepout="$$(cat $(FINAL)/keepout.txt)" $(FILL_MARKER_ARGS) > $(FINAL)/fill.log 2>&1 \
 		|| { tail $(FINAL)/fill.log; exit 1; }
 	started=$$(date +%s); PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
 		klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd output_file=$(abspath $(FINAL)/tdc_chip_kit_fill.gds) \
@@ -280,3 +288,4 @@ clean-flow:
 
 FORCE:
 include checks/checks.mk
+include eco/eco.mk

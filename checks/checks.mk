@@ -32,8 +32,13 @@ signoff-function:
 signoff-early: $(REPORTS)/place.png
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
 
-ci: signoff-function reset-xcheck place check-outline check-floorplan equivalence-place signoff-early
-	@echo "ci: 7 passed, 0 failed"
+# Function sign-off of the ECO's patched copy: lock, design and bench
+.PHONY: signoff-eco-function
+signoff-eco-function: eco-sources
+	signoff run signoff/tdc_chip_eco1.toml --only lock,design,bench --out build/signoff/eco_function
+
+ci: signoff-function signoff-eco-function reset-xcheck place check-outline check-floorplan equivalence-place signoff-early
+	@echo "ci: 8 passed, 0 failed"
 
 # Whole sign-off of the routed chip, then the project's own target checks
 SIGNOFF_ODB := $(FINAL)/tdc_chip_signoff.odb
@@ -46,24 +51,32 @@ $(SIGNOFF_ODB): $(FINAL)/tdc_chip.def checks/def_to_odb.tcl
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
-signoff-run: $(SIGNOFF_ODB) final handoff pictures
+signoff-run: $(SIGNOFF_ODB) final pictures
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 target-checks: final check-outline check-floorplan scan-shift-final reset-xcheck-final
 	$(MAKE) --no-print-directory check-line-delay check-exceptions check-pins check-pins-fault uplink-budget
 	LAYOUT_EXE=$(LAYOUT_EXE) tests/check_line_delay_fault.sh $(FINAL)/tdc_chip.odb $(FINAL)/tdc_chip_fast.spef
+	$(MAKE) --no-print-directory check-clocks
+	@echo "target checks passed"
+
+# Sample, core and link clocks of the final layout at each corner
+.PHONY: check-clocks
+check-clocks:
+	@mkdir -p $(CHECKS)
 	for corner in slow fast; do \
 		CORNER=$$corner ODB=$(FINAL)/tdc_chip.odb SPEF=$(FINAL)/tdc_chip_$$corner.spef $(LAYOUT_EXE) -no_init -exit \
 			-threads $(THREADS) flow/clock_report.tcl > $(CHECKS)/clock_$$corner.log 2>&1; status=$$?; \
 		grep -E "^Clock: $$corner (core|worst|SRAM|link)|CHECK FAIL" $(CHECKS)/clock_$$corner.log; \
 		[ $$status -eq 0 ] || exit 1; \
 	done
-	@echo "target checks passed"
 
-# The whole run goes on to the own checks whatever its verdict, and fails if either failed
+# The whole run signs off release 1.0 and then its ECO, release 1.1, each followed by the own
+# checks; it goes on whatever a verdict, and fails if anything failed
 signoff:
 	status=0; $(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) --no-print-directory target-checks || status=1; exit $$status
+	$(MAKE) --no-print-directory target-checks || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; exit $$status
 
 # Four-state reset check of the RTL, and the same check without a reset, which must fail
 .PHONY: reset-xcheck

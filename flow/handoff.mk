@@ -4,7 +4,8 @@ HANDOFF_CORNERS := slow typ fast
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,tdc_chip.gds tdc_chip.lef tdc_chip.v tdc_chip_physical.v func.sdc shift.sdc \
 	$(foreach corner,$(HANDOFF_CORNERS),tdc_chip_$(corner).spef tdc_chip_$(corner).lib))
 
-handoff: $(HANDOFF)/manifest.txt
+.PHONY: handoff-views
+handoff-views: $(HANDOFF)/manifest.txt
 
 # Layout with seal ring and fill, once it has passed its keep-out and density checks
 $(HANDOFF)/tdc_chip.gds: $(FINAL)/tdc_chip.gds $(REPORTS)/gds.checked
@@ -40,6 +41,15 @@ $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc: $(HANDOFF)/%.sdc: constraints/%.sdc
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
+# Corners' libraries, against which each model's supply voltages are checked
+PLATFORM_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+CELL_CORNER_slow = slow_1p08V_125C
+CELL_CORNER_typ = typ_1p20V_25C
+CELL_CORNER_fast = fast_1p32V_m40C
+PAD_CORNER_slow = slow_1p08V_3p0V_125C
+PAD_CORNER_typ = typ_1p2V_3p3V_25C
+PAD_CORNER_fast = fast_1p32V_3p6V_m40C
+
 # Timing model per corner, each in a session of its own. A model must not carry the board's
 # driver, which names the slow library, so those lines are taken out of its constraints.
 $(HANDOFF)/tdc_chip_%.lib: $(HANDOFF)/tdc_chip_%.spef $(FINAL)/tdc_chip.def flow/handoff_model.tcl constraints/func.sdc
@@ -50,6 +60,8 @@ $(HANDOFF)/tdc_chip_%.lib: $(HANDOFF)/tdc_chip_%.spef $(FINAL)/tdc_chip.def flow
 		|| { tail $(HANDOFF)/model_$*.log; exit 1; }
 	@grep "^Handoff:" $(HANDOFF)/model_$*.log
 	rm $(HANDOFF)/model_$*.sdc
+	python3 checks/model_voltage.py $@ $(PLATFORM_LIBS)/sg13g2_stdcell_$(CELL_CORNER_$*).lib \
+		$(PLATFORM_LIBS)/sg13g2_io_$(PAD_CORNER_$*).lib || { mv $@ $@.refused; exit 1; }
 
 # Manifest of the set, with the commit it was built from; it is rewritten on every call,
 # because the state of the tree can change without any view changing
@@ -57,6 +69,7 @@ $(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS) FORCE
 	@echo "Writing the manifest of $(HANDOFF)"
 	{ echo "tdc_chip hand-off views"; \
 	  echo "commit $$(git rev-parse HEAD)"; \
+	  echo "layout $(FINAL)/tdc_chip.def"; \
 	  changes=$$(git status --porcelain); \
 	  if [ -n "$$changes" ]; then echo "The tree was dirty, with these changes against the commit:"; echo "$$changes" | sed 's/^/    /'; \
 	  else echo "The tree was clean."; fi; \

@@ -729,6 +729,11 @@ Where requests meet
 Commands are executed one at a time in arrival order, so a command sees the effect of every command before it. The
 table gives the outcome wherever two requests can meet on one address or resource.
 
+For the rows on ``shot_sync``, an edge is synchronized in the core cycle that follows the second ``core_clk`` rising
+edge to sample the pin high, and a shot that it fires raises ``laser_fire`` at the end of that cycle. A
+CONTROL.frame_abort takes effect in one core cycle of the shots phase, which is its last, and ``frame_done`` rises 96
+core cycles after the end of that cycle.
+
 .. list-table:: Outcomes
    :header-rows: 1
    :widths: 35 65

@@ -691,3 +691,47 @@ step takes over 30 minutes and 17 GB and, kept off the pad ring and the SRAMs, l
 the 15% minimum, and its Metal2 to Metal5 fill leaves 800 um windows west of the SRAMs under 25%. Those six layers
 therefore take the project's own tiles (``flow/fill.py``), laid after the kit's fill of them is removed, and every
 density rule passes (runs 17 and 18).
+
+Release 1.1
+===========
+
+Release 1.1 fixes one fault of release 1.0 by a functional ECO on its signed-off routed layout. In 1.0 a
+``shot_sync`` edge synchronized in the cycle in which CONTROL.frame_abort takes effect still fires, because ``fire``
+loads ``window_remaining`` ahead of ``frame_stop``. The shot is counted in the aborted frame, and its window stays
+loaded for RANGE_CYCLES, so the next frame's first shot can be ignored. In 1.1 the edge detector drops an edge in the
+abort's cycle (``shot_rise`` also needs ``frame_abort`` low). Such an edge is then ignored without a count, as an
+edge outside the shots phase is, and the Wisenta-TDC interface gives the outcome of each release. The change is the
+patch in ``eco/``, which ``make`` applies to a copy of ``rtl/`` and ``tb/`` under ``build/eco``, so that ``rtl/``
+and ``tb/`` stay as released and still rebuild the 1.0 layout.
+
+The ECO's own targets follow from the 1.0 netlist. There the synchronizer's output drives one logic gate, the edge
+detector that also reads ``shot_previous``, and two register pins (``shot_previous`` and a scan input). The change
+needs one two-input gate, the synchronized shot and not the abort (``sg13g2_nor2b_1``), in front of that gate.
+
+.. list-table:: ECO targets
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Figure
+     - Target
+     - Derivation
+   * - cells_added
+     - at most 1
+     - The one gate. It goes into filler sites, and the fillers that fill the rest of those sites are not
+       counted.
+   * - cells_moved
+     - 0
+     - No placed cell moves, since the gate takes free sites.
+   * - nets_rerouted
+     - at most 3
+     - The shot net loses the edge detector and gains the gate, the abort net gains the gate, and the gate's output
+       is a new net. The gate takes the nearest filler sites that no other net's Metal1 or Metal2 wire crosses, so
+       that no other net has to move.
+
+The synthesis of the patched copy differs from that of 1.0 in the fan-in of 63 registers. 57 of them gain
+``u_registers.frame_abort`` as a source and nothing else: the shot, stamp, laser and ignored-shot counters that
+``shot_rise`` feeds. ``window_remaining`` already read the abort. The other 6 are restructured by synthesis alone,
+and the sign-off's equivalence of the ECO's netlist, which is the 1.0 netlist with the one gate, against the new
+synthesis shows that their function is unchanged. The ECO stage refuses to run unless every register that the
+difference lists is reached from the new gate. The gate adds one cell delay on the paths from the abort register
+and the synchronizer to those counters, which have several nanoseconds to spare at the slow corner.

@@ -11,7 +11,7 @@ gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Instances/Names" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
-# Highlight the added gate and the nets it touches, and zoom to 40 um around the gate
+# Highlight the added gate and the nets it touches, and draw 40 um around the gate
 set block [ord::get_db_block]
 set gate [$block findInst eco_frame_abort_gate]
 select -type Inst -name eco_frame_abort_gate -highlight 0
@@ -22,6 +22,5 @@ foreach iterm [$gate getITerms] {
 set box [$gate getBBox]
 set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
 set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-gui::zoom_to [expr {$x - 20}] [expr {$y - 20}] [expr {$x + 20}] [expr {$y + 20}]
-save_image -width 640 $::env(IMAGE)
+save_image -area [list [expr {$x - 20}] [expr {$y - 20}] [expr {$x + 20}] [expr {$y + 20}]] -width 640 $::env(IMAGE)
 gui::hide

@@ -57,7 +57,7 @@ signoff-run: $(SIGNOFF_ODB) final pictures
 target-checks: final check-outline check-floorplan scan-shift-final reset-xcheck-final
 	$(MAKE) --no-print-directory check-line-delay check-exceptions check-pins check-pins-fault uplink-budget
 	LAYOUT_EXE=$(LAYOUT_EXE) tests/check_line_delay_fault.sh $(FINAL)/tdc_chip.odb $(FINAL)/tdc_chip_fast.spef
-	$(MAKE) --no-print-directory check-clocks
+	$(MAKE) --no-print-directory check-clocks check-release-1.0
 	@echo "target checks passed"
 
 # Sample, core and link clocks of the final layout at each corner

@@ -18,6 +18,20 @@ ECO_MAKE = $(MAKE) --no-print-directory FINAL=$(ECO)/final REPORTS=$(ECO)/report
 	GDS_VARIANT=eco1 FILL_MARKER_ARGS="-rd hard_cells=1" \
 	SIGNOFF_CONFIG=signoff/tdc_chip_eco1.toml SIGNOFF_OUT=build/signoff/tdc_chip_eco1
 
+# Release 1.0's database as its own commit builds it. RELEASE_CHECKOUT is a checkout of commit
+# 6b0969d in which make final has run; the sums of its views are written to eco/ and this
+# build is held to them.
+RELEASE_VIEWS = build/flow/synth/tdc_chip.v build/flow/final/tdc_chip.def build/flow/final/tdc_chip.v \
+	build/flow/final/tdc_chip.spef
+.PHONY: release-sums check-release-1.0
+release-sums:
+	test -n "$(RELEASE_CHECKOUT)"
+	{ echo "# Written by make release-sums from a checkout of commit $$(git -C $(RELEASE_CHECKOUT) rev-parse --short HEAD) after make final"; \
+	  cd $(RELEASE_CHECKOUT) && sha256sum $(RELEASE_VIEWS); } > eco/release_1_0.sha256
+
+check-release-1.0:
+	sha256sum -c eco/release_1_0.sha256
+
 .PHONY: eco-sources eco-bench-only eco-synth eco-route eco-final eco-signoff eco-signoff-run eco-target-checks
 .PHONY: eco-picture handoff
 

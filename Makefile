@@ -248,16 +248,26 @@ $(FINAL)/tdc_chip.gds: $(FINAL)/tdc_chip.def flow/fill_markers.py flow/fill.py
 	rm $(FINAL)/tdc_chip_marked.gds $(FINAL)/tdc_chip_kit_fill.gds
 	mv $(FINAL)/tdc_chip_filled.gds $@
 
-# Hold the GDS to the keep-out and to the kit's density rules
-$(REPORTS)/gds.checked: $(FINAL)/tdc_chip.gds flow/keepout_check.py flow/density_report.py
+# Hold the GDS to the keep-out, to the kit's density rules and, where the markers cover the hard
+# cells, to no fill inside them
+HARD_CELL_CHECK =
+$(REPORTS)/gds.checked: $(FINAL)/tdc_chip.gds flow/keepout_check.py flow/density_report.py flow/hard_cell_check.py
 	klayout -zz -r flow/keepout_check.py -rd input=$< -rd keepout="$$(cat $(FINAL)/keepout.txt)" \
 		> $(REPORTS)/keepout_check.log 2>&1; status=$$?; cat $(REPORTS)/keepout_check.log; [ $$status -eq 0 ]
+	$(if $(HARD_CELL_CHECK),$(MAKE) --no-print-directory check-hard-cells)
 	rm -rf $(FINAL)/density
 	python3 $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$(abspath $<) --topcell=tdc_chip \
 		--run_dir=$(abspath $(FINAL)/density) --density_only --density_thr=$(THREADS) > $(REPORTS)/density.log 2>&1
 	python3 flow/density_report.py $(FINAL)/density > $(REPORTS)/density.txt; status=$$?; \
 		cat $(REPORTS)/density.txt; [ $$status -eq 0 ]
 	touch $@
+
+# Fill shapes inside SRAMs, pad cells, corners, pad fillers and bond pads, with nothing made first
+.PHONY: check-hard-cells
+check-hard-cells:
+	@mkdir -p $(CHECKS)
+	klayout -zz -r flow/hard_cell_check.py -rd input=$(FINAL)/tdc_chip.gds > $(CHECKS)/hard_cell_check.log 2>&1; \
+		status=$$?; cat $(CHECKS)/hard_cell_check.log; [ $$status -eq 0 ]
 
 # Hand-off views, pin list and its check
 include flow/handoff.mk

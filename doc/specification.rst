@@ -692,6 +692,17 @@ the 15% minimum, and its Metal2 to Metal5 fill leaves 800 um windows west of the
 therefore take the project's own tiles (``flow/fill.py``), laid after the kit's fill of them is removed, and every
 density rule passes (runs 17 and 18).
 
+In release 1.0 the kit's Metal1 fill put about 40,000 tiles inside the pad cells, corners, pad fillers and bond pads
+and 217 inside the SRAMs, and its TopMetal1 and TopMetal2 fill covered the SRAMs. LVS reads those cells as black
+boxes, so a short there would not show. Release 1.1 therefore draws the kit's no-fill markers over the outline of
+every SRAM, pad cell, corner, pad filler and bond pad as well, on Activ, Metal1 to Metal5, TopMetal1 and
+TopMetal2, and the GDS check fails on any fill shape inside those outlines. GatPoly takes no such marker, because the
+kit's rule GFil.i allows no GatPoly no-fill marker wider than 400 um, and the pad ring's outline spans the die and
+the SRAMs are 403 and 417 um wide. GatPoly fill stays out of them all the same, since the project's tiles keep at
+least 1.4 um from every cell outline and the kit's Activ and GatPoly step is not run. Metal1 falls from 42.07% to
+36.48% of the die, against its 35% minimum, TopMetal1 to 42.72% and TopMetal2 to 35.18%, and every density rule
+still passes (run 19).
+
 Release 1.1
 ===========
 

@@ -15,7 +15,7 @@ ECO_LIBS = $(foreach lib,sg13g2_stdcell_typ_1p20V_25C sg13g2_io_typ_1p2V_3p3V_25
 ECO_MAKE = $(MAKE) --no-print-directory FINAL=$(ECO)/final REPORTS=$(ECO)/reports CHECKS=$(ECO)/checks \
 	HANDOFF=$(ECO)/handoff SCAN_SHIFT=$(ECO)/scan_shift PIN_CHECKS=$(ECO)/pins \
 	ROUTED_ODB=$(ECO_RESULTS)/5_eco.odb ROUTED_CHECKED=$(ECO)/reports/eco_route.checked \
-	GDS_VARIANT=eco1 FILL_MARKER_ARGS="-rd hard_cells=1" \
+	GDS_VARIANT=eco1 FILL_MARKER_ARGS="-rd hard_cells=1" HARD_CELL_CHECK=1 \
 	SIGNOFF_CONFIG=signoff/tdc_chip_eco1.toml SIGNOFF_OUT=build/signoff/tdc_chip_eco1
 
 # Release 1.0's database as its own commit builds it. RELEASE_CHECKOUT is a checkout of commit

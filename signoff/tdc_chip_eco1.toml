@@ -145,4 +145,12 @@ max = 3
 [[fault]]
 name = "abort_check_on_release_1_0"
 build = "make eco-bench-only"
-fails = "bench:test=control"
+fails = "bench:run/test=control"
+
+# Release 1.0's GDS, whose kit fill lies inside the hard cells, in place of the ECO's
+[[fault]]
+name = "fill_in_hard_cells"
+build = "cp build/flow/final/tdc_chip.gds build/eco/final/tdc_chip.gds"
+command = "make check-hard-cells FINAL=build/eco/final CHECKS=build/eco/checks"
+says = "fill shapes inside hard cells"
+needs = ["build/flow/final/tdc_chip.gds", "build/eco/final/tdc_chip.gds"]

@@ -9,7 +9,9 @@ runs at 3.3 V CMOS levels and every output is specified into a board load of up 
 bond, power, clock, reset and test the chip. The behaviour behind the ports is given in the Wisenta-TDC interface
 and the Wisenta-TDC specification.
 
-Figures from a run name it. Run 18 is the release run of release 1.0, recorded in ``runs/``.
+Figures from a run name it. Run 19 is the release run of release 1.1, the layout that these notes describe, and
+run 18 that of release 1.0, both recorded in ``runs/``. Release 1.1 is the 1.0 layout with one gate added by a
+functional ECO, and its figures below equal those of 1.0.
 
 Pads
 ====
@@ -78,16 +80,16 @@ place the die in a package or module that adds its own drop, that drop must fit 
      - Drop
      - Source
    * - VDD
-     - 0.45608% (5.47 mV), run 18
+     - 0.45608% (5.47 mV), run 19
      - Sign-off IR check
    * - VSS
-     - 0.33892% (4.07 mV), run 18
+     - 0.33892% (4.07 mV), run 19
      - Sign-off IR check
    * - IOVDD, IOVSS
      - not analysed
      -
 
-The total power on the bench workload in run 18 was 77.0 mW, of which 38.3 mW in the pads and 10.8 mW in the clock tree. Only static drop of the core rails was analysed.
+The total power on the bench workload in run 19 was 77.0 mW, of which 38.3 mW in the pads and 10.8 mW in the clock tree. Only static drop of the core rails was analysed.
 Dynamic drop, electromigration and crosstalk were not analysed, and neither were the pad ring supplies.
 
 Clocks
@@ -129,7 +131,7 @@ between ``ul_clk`` and the data out of the same window. The chip's testbench sam
 its ``ul_clk`` edge, in the middle and 1.05 ns before the next edge, and fails any change inside the half-period.
 
 The measured figures of every port budget, per mode and corner, stand in the Wisenta-TDC budget sheet, which is
-generated from the sign-off run. The worst uplink slack in run 18 is +0.150 ns after an edge and +0.101 ns before it,
+generated from the sign-off run. The worst uplink slack in run 19 is +0.150 ns after an edge and +0.101 ns before it,
 at the slow corner.
 
 Reset and start-up
@@ -187,7 +189,7 @@ follows LASER.laser_en and has the same 12 ns budget. Both outputs are low in re
      - 3.587 ns
      - 8.413 ns
 
-The figures are from run 18. The measured figure is the limit less the worst slack, and it carries the 250 ps setup
+The figures are from run 19. The measured figure is the limit less the worst slack, and it carries the 250 ps setup
 uncertainty of ``core_clk`` as margin. Between the slow and the fast corner the delay spreads by 4.60 ns, which the
 reference return calibrates out, since it is common to every channel.
 
@@ -230,7 +232,7 @@ latch.
    * - 0
      - 17
      - 64
-     - 1,812 (run 18)
+     - 1,812 (run 19)
    * - 1
      - 18
      - 63
@@ -301,14 +303,15 @@ scaled by 1.12 and 0.88, which is the spread of the kit's corners.
 
 Note that the kit gives the SRAMs' fast corner at 1.32 V and -55 C, while the cells and pads are at 1.32 V and
 -40 C, so the fast corner mixes two temperatures. The Wisenta-TDC specification (Corners) says what this means for hold into and out of
-the SRAMs. In run 18 the worst hold slack at the SRAM input pins at the fast corner is +0.109 ns, and read data
+the SRAMs. In run 19 the worst hold slack at the SRAM input pins at the fast corner is +0.109 ns, and read data
 reaches its registers with 1.453 ns of hold slack there.
 
 Hand-off views
 ==============
 
-``make handoff`` writes the views below to ``build/flow/handoff`` from the final layout, and a manifest that gives
-each file's SHA-256 and the commit that built them, with a note when the working tree was not clean.
+``make handoff`` writes the views below to ``build/eco/handoff`` from the final layout of release 1.1, the ECO's,
+and a manifest that gives each file's SHA-256, the layout and the commit that built them, with a note when the
+working tree was not clean.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -329,7 +332,8 @@ each file's SHA-256 and the commit that built them, with a note when the working
    * - ``func.sdc``, ``shift.sdc``
      - The constraints of each mode, as sign-off reads them
    * - ``tdc_chip_slow.lib``, ``tdc_chip_typ.lib``, ``tdc_chip_fast.lib``
-     - Timing model of the functional mode at each corner, each built with only that corner's libraries loaded
+     - Timing model of the functional mode at each corner, each built with only that corner's libraries loaded,
+       with the core and I/O supply voltages of that corner (1.08 and 3.0 V, 1.2 and 3.3 V, 1.32 and 3.6 V)
    * - ``manifest.txt``
      - Checksums of the set and its commit
 

@@ -29,9 +29,11 @@ acquisition control in grey and named. ``clock.png`` shows the clock nets after 
 kind: the core_clk tree, its leaf nets, the 16 delay-line sample branches, the SRAM branches and the link_clk tree.
 ``route.png`` shows the routed chip without its supply grid. ``congestion.png`` shows the global routing congestion
 over the macros and pads; the congestion beside the walk table and between the bank columns of record 10's runs
-decided the two floorplan changes there.
+decided the two floorplan changes there. ``eco_area.png`` is drawn by ``make eco-picture`` in run 19 (commit
+6e00988) and shows the 40 um around the ECO's gate, the gate in green and its three nets in yellow.
 
 Rows of stage ``signoff`` give the sign-off command's figures for a whole ``make signoff`` from a
 clean checkout, with its verdict in the stage column and the DRC count of the kit's deck.
 ``signoff.csv`` is written by that command's ``--record`` option from the run of commit bd67d61,
-and every later run is held to it.
+and every later run is held to it. Its ``tdc_chip_eco1`` rows were written by a run of the ECO's
+checks with ``--record`` on the layout that run 19 then rebuilt.

@@ -43,3 +43,6 @@ run,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2)
 17_kit_fill kit and tiles,gds,,,,,0,
 18_release first on 4fa0d39,signoff FAIL (electrical fanout; faults),0.000,0.000,0.073,0,0,775170
 18_release 1.0 on 6b0969d,signoff PASS (--release),0.000,0.000,0.067,0,0,
+19_release_1_1 ECO at the nearest fillers,signoff --only frozen and goals FAIL (6 nets rerouted; except on a filler),,,,,,
+19_release_1_1 1.0 rebuilt on 6e00988,signoff PASS (--release),0.000,0.000,0.067,0,0,774925
+19_release_1_1 1.1 ECO on 6e00988,signoff PASS (--release),0.000,0.000,0.067,0,0,774934

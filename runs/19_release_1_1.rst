@@ -2,7 +2,7 @@ Release 1.1: the frame-abort ECO
 ================================
 
 Release 1.1 fixes the shot-and-abort fault of release 1.0 by a functional ECO on the routed 1.0 database, and
-closes the findings of the 1.0 review. The release run was ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on
+mends several weaknesses of release 1.0. The release run was ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on
 commit 6e00988, from a clean clone with an empty build folder and an empty HOME. It rebuilt release 1.0, held its
 database to the sums that commit 6b0969d builds, and signed it off; then it applied the patch, ran the ECO and signed
 that off. Both configurations gave SIGNOFF PASS with the release bars, every planted fault was caught, and the own
@@ -159,8 +159,8 @@ and 150 um of rerouted wire show in the layout's figures. One port path moved: i
 the two layouts shows why: the load on its register's output fell from 0.115 to 0.104 pF. That net's own wires are unchanged, so the difference is its
 coupling to one of the three rerouted nets. ``doc/budget_sheet.rst`` is generated from this run's ECO sign-off.
 
-Other findings of the 1.0 review
---------------------------------
+Other changes since 1.0
+-----------------------
 
 * Each corner's timing model now carries the I/O voltage of that corner's pad library. The model writer gives
   every supply the core's voltage, which left IOVDD at 1.08 V in the slow model; ``checks/model_voltage.py``

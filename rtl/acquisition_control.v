@@ -156,7 +156,8 @@ module acquisition_control #(
     reg        laser_active;
     reg [15:0] fire_stamp_now;
 
-    wire shot_rise = shot_synced & ~shot_previous;
+    // Drop an edge in the cycle in which an abort ends the shots phase, so that no window outlives the frame
+    wire shot_rise = shot_synced & ~shot_previous & ~frame_abort;
     wire window_active = window_remaining != 16'd0;
     wire shots_left = fire_count < shots_per_frame;
     wire fire = (state == STATE_RUN) & shot_rise & ~window_active & shots_left;

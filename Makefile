@@ -38,6 +38,23 @@ define sign
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(basename $(notdir $@)) changed"; fi
 endef
 
+# Constraints of the 117.5 MHz grade, made from the 133.33 MHz grade's by their period and output delay
+GRADE_117_EDITS = -e '1s/.*/\# Functional mode constraints of the 117.5 MHz grade/' \
+	-e '1a\# Made by "make constraints/func_117.sdc" from constraints/func.sdc, which is edited instead' \
+	-e '/^\# The layout closes at/,/^\# 117.5 MHz grade by/d' \
+	-e 's/^set core_period 7.5$$/set core_period 8.51/' -e 's/^set core_output_delay -4.5$$/set core_output_delay -3.49/'
+constraints/func_117.sdc: constraints/func.sdc
+	sed $(GRADE_117_EDITS) $< > $@.new
+	grep -q "^set core_period 8.51$$" $@.new && grep -q "^set core_output_delay -3.49$$" $@.new
+	mv $@.new $@
+
+# Hold the committed constraints of the 117.5 MHz grade to those made from the 133.33 MHz grade's
+.PHONY: check-constraints
+check-constraints:
+	@mkdir -p build/checks
+	sed $(GRADE_117_EDITS) constraints/func.sdc > build/checks/func_117.sdc
+	diff build/checks/func_117.sdc constraints/func_117.sdc && echo "constraints/func_117.sdc is up to date"
+
 # Synthesis
 SYNTH_INPUTS = $(sort $(wildcard $(RTL_DIR)/*.v)) constraints/func.sdc $(SYNTHESIS_SCRIPT) tools/tools.mk
 $(SIGNATURES)/synth.sig: FORCE
@@ -225,7 +242,7 @@ $(REPORTS)/final_clock.checked: $(FINAL)/tdc_chip.def flow/clock_report.tcl
 # An ECO merges in a flow variant of its own and may draw more no-fill markers.
 GDS_VARIANT = base
 GDS_RESULTS = $(WORK)/results/ihp-sg13g2/tdc_chip/$(GDS_VARIANT)
-FILL_MARKER_ARGS =
+FILL_MARKER_ARGS = -rd hard_cells=1
 $(FINAL)/tdc_chip.gds: $(FINAL)/tdc_chip.def flow/fill_markers.py flow/fill.py
 	@mkdir -p $(GDS_RESULTS) $(WORK)/logs/ihp-sg13g2/tdc_chip/$(GDS_VARIANT)
 	cp $(FINAL)/tdc_chip.def $(GDS_RESULTS)/6_final.def
@@ -250,7 +267,7 @@ $(FINAL)/tdc_chip.gds: $(FINAL)/tdc_chip.def flow/fill_markers.py flow/fill.py
 
 # Hold the GDS to the keep-out, to the kit's density rules and, where the markers cover the hard
 # cells, to no fill inside them
-HARD_CELL_CHECK =
+HARD_CELL_CHECK = 1
 $(REPORTS)/gds.checked: $(FINAL)/tdc_chip.gds flow/keepout_check.py flow/density_report.py flow/hard_cell_check.py
 	klayout -zz -r flow/keepout_check.py -rd input=$< -rd keepout="$$(cat $(FINAL)/keepout.txt)" \
 		> $(REPORTS)/keepout_check.log 2>&1; status=$$?; cat $(REPORTS)/keepout_check.log; [ $$status -eq 0 ]
@@ -298,4 +315,3 @@ clean-flow:
 
 FORCE:
 include checks/checks.mk
-include eco/eco.mk

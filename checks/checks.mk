@@ -5,6 +5,7 @@ include tests/scan_shift.mk
 
 CHECKS := build/checks
 SIGNOFF_CONFIG := signoff/tdc_chip.toml
+SIGNOFF_CONFIG_133 := signoff/tdc_chip_133.toml
 PLACED_DEF := $(RESULTS)/3_place.def
 
 .PHONY: check-floorplan check-outline signoff-function signoff-early ci
@@ -24,25 +25,27 @@ check-floorplan: $(REPORTS)/place.checked $(REPORTS)/place.png
 	@grep -E "^(PASS|FAIL)" $(CHECKS)/placed_stage.log
 	LAYOUT_EXE=$(LAYOUT_EXE) tests/check_floorplan_faults.sh $(RESULTS)/3_place.odb
 
-# Function sign-off: lock, design, bench, coverage and mutants
+# Function sign-off: lock, design, bench, coverage and mutants at 117.5 MHz, and lock, design and bench
+# at 133.33 MHz
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+.PHONY: signoff-function-133
+signoff-function-133:
+	signoff run $(SIGNOFF_CONFIG_133) --only lock,design,bench --out build/signoff/function_133
 
 # Constraints and taps on the placed layout
 signoff-early: $(REPORTS)/place.png
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
 
-# Function sign-off of the ECO's patched copy: lock, design and bench
-.PHONY: signoff-eco-function
-signoff-eco-function: eco-sources
-	signoff run signoff/tdc_chip_eco1.toml --only lock,design,bench --out build/signoff/eco_function
-
-ci: signoff-function signoff-eco-function reset-xcheck place check-outline check-floorplan equivalence-place signoff-early
-	@echo "ci: 8 passed, 0 failed"
+ci: check-constraints signoff-function signoff-function-133 reset-xcheck place check-outline check-floorplan \
+		equivalence-place signoff-early
+	@echo "ci: 9 passed, 0 failed"
 
 # Whole sign-off of the routed chip, then the project's own target checks
 SIGNOFF_ODB := $(FINAL)/tdc_chip_signoff.odb
 SIGNOFF_OUT := build/signoff/tdc_chip
+SIGNOFF_OUT_133 := build/signoff/tdc_chip_133
 .PHONY: signoff signoff-run target-checks
 
 $(SIGNOFF_ODB): $(FINAL)/tdc_chip.def checks/def_to_odb.tcl
@@ -54,10 +57,14 @@ SIGNOFF_FLAGS ?=
 signoff-run: $(SIGNOFF_ODB) final pictures
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)
 
+.PHONY: signoff-run-133
+signoff-run-133: $(SIGNOFF_ODB) final pictures handoff
+	signoff run $(SIGNOFF_CONFIG_133) --out $(SIGNOFF_OUT_133) -j $(THREADS) $(SIGNOFF_FLAGS)
+
 target-checks: final check-outline check-floorplan scan-shift-final reset-xcheck-final
 	$(MAKE) --no-print-directory check-line-delay check-exceptions check-pins check-pins-fault uplink-budget
 	LAYOUT_EXE=$(LAYOUT_EXE) tests/check_line_delay_fault.sh $(FINAL)/tdc_chip.odb $(FINAL)/tdc_chip_fast.spef
-	$(MAKE) --no-print-directory check-clocks check-release-1.0
+	$(MAKE) --no-print-directory check-clocks
 	@echo "target checks passed"
 
 # Sample, core and link clocks of the final layout at each corner
@@ -71,12 +78,12 @@ check-clocks:
 		[ $$status -eq 0 ] || exit 1; \
 	done
 
-# The whole run signs off release 1.0 and then its ECO, release 1.1, each followed by the own
-# checks; it goes on whatever a verdict, and fails if anything failed
+# The whole run signs the one layout off at 133.33 MHz and at 117.5 MHz, then runs the own checks;
+# it goes on whatever a verdict, and fails if anything failed
 signoff:
-	status=0; $(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) --no-print-directory target-checks || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; exit $$status
+	status=0; $(MAKE) --no-print-directory signoff-run-133 || status=1; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory target-checks || status=1; exit $$status
 
 # Four-state reset check of the RTL, and the same check without a reset, which must fail
 .PHONY: reset-xcheck

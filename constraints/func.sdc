@@ -1,7 +1,13 @@
 # Functional mode constraints
 
+# Speed grade
+# The layout closes at the 133.33 MHz grade; constraints/func_117.sdc is made from this file for the
+# 117.5 MHz grade by replacing these two values.
+set core_period 7.5
+set core_output_delay -4.5
+
 # Core clock
-create_clock -name core_clk -period 8.51 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
@@ -73,7 +79,7 @@ set_false_path -from [get_cells {u_core.u_link_tx.*_output*.*_hold*}] -to $uplin
 
 # Core outputs, at most 12 ns from the core_clk pad
 set core_outputs [get_ports {laser_fire laser_en frame_done scan_out[*]}]
-set_output_delay -clock core_clk -max -3.49 $core_outputs
+set_output_delay -clock core_clk -max $core_output_delay $core_outputs
 set_output_delay -clock core_clk -min 0.0 $core_outputs
 
 # Scan inputs, which carry no data here
@@ -81,7 +87,7 @@ set_output_delay -clock core_clk -min 0.0 $core_outputs
 set scan_inputs [get_ports {scan_in[*]}]
 set_input_delay -clock core_clk 0.0 $scan_inputs
 # With scan_en low every scan flop ignores its scan input; bound the path by one core period.
-set_max_delay 8.51 -ignore_clock_latency -from $scan_inputs
+set_max_delay $core_period -ignore_clock_latency -from $scan_inputs
 # As above, scan_in is ignored here, so no hold requirement applies.
 set_false_path -hold -from $scan_inputs
 
@@ -95,21 +101,21 @@ set_max_delay 40.0 -ignore_clock_latency -from [get_ports {hit[*]}]
 # hit has no clock, so no hold requirement applies.
 set_false_path -hold -from [get_ports {hit[*]}]
 # shot_sync reaches only its two-flop synchronizer; bound it by one core period.
-set_max_delay 8.51 -ignore_clock_latency -from [get_ports shot_sync]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports shot_sync]
 # shot_sync has no clock, so no hold requirement applies.
 set_false_path -hold -from [get_ports shot_sync]
 # rst_n asserts asynchronously and is released through one reset synchronizer per domain; bound its
 # spread by one core period.
-set_max_delay 8.51 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # rst_n has no clock, so no hold or removal requirement applies.
 set_false_path -hold -from [get_ports rst_n]
 
 # Clock domain crossings
 # Core and link traffic crosses in Gray-pointer FIFOs and two-flop synchronizers; bound each crossing
 # by one core period so that a pointer settles within one cycle of either side.
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks link_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks link_clk]
 # As above, from the link domain into the core domain.
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks core_clk]
 # The two clocks are asynchronous, so a crossing has no hold relation.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks link_clk]
 # As above, from the link domain into the core domain.

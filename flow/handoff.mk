@@ -1,11 +1,12 @@
 # Hand-off views
 
 HANDOFF_CORNERS := slow typ fast
-HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,tdc_chip.gds tdc_chip.lef tdc_chip.v tdc_chip_physical.v func.sdc shift.sdc \
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,tdc_chip.gds tdc_chip.lef tdc_chip.v tdc_chip_physical.v func.sdc func_117.sdc shift.sdc \
 	$(foreach corner,$(HANDOFF_CORNERS),tdc_chip_$(corner).spef tdc_chip_$(corner).lib))
 
 .PHONY: handoff-views
 handoff-views: $(HANDOFF)/manifest.txt
+handoff: handoff-views
 
 # Layout with seal ring and fill, once it has passed its keep-out and density checks
 $(HANDOFF)/tdc_chip.gds: $(FINAL)/tdc_chip.gds $(REPORTS)/gds.checked
@@ -36,8 +37,8 @@ $(HANDOFF)/tdc_chip_slow.spef $(HANDOFF)/tdc_chip_fast.spef: $(HANDOFF)/tdc_chip
 	@mkdir -p $(HANDOFF)
 	cp $(FINAL)/tdc_chip_$*.spef $@
 
-# Constraints of each mode, as the sign-off reads them
-$(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc: $(HANDOFF)/%.sdc: constraints/%.sdc
+# Constraints of each mode and grade, as the sign-off reads them
+$(HANDOFF)/func.sdc $(HANDOFF)/func_117.sdc $(HANDOFF)/shift.sdc: $(HANDOFF)/%.sdc: constraints/%.sdc
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 

@@ -1,12 +1,4 @@
-# Sign-off of tdc_chip_eco1, release 1.1: the frame-abort ECO on the routed layout of release 1.0
-include = "signoff/tdc_chip_eco1.limits.toml"
-design = "build/eco/design.json"
-patience = 4
-
-[files]
-synth = "build/eco/synth/tdc_chip.v"
-odb = "build/eco/final/tdc_chip_signoff.odb"
-gds = "build/eco/final/tdc_chip.gds"
+# Sign-off settings of tdc_chip shared by both speed grades
 
 # Pads need their own Liberty at every corner
 [[corner]]
@@ -30,17 +22,9 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 # The delay lines' kit cells get timed models in simulation, so that fronts land on taps
 [sim]
-models = ["build/eco/src/tb/line_cells.v"]
+models = ["tb/line_cells.v"]
 
 # The board's 10 pF lies above the output pads' own Liberty limits
 [[timing.macro_pin]]
@@ -122,35 +106,49 @@ reason = "The downlink capture flops sit under their pads on a short branch of l
 name = ["u_core.u_link_tx.data_output[*].u_output.*", "u_core.u_link_tx.u_frame_output.*", "u_core.u_link_tx.u_clock_output.*"]
 reason = "The uplink DDR cells and the forwarded clock's cell sit beside their pads on one balanced branch of link_clk, which the uplink window judges against ul_clk and not against the mean of the tree; in shift they are clocked from core_clk through the test clock mux and carry no data."
 
-# The ECO's layout against the routed layout of release 1.0
-[frozen]
-start = "build/flow/final/tdc_chip_signoff.odb"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "The ECO adds one gate, eco_frame_abort_gate, in filler sites beside the shot edge detector, and two fillers in the sites that it leaves free. The filler that it replaces is not named under except, because the check counts no filler cell and refuses a name that matches no change. The netlist and logic change by that gate, which is the function of the ECO, and the base layers by the gate, so those are not kept."
-
-# The ECO's own targets, derived in the specification (Release 1.1)
-[[goal]]
-figure = "cells_added"
-max = 1
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 3
-
-# The new bench check, with the RTL of release 1.0
+# Planted faults of the project's own checks
 [[fault]]
-name = "abort_check_on_release_1_0"
-build = "make eco-bench-only"
-fails = "bench:run/test=control"
+name = "short_line"
+build = "make plant-short-line"
+command = "make check-line-delay"
+says = "LINE DELAY FAIL"
+needs = ["build/flow/final/tdc_chip.odb", "build/flow/final/tdc_chip_fast.spef"]
 
-# Release 1.0's GDS, whose kit fill lies inside the hard cells, in place of the ECO's
 [[fault]]
-name = "fill_in_hard_cells"
-build = "cp build/flow/final/tdc_chip.gds build/eco/final/tdc_chip.gds"
-command = "make check-hard-cells FINAL=build/eco/final CHECKS=build/eco/checks"
-says = "fill shapes inside hard cells"
-needs = ["build/flow/final/tdc_chip.gds", "build/eco/final/tdc_chip.gds"]
+name = "outline_drift"
+patch = "tests/cases/outline_drift.patch"
+command = "make check-outline-netlist"
+says = "more than 3% from the frozen"
+needs = ["build/flow/orfs/results/ihp-sg13g2/tdc_chip/base/1_synth.odb"]
+
+[[fault]]
+name = "floorplan_faults"
+build = "make plant-floorplan-faults"
+command = "make check-floorplan-placed"
+says = "FLOORPLAN CHECK FAIL: 4 faults"
+needs = ["build/flow/orfs/results/ihp-sg13g2/tdc_chip/base/3_place.odb"]
+
+[[fault]]
+name = "no_reset"
+patch = "tests/cases/no_reset_frame_done.patch"
+command = "make check-reset-xcheck"
+says = "unknown control output"
+
+[[fault]]
+name = "cut_scan_chain"
+build = "make plant-cut-chain"
+command = "make scan-shift-final"
+says = "Scan shift: FAIL"
+needs = ["build/flow/final/tdc_chip.odb", "build/flow/orfs/reports/ihp-sg13g2/tdc_chip/base/scan_chains.txt"]
+
+[[fault]]
+name = "swapped_pads"
+build = "make plant-swapped-pads"
+command = "make check-pins"
+says = "mismatches between doc/pin_list.csv"
+needs = ["build/flow/final/tdc_chip.def"]
+
+[[fault]]
+name = "clock_gate_test_enable"
+patch = "tests/cases/clock_gate_test_enable.patch"
+fails = "bench"

@@ -103,7 +103,7 @@ reset-xcheck-final: final
 # Own checks on what is built, with nothing made first, and the faults that the sign-off plants in
 # its copy of the project before it runs them
 .PHONY: check-line-delay check-outline-netlist check-floorplan-placed check-reset-xcheck check-exceptions
-.PHONY: plant-short-line plant-floorplan-faults plant-cut-chain
+.PHONY: plant-short-line plant-floorplan-faults plant-cut-chain plant-fill-in-sram
 
 check-line-delay:
 	@mkdir -p $(CHECKS)
@@ -140,6 +140,12 @@ plant-floorplan-faults:
 	ODB=$(RESULTS)/3_place.odb BAD_ODB=$(RESULTS)/3_place.odb $(LAYOUT_EXE) -no_init -exit tests/cases/floorplan_faults.tcl \
 		> $(RESULTS)/plant_floorplan.log 2>&1 || { tail -5 $(RESULTS)/plant_floorplan.log; exit 1; }
 	grep "^planted:" $(RESULTS)/plant_floorplan.log
+
+plant-fill-in-sram:
+	klayout -zz -r tests/cases/fill_in_sram.py -rd input=$(FINAL)/tdc_chip.gds -rd output=$(FINAL)/tdc_chip_planted.gds \
+		> $(FINAL)/plant_fill.log 2>&1 || { tail -5 $(FINAL)/plant_fill.log; exit 1; }
+	grep "^planted:" $(FINAL)/plant_fill.log
+	mv $(FINAL)/tdc_chip_planted.gds $(FINAL)/tdc_chip.gds
 
 plant-cut-chain:
 	ODB=$(FINAL)/tdc_chip.odb BAD_ODB=$(FINAL)/tdc_chip.odb SCAN_CHAINS=$(SCAN_CHAINS) $(LAYOUT_EXE) -no_init -exit \

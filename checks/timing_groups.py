@@ -14,7 +14,7 @@ CLOCK_GATE_PIN = "GATE"
 
 # Row kinds of the timer's table, with their least and greatest field counts
 ROW_FIELDS = {
-    "call": (3, None), "cell": (3, None), "cell_arc": (6, 6), "clock": (5, 5), "derived": (2, 2),
+    "call": (3, None), "cell": (3, None), "cell_arc": (6, 6), "clock": (5, 5), "derived": (2, 2), "diode": (2, 2),
     "end": (1, 1), "loaded": (2, 2), "macro_pin": (2, 2), "origin": (4, 4), "pad": (3, 3),
     "port": (7, 8), "register": (8, 8), "sdc": (2, None), "sink": (4, 4), "slack": (7, 7),
     "width": (3, 3), "worst": (3, 3),

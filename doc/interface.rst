@@ -417,8 +417,9 @@ NN is ``pad_NN_<name>``.
      - Budget
    * - Clock
      - ``core_clk``, ``dl_clk``
-     - ``core_clk`` is 117.5 MHz (8.51 ns) in functional mode and 25 MHz (40 ns) in shift. ``dl_clk`` is 50 MHz,
-       asynchronous to ``core_clk``.
+     - ``core_clk`` is at most 133.33 MHz (7.5 ns) in functional mode, or at most 117.5 MHz (8.51 ns) on a part of
+       the 117.5 MHz grade, and 25 MHz (40 ns) in shift. ``dl_clk`` is 50 MHz, asynchronous to ``core_clk``.
+       Every latency in this document is given in cycles and holds at either period.
    * - Asynchronous
      - ``hit[7:0]``, ``shot_sync``, ``rst_n``
      - No relation to a clock. Pulse limits are given in the specification (Events, Acquisition, Crossings and
@@ -632,7 +633,7 @@ write during a frame or a calibration, keeps its value and sets FLAGS.register_r
      - PERIOD_PS
      - RW acq
      - 0x0000213F
-     - 15:0, core period in ps (8511 at reset)
+     - 15:0, core period in ps (8511 at reset, the 117.5 MHz grade's; write 7500 for a 133.33 MHz core clock)
    * - 0x0A
      - LASER_OFFSET_PS
      - RW acq

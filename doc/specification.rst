@@ -4,11 +4,15 @@ Wisenta-TDC specification
 
 Wisenta-TDC is an 8-channel time-to-digital converter with histogramming for a scanning lidar. It is built flat in
 IHP SG13G2 as the chip ``tdc_chip``, which holds a 64-pad ring and the core ``tdc_core``. Each comparator pulse on
-``hit[c]`` runs down two 64-tap delay lines that the 117.5 MHz core clock samples. The fronts of the pulse become one
+``hit[c]`` runs down two 64-tap delay lines that the core clock samples. The fronts of the pulse become one
 event, which waits in the channel's FIFO. One shared pipeline converts the event's codes to picoseconds, corrects the
 arrival for walk and for the laser-fire offset, and counts it into the channel's histogram bank. You configure the
 chip and read its histograms over a 50 MHz DDR link that the host clocks. The ports, registers and link formats are
 given in the Wisenta-TDC interface.
+
+One die serves two speed grades. Release 2.0 is laid out and signed off with the core clock at 7.5 ns
+(133.33 MHz), and the same layout is signed off again at 8.51 ns (117.5 MHz), the grade of releases 1.0 and 1.1.
+The function, the pads and the outline are the same in both.
 
 The design holds about 31,800 cells, about 6,900 of them flip-flops (2,048 in the lines), and 11 SRAMs.
 
@@ -93,7 +97,7 @@ inside the line. One ``sg13g2_dlygate4sd2_1`` alone rises in about 130 ps at the
    * - Line delay, 64 taps
      - about 10.7 ns
      - about 25.0 ns
-   * - Required line delay (period plus 5%)
+   * - Required line delay (8.51 ns period plus 5%)
      - 8.95 ns
      -
    * - Margin
@@ -102,12 +106,17 @@ inside the line. One ``sg13g2_dlygate4sd2_1`` alone rises in about 130 ps at the
    * - Codes in one 8.51 ns period
      - about 51
      - about 22
+   * - Codes in one 7.5 ns period
+     - about 45
+     - about 19
    * - Consecutive samples that see one front
      - 1 or 2
      - 2 or 3
 
 Only codes of the first period occur, so the table entries above about 50 (fast) or 21 (slow) get no calibration
-counts. The line-delay script measures the timed transition of every line with extracted parasitics.
+counts at 117.5 MHz, and those above about 44 (fast) or 18 (slow) none at 133.33 MHz. The line must span the
+longer of the two periods, so the 8.95 ns of the 117.5 MHz grade binds, against 7.88 ns at 133.33 MHz. The
+line-delay script measures the timed transition of every line with extracted parasitics.
 
 The decoder works on the resample rank *s*, where *s[k]* is 1 when node *k* was high at the sampling edge. For each
 position *p* from 0 to 62 it sets a marker as follows.
@@ -451,7 +460,7 @@ Clocking
      - Uncertainty (setup, hold)
    * - ``core_clk``
      - Port ``core_clk``, pin 23
-     - 8.51 ns (func), 40 ns (shift)
+     - 7.5 ns or 8.51 ns by grade (func), 40 ns (shift)
      - 250 ps, 50 ps
    * - ``link_clk``
      - Port ``dl_clk``, pin 55
@@ -469,8 +478,8 @@ density stays monotonic for calibration. ``link_clk`` passes ``u_link_clock_mux`
 downlink capture flops beside the north pads, a balanced branch to the uplink DDR cells beside the east pads, and a
 branch to the rest of the link domain.
 
-The SRAMs set the core period. Clock to read data at the slow corner is set against 8.51 ns less 0.25 ns of
-uncertainty (8.26 ns), with 5% OCV on the read.
+The SRAMs set the core period. Clock to read data at the slow corner is set against 7.5 ns less 0.25 ns of
+uncertainty (7.25 ns), with 5% OCV on the read.
 
 .. list-table:: SRAM read budget, slow corner
    :header-rows: 1
@@ -483,15 +492,15 @@ uncertainty (8.26 ns), with 5% OCV on the read.
    * - ``RM_IHPSG13_1P_512x16_c2_bm_bist`` (lead, trail)
      - 6.25 ns
      - 6.56 ns
-     - 1.70 ns
+     - 0.69 ns
    * - ``RM_IHPSG13_1P_256x32_c2_bm_bist`` (walk)
      - 5.13 ns
      - 5.39 ns
-     - 2.87 ns
+     - 1.86 ns
    * - ``RM_IHPSG13_2P_512x16_c2_bm_bist`` (banks)
      - 6.36 ns
      - 6.68 ns
-     - 1.58 ns
+     - 0.57 ns
 
 The remainder must hold the register's setup, its wire and the clock skew between macro and register. Read data is
 therefore registered beside the pins with no logic in front, and each SRAM clock arrives no later than its read
@@ -516,7 +525,8 @@ register's clock. The same rule helps address hold into the macros, which is 0.8
    * - ``laser_fire``, ``laser_en``, ``frame_done``
      - At most 12 ns from the ``core_clk`` pad, 10 pF
      - 3.5 ns insertion, about 1 ns for the flop and its wire, and about 4.1 to 4.3 ns for the output pad into
-       10 pF give about 9 ns, about 3 ns inside the limit.
+       10 pF give about 9 ns, about 3 ns inside the limit. The limit is one period plus 4.5 ns at 133.33 MHz and
+       plus 3.49 ns at 117.5 MHz, the same 12 ns in both grades.
    * - ``scan_out``
      - 2 to 12 ns after the ``core_clk`` pad, shift
      - The same path with 16 mA pads gives about 9 ns.
@@ -711,9 +721,10 @@ Release 1.1 fixes one fault of release 1.0 by a functional ECO on its signed-off
 loads ``window_remaining`` ahead of ``frame_stop``. The shot is counted in the aborted frame, and its window stays
 loaded for RANGE_CYCLES, so the next frame's first shot can be ignored. In 1.1 the edge detector drops an edge in the
 abort's cycle (``shot_rise`` also needs ``frame_abort`` low). Such an edge is then ignored without a count, as an
-edge outside the shots phase is, and the Wisenta-TDC interface gives the outcome of each release. The change is the
-patch in ``eco/``, which ``make`` applies to a copy of ``rtl/`` and ``tb/`` under ``build/eco``, so that ``rtl/``
-and ``tb/`` stay as released and still rebuild the 1.0 layout.
+edge outside the shots phase is, and the Wisenta-TDC interface gives the outcome of each release. In 1.1 the change
+was a patch applied to a copy of the RTL and bench, so that the tree still rebuilt the 1.0 layout. Since release 2.0
+the fix is part of ``rtl/`` and the bench, and the ECO's patch, stage script and sign-off configuration are kept at
+the 1.1 commit (6e00988), which rebuilds both 1.0 and 1.1.
 
 The ECO's own targets follow from the 1.0 netlist. There the synchronizer's output drives one logic gate, the edge
 detector that also reads ``shot_previous``, and two register pins (``shot_previous`` and a scan input). The change

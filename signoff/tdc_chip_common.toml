@@ -149,6 +149,8 @@ says = "mismatches between doc/pin_list.csv"
 needs = ["build/flow/final/tdc_chip.def"]
 
 [[fault]]
-name = "clock_gate_test_enable"
-patch = "tests/cases/clock_gate_test_enable.patch"
-fails = "bench"
+name = "fill_in_sram"
+build = "make plant-fill-in-sram"
+command = "make check-hard-cells"
+says = "fill shapes inside hard cells"
+needs = ["build/flow/final/tdc_chip.gds"]

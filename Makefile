@@ -79,8 +79,8 @@ $(RESULTS)/2_floorplan.odb: $(SIGNATURES)/floorplan.sig
 	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
 
-# Placement: first global placement, scan stitching, global placement, repair and legalization
-PLACE_INPUTS = $(RESULTS)/2_floorplan.odb flow/config.mk tools/tools.mk flow/scan_stitch.tcl flow/repair_placed.tcl
+# Placement: first global placement, scan stitching, global placement, spare cells, repair and legalization
+PLACE_INPUTS = $(RESULTS)/2_floorplan.odb flow/config.mk tools/tools.mk flow/scan_stitch.tcl flow/spares.tcl flow/repair_placed.tcl
 $(SIGNATURES)/place.sig: $(RESULTS)/2_floorplan.odb FORCE
 	$(call sign,$(wildcard $(PLACE_INPUTS)),$(LAYOUT_EXE) $(FLOW_HOME))
 

@@ -159,15 +159,21 @@ proc next_element {net} {
     return ""
 }
 
-# Check the scan chains: four, from scan_in on the south to scan_out on the north, every flop once
+# Check the scan chains: four, from scan_in on the south to scan_out on the north, every flop once.
+# Spare flops stay off the chains until a fix puts them to use.
 set flops 0
+set spares 0
 set plain {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]]} {
+        if {[string match sg13g2_sdf* $master]} { incr spares }
+        continue
+    }
     if {[string match sg13g2_sdf* $master]} { incr flops }
     if {[regexp {^sg13g2_df} $master]} { lappend plain [$inst getName] }
 }
-if {[llength $plain] == 0} { pass "every flip-flop is a scan flop ($flops)" } else { fail "[llength $plain] flops are not scan flops, such as [lindex $plain 0]" }
+if {[llength $plain] == 0} { pass "every flip-flop is a scan flop ($flops, and $spares spares)" } else { fail "[llength $plain] flops are not scan flops, such as [lindex $plain 0]" }
 set lengths {}
 set seen 0
 for {set chain 0} {$chain < 4} {incr chain} {

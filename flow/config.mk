@@ -40,6 +40,7 @@ export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/spares.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/repair_placed.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0

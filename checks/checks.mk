@@ -25,6 +25,16 @@ check-floorplan: $(REPORTS)/place.checked $(REPORTS)/place.png
 	@grep -E "^(PASS|FAIL)" $(CHECKS)/placed_stage.log
 	LAYOUT_EXE=$(LAYOUT_EXE) tests/check_floorplan_faults.sh $(RESULTS)/3_place.odb
 
+# Hold the spare cells to every unit's region, on the placed database or the one given, and see the
+# check refuse a region without spares
+SPARES_ODB ?= $(RESULTS)/3_place.odb
+.PHONY: check-spares
+check-spares: $(REPORTS)/place.checked
+	@mkdir -p $(CHECKS)
+	ODB=$(SPARES_ODB) $(LAYOUT_EXE) -no_init -exit checks/spares.tcl > $(CHECKS)/spares.log 2>&1; status=$$?; \
+		grep -E "^Spares:|^FAIL|SPARES CHECK" $(CHECKS)/spares.log; [ $$status -eq 0 ]
+	LAYOUT_EXE=$(LAYOUT_EXE) tests/check_spares_fault.sh $(SPARES_ODB)
+
 # Function sign-off: lock, design, bench, coverage and mutants at 117.5 MHz, and lock, design and bench
 # at 133.33 MHz
 signoff-function:
@@ -39,8 +49,8 @@ signoff-early: $(REPORTS)/place.png
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
 
 ci: check-constraints signoff-function signoff-function-133 reset-xcheck place check-outline check-floorplan \
-		equivalence-place signoff-early
-	@echo "ci: 9 passed, 0 failed"
+		check-spares equivalence-place signoff-early
+	@echo "ci: 10 passed, 0 failed"
 
 # Whole sign-off of the routed chip, then the project's own target checks
 SIGNOFF_ODB := $(FINAL)/tdc_chip_signoff.odb
@@ -63,6 +73,7 @@ signoff-run-133: $(SIGNOFF_ODB) final pictures handoff
 
 target-checks: final check-outline check-floorplan scan-shift-final reset-xcheck-final
 	$(MAKE) --no-print-directory check-line-delay check-exceptions check-pins check-pins-fault uplink-budget
+	$(MAKE) --no-print-directory check-spares SPARES_ODB=$(FINAL)/tdc_chip.odb
 	LAYOUT_EXE=$(LAYOUT_EXE) tests/check_line_delay_fault.sh $(FINAL)/tdc_chip.odb $(FINAL)/tdc_chip_fast.spef
 	$(MAKE) --no-print-directory check-clocks
 	@echo "target checks passed"
@@ -103,7 +114,7 @@ reset-xcheck-final: final
 # Own checks on what is built, with nothing made first, and the faults that the sign-off plants in
 # its copy of the project before it runs them
 .PHONY: check-line-delay check-outline-netlist check-floorplan-placed check-reset-xcheck check-exceptions
-.PHONY: plant-short-line plant-floorplan-faults plant-cut-chain
+.PHONY: check-spares-placed plant-short-line plant-floorplan-faults plant-cut-chain plant-spares-fault
 
 check-line-delay:
 	@mkdir -p $(CHECKS)
@@ -126,6 +137,11 @@ check-floorplan-placed:
 check-reset-xcheck:
 	tools/reset_xcheck.sh $(CHECKS)/reset_xcheck
 
+check-spares-placed:
+	@mkdir -p $(CHECKS)
+	ODB=$(RESULTS)/3_place.odb $(LAYOUT_EXE) -no_init -exit checks/spares.tcl > $(CHECKS)/spares_placed.log 2>&1; \
+		status=$$?; grep -E "^FAIL|SPARES CHECK" $(CHECKS)/spares_placed.log; [ $$status -eq 0 ]
+
 # The uplink hold-flop false path names the same cells in every stage's constraints as in sign-off
 check-exceptions:
 	python3 checks/exception_cells.py $(SIGNOFF_OUT)/timing/func/slow_1p08V_125C/sta.tsv \
@@ -140,6 +156,11 @@ plant-floorplan-faults:
 	ODB=$(RESULTS)/3_place.odb BAD_ODB=$(RESULTS)/3_place.odb $(LAYOUT_EXE) -no_init -exit tests/cases/floorplan_faults.tcl \
 		> $(RESULTS)/plant_floorplan.log 2>&1 || { tail -5 $(RESULTS)/plant_floorplan.log; exit 1; }
 	grep "^planted:" $(RESULTS)/plant_floorplan.log
+
+plant-spares-fault:
+	ODB=$(RESULTS)/3_place.odb BAD_ODB=$(RESULTS)/3_place.odb $(LAYOUT_EXE) -no_init -exit tests/cases/spares_fault.tcl \
+		> $(RESULTS)/plant_spares.log 2>&1 || { tail -5 $(RESULTS)/plant_spares.log; exit 1; }
+	grep "^planted:" $(RESULTS)/plant_spares.log
 
 plant-cut-chain:
 	ODB=$(FINAL)/tdc_chip.odb BAD_ODB=$(FINAL)/tdc_chip.odb SCAN_CHAINS=$(SCAN_CHAINS) $(LAYOUT_EXE) -no_init -exit \

@@ -129,6 +129,13 @@ says = "FLOORPLAN CHECK FAIL: 4 faults"
 needs = ["build/flow/orfs/results/ihp-sg13g2/tdc_chip/base/3_place.odb"]
 
 [[fault]]
+name = "missing_spares"
+build = "make plant-spares-fault"
+command = "make check-spares-placed"
+says = "SPARES CHECK FAIL"
+needs = ["build/flow/orfs/results/ihp-sg13g2/tdc_chip/base/3_place.odb"]
+
+[[fault]]
 name = "no_reset"
 patch = "tests/cases/no_reset_frame_done.patch"
 command = "make check-reset-xcheck"

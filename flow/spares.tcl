@@ -1,20 +1,14 @@
 # Spare cells
 
-# Spread groups of spare cells among each unit's own cells after global placement, so that a later
-# fix can be made in metal alone. Two flavours of group, four cells each, alternate from unit to unit
-# and within a unit. The lead and trail lines of a channel get one flavour each, as do its front end
-# and FIFO, so every channel holds the whole mix twice. Every input is tied low, one tie cell for at
-# most eight inputs, the library's fanout limit. Outputs stay open. A spare flop's reset is tied low
-# too, which holds it cleared, so its output is known from power-up.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set core [$block getCoreArea]
 set margin [ord::microns_to_dbu 10.0]
 set strip_height [ord::microns_to_dbu 40.0]
-set tie_loads 8
 
-# Units: name in the spares' names, instance prefix, cells per group of spares, fewest groups.
-# Control logic gets a group for every 150 of its cells, data paths one for every 1000.
+# List the units by the name that their spares carry, their instance prefix, cells per group of
+# spares and fewest groups. Control logic gets a group for every 150 of its cells, data paths one for
+# every 1000.
 set units {}
 for {set channel 0} {$channel < 8} {incr channel} {
     foreach unit {lead_line trail_line frontend fifo} {
@@ -29,16 +23,22 @@ foreach unit {acquisition registers link_rx link_tx} {
     lappend units [list $unit u_core.u_$unit. 150 2]
 }
 
-# Flavours: kind and master, %d standing for the drive. A unit's groups take drive 1 in pairs, then
-# drive 2, and so on, so units of three groups and more hold both.
+# Define the two flavours of group by kind and master, %d standing for the drive. They alternate
+# from group to group through the list above, so the lead and trail lines of a channel get one each,
+# as do its front end and FIFO. A unit's groups take drive 1 in pairs, then drive 2. Flops stay at
+# drive 1, since repair sizes a free flop without load down to it.
 set flavours {
-    {inv sg13g2_inv_%d nand2 sg13g2_nand2_%d nor2 sg13g2_nor2_%d flop sg13g2_sdfrbpq_%d}
+    {inv sg13g2_inv_%d nand2 sg13g2_nand2_%d nor2 sg13g2_nor2_%d flop sg13g2_sdfrbpq_1}
     {buf sg13g2_buf_%d xor2 sg13g2_xor2_1 a21oi sg13g2_a21oi_%d mux2 sg13g2_mux2_%d}
 }
-set tie_master [$db findMaster sg13g2_tielo]
 
-# Spare flops are sinks of the core clock. A tied clock would leave them unclocked, and a later fix
-# would need a clock net that no tree balances.
+# Tie every input low, a flop's reset too, which holds it cleared. One tie cell serves at most
+# eight inputs, the library's fanout limit.
+set tie_master [$db findMaster sg13g2_tielo]
+set tie_loads 8
+
+# Hang spare flops on the core clock, as sinks of its tree. A tied clock would leave them unclocked,
+# which the placement check fails, and a later fix would need a clock that no tree balances.
 set clock ""
 foreach inst [$block getInsts] {
     if {[regexp {^pad_\d\d_core_clk\.} [$inst getName]]} { set clock [[$inst findITerm p2c] getNet] }
@@ -55,7 +55,8 @@ proc inside {x y box} {
     return [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
 }
 
-# Find each channel's delay-line rows (taps and sample flops, fixed) and the keep-out, widened by the margin
+# Find each channel's delay-line rows (taps and sample flops, fixed) and the keep-out, widened by
+# the margin
 set bands [dict create]
 foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
@@ -86,6 +87,7 @@ foreach inst [$block getInsts] {
     dict lappend members $prefix [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Place each unit's groups at cells sampled from its middle
 set total 0
 set ties 0
 set flavour 0
@@ -95,7 +97,8 @@ foreach unit $units {
     set points [dict get $members $prefix]
     set groups [expr {max($fewest, round(double([llength $points]) / $cells_per_group))}]
 
-    # Take candidates from the middle of the unit, 20th to 80th percentile in each axis, off the lines and keep-out
+    # Take candidates from the middle of the unit, 20th to 80th percentile in each axis, clear of the
+    # lines and the keep-out
     set xs [lmap point $points { lindex $point 0 }]
     set ys [lmap point $points { lindex $point 1 }]
     set middle [list [percentile $xs 0.2] [percentile $ys 0.2] [percentile $xs 0.8] [percentile $ys 0.8]]
@@ -125,7 +128,7 @@ foreach unit $units {
         set tie_net NULL
         set tie_count 0
 
-        # Lay the group out in a row from the sampled point; detailed placement legalizes it
+        # Lay the group out in a row from the sampled point, for detailed placement to legalize
         foreach {kind pattern} [lindex $flavours [expr {$flavour % 2}]] {
             set master [$db findMaster [string map [list %d $drive] $pattern]]
             set inst [odb::dbInst_create $block $master spare_${unit_name}_${group}_$kind]
@@ -156,7 +159,8 @@ foreach unit $units {
                 incr loads
             }
 
-            # Keep repair from removing or resizing the gates; a flop stays free for the tree builder
+            # Keep repair from removing or resizing the gates. A dont_touch flop would stop the tree
+            # builder, so flops stay free.
             if {$kind ne "flop"} { $inst setDoNotTouch 1 }
             incr total
         }
@@ -164,5 +168,7 @@ foreach unit $units {
     }
     puts "Spares: $unit_name, [llength $points] cells, [expr {$groups * [llength [lindex $flavours 0]] / 2}] spares"
 }
+
+# Connect the new cells' supplies
 global_connect
 puts "Spares: $total cells and $ties tie cells"

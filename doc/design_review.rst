@@ -5,7 +5,7 @@ Wisenta-TDC design review
 The plan was reviewed twice before design work, against the Wisenta-TDC requirements alone, by working concrete
 cases through it and recomputing its budgets. Every fault found is listed below with its failing case and the fix
 that the specification now holds. Rows DR-1 to DR-15 come from the plan review and rows R2-1 to R2-6 from the second
-review. The last column names the bench run or the check that shows the fix holds.
+review. Rows R3-1 to R3-5 come from the review of the 133.33 MHz grade and the spare cells of release 2.0. The last column names the bench run or the check that shows the fix holds.
 
 .. list-table::
    :header-rows: 1
@@ -164,3 +164,36 @@ review. The last column names the bench run or the check that shows the fix hold
      - serious
      - The keep-out stays free of fill below TopMetal1 in the final GDS, and the density rules must still pass.
      - GDS keep-out check of the final layout
+   * - R3-1
+     - The 1.1 fix needed the base layers: the layout had no spare cells, and the ECO passed over 34 nearer filler
+       runs that other wires crossed.
+     - moderate
+     - 384 spare cells (inverters, buffers, NAND2, NOR2, XOR2, A21OI, MUX2 and scan flops) in every unit's region,
+       denser in the control logic, inputs tied and outputs open.
+     - ``make check-spares`` on the placed and final layouts, with its planted fault
+   * - R3-2
+     - PERIOD_PS resets to 8511. A part clocked at 7.5 ns and left at the reset value converts every coarse count at
+       the wrong period, about 13% long.
+     - serious
+     - The interface tells you to write 7500 on a 133.33 MHz part. The reset value stays that of the 117.5 MHz
+       grade, since the RTL is shared.
+     - Bench runs at 7.5 ns, which write PERIOD_PS from their own period
+   * - R3-3
+     - At 7.5 ns the bench's abort-latency calibration finds no ``dl_clk`` edge within 50 ps of the middle of a
+       core cycle, because the 20 ns link clock falls at only three phases of the 7.5 ns cycle.
+     - moderate
+     - None in this release: the bench is locked. The control run and the coverage, mutant and gate-level runs that
+       need it are listed as pending at 7.5 ns, and all of them pass at 8.51 ns on the same RTL and layout.
+     - ``tb/pending``; bench run ``control`` of the 117.5 MHz configuration
+   * - R3-4
+     - Metal1 density was 1.48 points above its 35% minimum once fill kept out of the hard cells (release 1.1), and
+       a layer so near its limit leaves no room for a later change.
+     - minor
+     - Release 2.0 gives each layer's margin and, for a layer within one point of its limit, the cause and what
+       would raise it (Wisenta-TDC specification, Release 2.0).
+     - GDS density check of the final layout
+   * - R3-5
+     - No bench run drives a front first seen at code 60, which the shortest legal line allows.
+     - minor
+     - None in this release: the bench is locked. It stays listed in the README.
+     - None

@@ -447,6 +447,32 @@ coordinates below are from the core's south-west corner.
 
 Macros are placed R0 or MX, never rotated. Signals route on Metal1 to Metal5.
 
+Spare cells
+-----------
+
+The layout carries 384 spare cells, about 1% of the placed cells, so that a later fix can change metal alone. They
+are created after global placement in groups of four, of two kinds that alternate: an inverter, a NAND2, a NOR2 and
+a scan flop, or a buffer, an XOR2, an A21OI and a MUX2. Each group is laid at a cell sampled from the middle of its
+unit's own cells (20th to 80th percentile in each axis), clear of the delay-line rows and the keep-out, and detailed
+placement legalizes it. The control logic (acquisition, register file, both link units and each histogram bank)
+gets one group for every 150 of its cells, the data paths one for every 1,000, and every unit at least one group,
+so that each of the 47 unit regions holds spares. A spare is named ``spare_<unit>_<group>_<kind>``.
+
+Every input is tied low through ``sg13g2_tielo`` cells of at most eight loads, the library's fanout limit, and every
+output is left open. The gates are dont_touch, so that repair neither removes nor resizes them. The flops are not,
+because a dont_touch flop stops the clock tree builder. They hang on ``core_clk`` as sinks of its tree instead, so
+that a fix finds a balanced clock at each of them, and their reset is tied low, which holds them cleared. A flop with
+a tied clock would be an unclocked register, which the constraint checks refuse. The 48 spare flops add 48 sinks to
+the tree's 6,856. ``make check-spares`` counts the free spares of each kind inside each unit's region (the box from
+the 10th to the 90th percentile of its cells' centres, widened by 10 um) and fails a region without one, a spare in
+the lines or the keep-out, an input that is not tied and a gate without dont_touch.
+
+A metal-only fix starts from the final database. It clears the chosen spare's dont_touch, disconnects its inputs from
+the tie net and connects its pins to the fix's nets (a flop also to its reset, and to a scan chain through SCD and Q
+if it must be scanned). Only the changed nets are then routed again (``global_route -start_incremental``,
+``odb::dbWire_destroy`` on each, ``global_route -end_incremental``, ``detailed_route``), so the base layers stay as
+they are, and the fix's sign-off lists the spares it uses under ``[frozen] except``.
+
 Clocking
 ========
 

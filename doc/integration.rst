@@ -3,7 +3,7 @@ Wisenta-TDC integration notes
 =================================
 
 ``tdc_chip`` is a flat IHP SG13G2 die, 2,262 um square, in a ring of 64 pads for a wire-bonded QFN-64 package. It
-times the returns of eight comparator channels against a 117.5 MHz core clock, counts them into per-channel
+times the returns of eight comparator channels against a core clock of up to 133.33 MHz, counts them into per-channel
 histograms and sends the histograms to the host FPGA over a 50 MHz DDR link that the host clocks. Every signal pad
 runs at 3.3 V CMOS levels and every output is specified into a board load of up to 10 pF. These notes tell you how to
 bond, power, clock, reset and test the chip. The behaviour behind the ports is given in the Wisenta-TDC interface
@@ -105,7 +105,7 @@ Clocks
      - Notes
    * - ``core_clk``
      - 23
-     - 117.5 MHz (8.51 ns) in func, 25 MHz (40 ns) in shift
+     - 133.33 MHz (7.5 ns), or 117.5 MHz (8.51 ns) on a part of that grade, in func; 25 MHz (40 ns) in shift
      - Supplied by the board. It also clocks the link domain while ``test_mode`` is high.
    * - ``dl_clk``
      - 55
@@ -144,7 +144,7 @@ you must:
 #. Apply VDD and IOVDD, and start ``core_clk`` and ``dl_clk``.
 #. Hold ``rst_n`` low for at least 100 ns with both clocks running. That gives at least eleven ``core_clk`` edges and
    five ``dl_clk`` edges inside the reset, which clears every synchronizer stage of both crossing FIFOs.
-#. Release ``rst_n``. The core domain leaves reset within 2 core cycles (17 ns) and the link domain within 2 link
+#. Release ``rst_n``. The core domain leaves reset within 2 core cycles (15 ns at 133.33 MHz, 17 ns at 117.5 MHz) and the link domain within 2 link
    cycles (40 ns), so the core normally leaves first. The link domain sees the core out of reset 2 link cycles
    after it leaves reset itself.
 
@@ -154,7 +154,7 @@ is in reset.
 
 Every downlink packet that starts 100 ns or more after ``rst_n`` rises is received. A packet that starts earlier is
 either executed whole or dropped whole without being counted. After reset the core writes zero to every bin of
-the eight histogram banks (512 core cycles, about 4.4 us). During that sweep STATUS reads 0x00000010, register and
+the eight histogram banks (512 core cycles, about 3.8 us at 133.33 MHz and 4.4 us at 117.5 MHz). During that sweep STATUS reads 0x00000010, register and
 table writes and reads are accepted, and frame and calibration starts are refused. Once STATUS reads 0x00000001
 the chip is idle and accepts a frame start or a calibration start. A practical sequence is to write the registers
 and preload the tables first, then read STATUS before the first frame start.
@@ -260,6 +260,163 @@ constraints and the sign-off's timing of them. The chip has no capture-mode timi
 patterns and no fault coverage figure. Capture at speed or at 25 MHz has not been timed, and patterns for a tester
 must be generated and timed before the chip is tested with them.
 
+Spare cells
+===========
+
+The layout holds 384 spare cells for metal-only fixes, each named ``spare_<unit>_<group>_<kind>``, with every input
+tied low by ``sg13g2_tielo`` cells of the same group and every output open. The gates are dont_touch. The flops
+(``sg13g2_sdfrbpq_1``) are clocked by ``core_clk`` as sinks of its tree, with their reset tied low, and are on no
+scan chain. The Wisenta-TDC specification (Floorplan, Spare cells) says how a fix uses them.
+
+.. list-table:: Spare cells by region and kind
+   :header-rows: 1
+   :widths: 28 8 8 8 8 8 8 8 8 8
+
+   * - Region (instances)
+     - inv
+     - buf
+     - nand2
+     - nor2
+     - xor2
+     - a21oi
+     - mux2
+     - flop
+     - Total
+   * - Lead line, each channel (x8)
+     - 1
+     - 0
+     - 1
+     - 1
+     - 0
+     - 0
+     - 0
+     - 1
+     - 32
+   * - Trail line, each channel (x8)
+     - 0
+     - 1
+     - 0
+     - 0
+     - 1
+     - 1
+     - 1
+     - 0
+     - 32
+   * - Front end, each channel (x8)
+     - 1
+     - 0
+     - 1
+     - 1
+     - 0
+     - 0
+     - 0
+     - 1
+     - 32
+   * - Event FIFO, each channel (x8)
+     - 0
+     - 1
+     - 0
+     - 0
+     - 1
+     - 1
+     - 1
+     - 0
+     - 32
+   * - Histogram bank, each channel (x8)
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 64
+   * - ``u_arbiter``
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 8
+   * - ``u_correction``
+     - 3
+     - 3
+     - 3
+     - 3
+     - 3
+     - 3
+     - 3
+     - 3
+     - 24
+   * - ``u_calibration``
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 8
+   * - ``u_acquisition``
+     - 7
+     - 6
+     - 7
+     - 7
+     - 6
+     - 6
+     - 6
+     - 7
+     - 52
+   * - ``u_registers``
+     - 3
+     - 3
+     - 3
+     - 3
+     - 3
+     - 3
+     - 3
+     - 3
+     - 24
+   * - ``u_link_rx``
+     - 6
+     - 7
+     - 6
+     - 6
+     - 7
+     - 7
+     - 7
+     - 6
+     - 52
+   * - ``u_link_tx``
+     - 3
+     - 3
+     - 3
+     - 3
+     - 3
+     - 3
+     - 3
+     - 3
+     - 24
+   * - Total
+     - 48
+     - 48
+     - 48
+     - 48
+     - 48
+     - 48
+     - 48
+     - 48
+     - 384
+
+The lines' spares stand beside their rows, never in them. Nine each of the inverters, buffers, NAND2, NOR2, A21OI and
+MUX2 have drive 2, in the correction, acquisition, register and link units, and the rest drive 1. 192 tie cells
+drive their inputs. ``make check-spares`` prints the count of each region on the final layout.
+
 Process monitor keep-out
 ========================
 
@@ -309,8 +466,7 @@ reaches its registers with 1.453 ns of hold slack there.
 Hand-off views
 ==============
 
-``make handoff`` writes the views below to ``build/eco/handoff`` from the final layout of release 1.1, the ECO's,
-and a manifest that gives each file's SHA-256, the layout and the commit that built them, with a note when the
+``make handoff`` writes the views below to ``build/flow/handoff`` from the final layout, and a manifest that gives each file's SHA-256, the layout and the commit that built them, with a note when the
 working tree was not clean.
 
 .. list-table:: Hand-off views
@@ -329,14 +485,15 @@ working tree was not clean.
      - Final netlist with every instance and its supply pins
    * - ``tdc_chip_slow.spef``, ``tdc_chip_typ.spef``, ``tdc_chip_fast.spef``
      - Parasitics of each corner
-   * - ``func.sdc``, ``shift.sdc``
-     - The constraints of each mode, as sign-off reads them
+   * - ``func.sdc``, ``func_117.sdc``, ``shift.sdc``
+     - The constraints of each mode, as sign-off reads them: the functional mode at 7.5 ns and at 8.51 ns, and
+       shift
    * - ``tdc_chip_slow.lib``, ``tdc_chip_typ.lib``, ``tdc_chip_fast.lib``
      - Timing model of the functional mode at each corner, each built with only that corner's libraries loaded,
        with the core and I/O supply voltages of that corner (1.08 and 3.0 V, 1.2 and 3.3 V, 1.32 and 3.6 V)
    * - ``manifest.txt``
      - Checksums of the set and its commit
 
-The timing models are built from the functional constraints without the board's driving cell. They leave out path
+The timing models are built from the 7.5 ns functional constraints without the board's driving cell. They leave out path
 exceptions given with ``-through`` or ``-to``, so a model can be tighter than sign-off on those paths (the uplink's
 false paths from its DDR hold flops). Use the sign-off's flat timing, not the models, to judge the port budgets.

@@ -22,7 +22,7 @@ router's markers. Rows of stage ``cts`` are timed with placement estimates after
 Runs 01 to 03 used an early netlist of the chip with its final ports, pads, SRAMs and delay lines,
 taken while the rest of the RTL was being written; from run 04 on, the runs used the RTL itself.
 
-The pictures are drawn by ``make pictures`` in the whole sign-off of run 18 (commit 6b0969d).
+The pictures are drawn by ``make pictures`` in run 21 (commit 8369644), the 2.0 layout.
 ``place.png`` shows the placed chip, its cells coloured by unit: delay lines, front ends, FIFOs, arbiter,
 correction pipeline, histogram banks, calibration and link each in their own colour, with the register file and
 acquisition control in grey and named. ``clock.png`` shows the clock nets after the tree is built, coloured by

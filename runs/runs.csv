@@ -46,3 +46,6 @@ run,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2)
 19_release_1_1 ECO at the nearest fillers,signoff --only frozen and goals FAIL (6 nets rerouted; except on a filler),,,,,,
 19_release_1_1 1.0 rebuilt on 6e00988,signoff PASS (--release),0.000,0.000,0.067,0,0,774925
 19_release_1_1 1.1 ECO on 6e00988,signoff PASS (--release),0.000,0.000,0.067,0,0,774934
+20_speed_grade_trial placed at 7.5 ns,place,0.000,0.000,,,,
+20_speed_grade_trial routed at 7.5 ns,signoff --only timing PASS (7.5 ns),0.000,0.000,0.079,0,0,777138
+21_spares_both_grades 2.0 on 8369644,signoff PASS (8.51 ns); OPEN (7.5 ns: bench control run),0.000,0.000,0.087,0,0,788999

@@ -9,9 +9,9 @@ runs at 3.3 V CMOS levels and every output is specified into a board load of up 
 bond, power, clock, reset and test the chip. The behaviour behind the ports is given in the Wisenta-TDC interface
 and the Wisenta-TDC specification.
 
-Figures from a run name it. Run 19 is the release run of release 1.1, the layout that these notes describe, and
-run 18 that of release 1.0, both recorded in ``runs/``. Release 1.1 is the 1.0 layout with one gate added by a
-functional ECO, and its figures below equal those of 1.0.
+Figures from a run name it. Run 21 signed off the release 2.0 layout, which these notes describe, at both speed
+grades, and it is recorded in ``runs/`` with the release run that followed it. A part of the 117.5 MHz grade is the
+same die, signed off at 8.51 ns.
 
 Pads
 ====
@@ -72,24 +72,29 @@ pitch on both layers feeds the Metal1 cell rails, and Metal5 straps across each 
 static IR drop limit is 2% per rail (24 mV), and the design is flat, so the whole limit belongs to this die. If you
 place the die in a package or module that adds its own drop, that drop must fit inside the same 2%.
 
-.. list-table:: Static IR drop, bench workload at 117.5 MHz, typical corner
+.. list-table:: Static IR drop, bench workload, typical corner, run 21
    :header-rows: 1
-   :widths: 25 25 50
+   :widths: 25 25 25 25
 
    * - Rail
-     - Drop
+     - 133.33 MHz
+     - 117.5 MHz
      - Source
    * - VDD
-     - 0.45608% (5.47 mV), run 19
+     - 0.521% (6.26 mV)
+     - 0.463% (5.55 mV)
      - Sign-off IR check
    * - VSS
-     - 0.33892% (4.07 mV), run 19
+     - 0.363% (4.36 mV)
+     - 0.322% (3.86 mV)
      - Sign-off IR check
    * - IOVDD, IOVSS
      - not analysed
+     - not analysed
      -
 
-The total power on the bench workload in run 19 was 77.0 mW, of which 38.3 mW in the pads and 10.8 mW in the clock tree. Only static drop of the core rails was analysed.
+The total power on the bench workload in run 21 was 82.7 mW at 133.33 MHz and 77.7 mW at 117.5 MHz, of which
+38.4 mW in the pads and 12.7 mW (11.3 mW) in the clock tree. Only static drop of the core rails was analysed.
 Dynamic drop, electromigration and crosstalk were not analysed, and neither were the pad ring supplies.
 
 Clocks
@@ -131,7 +136,7 @@ between ``ul_clk`` and the data out of the same window. The chip's testbench sam
 its ``ul_clk`` edge, in the middle and 1.05 ns before the next edge, and fails any change inside the half-period.
 
 The measured figures of every port budget, per mode and corner, stand in the Wisenta-TDC budget sheet, which is
-generated from the sign-off run. The worst uplink slack in run 19 is +0.150 ns after an edge and +0.101 ns before it,
+generated from the sign-off run. The worst uplink slack in run 21 is +0.170 ns after an edge and +0.091 ns before it,
 at the slow corner.
 
 Reset and start-up
@@ -178,19 +183,19 @@ follows LASER.laser_en and has the same 12 ns budget. Both outputs are low in re
      - Worst slack
    * - slow
      - 12 ns
-     - 8.189 ns
-     - 3.811 ns
+     - 8.834 ns
+     - 3.166 ns
    * - typ
      - 12 ns
-     - 5.153 ns
-     - 6.847 ns
+     - 5.518 ns
+     - 6.482 ns
    * - fast
      - 12 ns
-     - 3.587 ns
-     - 8.413 ns
+     - 3.792 ns
+     - 8.208 ns
 
-The figures are from run 19. The measured figure is the limit less the worst slack, and it carries the 250 ps setup
-uncertainty of ``core_clk`` as margin. Between the slow and the fast corner the delay spreads by 4.60 ns, which the
+The figures are from run 21, and the same at both grades, since the budget is 12 ns in each. The measured figure is the limit less the worst slack, and it carries the 250 ps setup
+uncertainty of ``core_clk`` as margin. Between the slow and the fast corner the delay spreads by 5.04 ns, which the
 reference return calibrates out, since it is common to every channel.
 
 Test
@@ -232,7 +237,7 @@ latch.
    * - 0
      - 17
      - 64
-     - 1,812 (run 19)
+     - 1,812 (run 21)
    * - 1
      - 18
      - 63
@@ -460,8 +465,8 @@ scaled by 1.12 and 0.88, which is the spread of the kit's corners.
 
 Note that the kit gives the SRAMs' fast corner at 1.32 V and -55 C, while the cells and pads are at 1.32 V and
 -40 C, so the fast corner mixes two temperatures. The Wisenta-TDC specification (Corners) says what this means for hold into and out of
-the SRAMs. In run 19 the worst hold slack at the SRAM input pins at the fast corner is +0.109 ns, and read data
-reaches its registers with 1.453 ns of hold slack there.
+the SRAMs. In run 21 the worst hold slack at the SRAM input pins at the fast corner is +0.087 ns, and read data
+reaches its registers with 1.495 ns of hold slack there.
 
 Hand-off views
 ==============

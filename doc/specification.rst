@@ -783,3 +783,33 @@ and the sign-off's equivalence of the ECO's netlist, which is the 1.0 netlist wi
 synthesis shows that their function is unchanged. The ECO stage refuses to run unless every register that the
 difference lists is reached from the new gate. The gate adds one cell delay on the paths from the abort register
 and the synchronizer to those counters, which have several nanoseconds to spare at the slow corner.
+
+Release 2.0
+===========
+
+Release 2.0 adds a 133.33 MHz grade on a new base layout that carries spare cells. The kit's slow Liberty gives the
+SRAMs a clock-to-output of 6.25 to 6.36 ns, so with a register right at the read data they bound the period near
+7 ns. A 7.5 ns period raises each channel's pulse rate from 14.7 to 16.7 million a second at one pulse in 8 cycles,
+with the same pads, outline, function and register interface. The layout is built and repaired against the
+7.5 ns constraints (``constraints/func.sdc``) and signed off twice: at 7.5 ns (``signoff/tdc_chip_133.toml``) and at
+8.51 ns (``signoff/tdc_chip.toml``, with ``constraints/func_117.sdc``, which ``make`` derives from the first by its
+period and output delay alone). A part of either grade is the same die.
+
+A trial at 7.5 ns with the flow of release 1.1, scan, clock gates, OCV and uncertainty included, met every path
+group at placement and after routing (run 20). Synthesis at 7.5 ns rebuilt the walk correction's multiply, the worst
+path at 8.51 ns, so that its paths left the worst list, and the SRAM read data keeps its register beside the pins and
+a clock that reaches each SRAM at least 0.41 ns ahead of its read register at the slow corner. No RTL or floorplan
+change was therefore made for the grade. Throughput, burst drain, FIFO depth and every latency in cycles are as in
+1.1, and a latency in nanoseconds shrinks with the period. PERIOD_PS still resets to the 117.5 MHz grade's 8511 ps,
+so a 133.33 MHz part must have 7500 written to it before a frame.
+
+Each delay line must still span 8.95 ns at the fast corner, since the die also runs at 8.51 ns. At 7.5 ns a line
+spans about 1.4 periods at the fast corner and 3.3 at the slow one, so a front is seen by one or two samples fast and
+by three or four slow, and codes above about 44 (fast) get no counts.
+
+The spare cells (Floorplan, Spare cells) add 48 flops to the core tree and 576 cells to the layout. Signed off at
+both grades they leave every group met, with the worst register path at +0.479 ns at 7.5 ns (run 21).
+
+Each density rule passes with the margin given in run 21. GatPoly is within one point of its 15% minimum (15.63%),
+because the rows are full of cells and filler cells that carry no poly, and the project's GatPoly tiles fit only
+where no cell lies. Decap cells in the rows' empty sites, inserted before detailed routing, would raise it.

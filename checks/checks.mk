@@ -76,7 +76,24 @@ target-checks: final check-outline check-floorplan scan-shift-final reset-xcheck
 	$(MAKE) --no-print-directory check-spares SPARES_ODB=$(FINAL)/tdc_chip.odb
 	LAYOUT_EXE=$(LAYOUT_EXE) tests/check_line_delay_fault.sh $(FINAL)/tdc_chip.odb $(FINAL)/tdc_chip_fast.spef
 	$(MAKE) --no-print-directory check-clocks
+	$(MAKE) --no-print-directory check-layout
 	@echo "target checks passed"
+
+# Release 2.0's layout, which release 2.0.1 rebuilds unchanged
+LAYOUT_VIEWS := $(NETLIST) $(FINAL)/tdc_chip.def $(FINAL)/tdc_chip.v $(FINAL)/tdc_chip.spef \
+	$(FINAL)/tdc_chip_sealed.gds $(FINAL)/tdc_chip.gds
+LAYOUT_SUMS := flow/layout_2_0.sha256
+.PHONY: layout-sums check-layout
+
+# Write the sums from a checkout of release 2.0 in which make final has run
+layout-sums:
+	test -n "$(RELEASE_CHECKOUT)"
+	checks/layout_sums.sh write $(RELEASE_CHECKOUT) $(LAYOUT_VIEWS) > $(LAYOUT_SUMS).new
+	mv $(LAYOUT_SUMS).new $(LAYOUT_SUMS)
+
+check-layout: final
+	checks/layout_sums.sh check $(LAYOUT_SUMS)
+	tests/check_layout_sums_fault.sh $(LAYOUT_SUMS)
 
 # Sample, core and link clocks of the final layout at each corner
 .PHONY: check-clocks

@@ -15,16 +15,3 @@ sdc = ["constraints/func_117.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
-
-# Planted faults that the bench must catch; at 133.33 MHz the locked bench's control run fails on its own
-# (tb/pending), so they stand here alone
-[[fault]]
-name = "clock_gate_test_enable"
-patch = "tests/cases/clock_gate_test_enable.patch"
-fails = "bench"
-
-[[fault]]
-name = "shot_at_abort"
-patch = "tests/cases/shot_at_abort.patch"
-fails = "bench:run/test=control"
-

@@ -106,6 +106,17 @@ reason = "The downlink capture flops sit under their pads on a short branch of l
 name = ["u_core.u_link_tx.data_output[*].u_output.*", "u_core.u_link_tx.u_frame_output.*", "u_core.u_link_tx.u_clock_output.*"]
 reason = "The uplink DDR cells and the forwarded clock's cell sit beside their pads on one balanced branch of link_clk, which the uplink window judges against ul_clk and not against the mean of the tree; in shift they are clocked from core_clk through the test clock mux and carry no data."
 
+# Planted faults that the bench must catch
+[[fault]]
+name = "clock_gate_test_enable"
+patch = "tests/cases/clock_gate_test_enable.patch"
+fails = "bench"
+
+[[fault]]
+name = "shot_at_abort"
+patch = "tests/cases/shot_at_abort.patch"
+fails = "bench:run/test=control"
+
 # Planted faults of the project's own checks
 [[fault]]
 name = "short_line"

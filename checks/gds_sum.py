@@ -18,6 +18,7 @@ def content_sum(path):
     with open(path, "rb") as stream:
         data = stream.read()
     offset = 0
+    ended = False
     while offset < len(data):
         if offset + 4 > len(data):
             raise ValueError(f"{path}: truncated record header at byte {offset}")
@@ -34,7 +35,10 @@ def content_sum(path):
         records += 1
         offset += length
         if kind == 0x04:
+            ended = True
             break
+    if not ended:
+        raise ValueError(f"{path}: no ENDLIB record")
     if offset != len(data) and any(data[offset:]):
         raise ValueError(f"{path}: {len(data) - offset} bytes after ENDLIB")
     if dates == 0:

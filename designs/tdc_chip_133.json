@@ -70,7 +70,7 @@
       "+test=line_slow",
       "+test=correction",
       "+test=histogram",
-      "+test=uplink",
+      "+test=uplink +link_ppm=0",
       "+test=control"
     ]
   },

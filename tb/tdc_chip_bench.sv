@@ -50,6 +50,7 @@ module tdc_chip_bench;
   longint period_ps = 8510;
   longint core_high_ps = 4255;
   longint link_period_ps = 20000;
+  int link_offset_ppm = 0;
   bit settings_ready = 1'b0;
 
   // Check results and the watchdog's deadline
@@ -164,21 +165,70 @@ module tdc_chip_bench;
     wait_until_ps(core_edge_ps + period_ps / 2 + period_ps / 8);
   endtask
 
-  // Link clock from the host
+  // Link clock from the host, asynchronous to the core: 50 MHz with an offset in ppm
   bit link_clock_enable = 1'b1;
   longint link_phase_ps = 3300;
+  int link_ppm = 0;
+  int link_ppm_next = 0;
+  bit link_ppm_change = 1'b0;
+  longint link_origin_ps = 0;
+  longint link_half_count = 0;
+  longint link_rise_index = 0;
 
+  // Time of a half-period boundary, counted from the last change of offset. Each boundary is rounded to the ps
+  // on its own, so the period stays exact over a run and the rounding never adds up.
+  function automatic longint link_half_ps(longint index);
+    longint divisor;
+    divisor = 1_000_000 + link_ppm;
+    return link_origin_ps + (index * 64'd10_000_000_000 + divisor / 2) / divisor;
+  endfunction
+
+  // A new offset takes effect on a rising edge, which starts the count again
   initial begin : link_clock
     wait (settings_ready);
-    #(real'(link_phase_ps) / 1000.0);
+    link_origin_ps = link_phase_ps;
     forever begin
-      if (link_clock_enable)
-        dl_clk = 1'b1;
-      #(real'(link_period_ps) / 2000.0);
-      dl_clk = 1'b0;
-      #(real'(link_period_ps) / 2000.0);
+      wait_until_ps(link_half_ps(link_half_count));
+      if (link_half_count % 2 == 0) begin
+        if (link_ppm_change) begin
+          link_ppm = link_ppm_next;
+          link_origin_ps = now_ps();
+          link_half_count = 0;
+          link_ppm_change = 1'b0;
+        end
+        link_rise_index = link_half_count;
+        if (link_clock_enable)
+          dl_clk = 1'b1;
+      end else
+        dl_clk = 1'b0;
+      link_half_count++;
     end
   end
+
+  // Time of the dl_clk rising edge that comes the given number of rising edges after the last one
+  function automatic longint link_rise_ahead_ps(longint edges);
+    return link_half_ps(link_rise_index + 2 * edges);
+  endfunction
+
+  function automatic real link_period_of(int ppm);
+    return 2.0e10 / real'(1_000_000 + ppm);
+  endfunction
+
+  // Phases in the core cycle of the first rising edges at an offset; returns the widest gap between them
+  function automatic longint link_phase_gap_ps(int ppm, int edges);
+    longint phases[$];
+    longint divisor;
+    longint gap;
+    divisor = 1_000_000 + ppm;
+    for (longint k = 0; k < edges; k++)
+      phases.push_back(((2 * k * 64'd10_000_000_000 + divisor / 2) / divisor) % period_ps);
+    phases.sort();
+    gap = phases[0] + period_ps - phases[phases.size() - 1];
+    for (int i = 1; i < phases.size(); i++)
+      if (phases[i] - phases[i - 1] > gap)
+        gap = phases[i] - phases[i - 1];
+    return gap;
+  endfunction
 
   // Downlink driver
   function automatic real launch_delay();
@@ -1293,7 +1343,11 @@ module tdc_chip_bench;
     read_table(TABLE_WALK, 32 + 5, data, status);
     check_value(data, tables.walk[32 + 5], "walk entry written during a calibration");
 
+    // Abort placement at the run's link offset, then at the exact ratio
     run_abort_edges();
+    set_link_offset(0);
+    run_abort_edges();
+    set_link_offset(link_offset_ppm);
 
     // Test mode forces the laser outputs low and clocks the link domain, and so ul_clk, from core_clk
     $display("%s: test mode", stamp_text());
@@ -1375,22 +1429,95 @@ module tdc_chip_bench;
       fail($sformatf("%s: downlink transfer did not finish in 40 us", what));
   endtask
 
-  // Find a dl_clk rising edge whose next rising edge lies in the middle of a core cycle. The packet launched on
-  // that next edge then crosses into the core domain at the same point of its path every time, so the abort takes
-  // effect a fixed number of cycles after it.
+  // Launch phase of the abort series, in ps after a core_clk rising edge, and the limits of its search
+  localparam longint ABORT_PHASE_TOLERANCE_PS = 20;
+  localparam longint ABORT_EDGE_DISTANCE_PS = 2000;
+  localparam int ABORT_CALIBRATION_EDGES = 64;
+  localparam int ABORT_LAUNCH_EDGES = 2500;
+  longint abort_phase_ps = -1;
+
+  // An offset suits the series when every phase lies within the tolerance of one of the next 2,500 launch edges,
+  // wherever they start. The 2 ps on each side cover the rounding of the edge times. At the exact ratio a phase
+  // recurs exactly once the edges realign, every 3 link cycles at 7.5 ns and every 851 at 8.51 ns.
+  function automatic bit link_offset_usable(int ppm);
+    if (link_phase_gap_ps(ppm, ABORT_LAUNCH_EDGES) <= 2 * ABORT_PHASE_TOLERANCE_PS - 4)
+      return 1'b1;
+    if (ppm == 0)
+      for (longint edges = 1; edges <= ABORT_LAUNCH_EDGES; edges++)
+        if ((edges * link_period_ps) % period_ps == 0)
+          return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Phase of a coming time in the core cycle
+  function automatic longint core_phase_ps(longint time_ps);
+    return (time_ps - core_edge_ps) % period_ps;
+  endfunction
+
+  // Choose the dl_clk rising edge that launches an abort, and wait until the edge before it. The calibration abort
+  // takes, of the next 64 edges, the one furthest from a core_clk rising edge, at least 2 ns from it, and records its
+  // phase. Every later abort of the series takes the first of the next 2,500 edges within 20 ps of that phase.
+  // The packet enters the crossing FIFO a fixed number of link cycles after its launch edge, so the write pointer
+  // changes at the same place in the core cycle, within the tolerance, and the abort takes effect a fixed number of
+  // core cycles after the first core edge that follows the launch. The latency can still move by one cycle when the
+  // pointer's edge lies within 20 ps of a core edge, at most 40 ps of a core cycle.
   task automatic align_link_edge(string what, output longint launch_ps);
+    longint launch_edges;
+    longint launch_index;
     longint phase;
-    bit aligned;
-    aligned = 1'b0;
-    for (int i = 0; i < 4000 && !aligned; i++) begin
-      @(posedge dl_clk);
-      launch_ps = now_ps() + link_period_ps;
-      phase = (launch_ps - core_edge_ps) % period_ps;
-      aligned = phase >= period_ps / 2 - 50 && phase <= period_ps / 2 + 50;
+    longint distance;
+    longint best_distance;
+    @(posedge dl_clk);
+    launch_edges = 0;
+    if (abort_phase_ps < 0) begin
+      best_distance = -1;
+      for (int edges = 1; edges <= ABORT_CALIBRATION_EDGES; edges++) begin
+        phase = core_phase_ps(link_rise_ahead_ps(edges));
+        distance = phase < period_ps - phase ? phase : period_ps - phase;
+        if (distance > best_distance) begin
+          best_distance = distance;
+          launch_edges = edges;
+        end
+      end
+      if (best_distance < ABORT_EDGE_DISTANCE_PS) begin
+        fail($sformatf("%s: no dl_clk edge within %0d link cycles lies %0d ps or more from a core_clk edge", what,
+                       ABORT_CALIBRATION_EDGES, ABORT_EDGE_DISTANCE_PS));
+      end
+      abort_phase_ps = core_phase_ps(link_rise_ahead_ps(launch_edges));
+      $display("%s: %s: launch phase %0d ps after a core_clk edge, %0d ps from the nearest", stamp_text(), what,
+               abort_phase_ps, best_distance);
+    end else begin
+      for (int edges = 1; edges <= ABORT_LAUNCH_EDGES && launch_edges == 0; edges++) begin
+        distance = core_phase_ps(link_rise_ahead_ps(edges)) - abort_phase_ps;
+        if (distance < 0)
+          distance = -distance;
+        if (period_ps - distance < distance)
+          distance = period_ps - distance;
+        if (distance <= ABORT_PHASE_TOLERANCE_PS)
+          launch_edges = edges;
+      end
+      if (launch_edges == 0) begin
+        fail($sformatf("%s: no dl_clk edge within %0d link cycles lies within %0d ps of the launch phase %0d ps", what,
+                       ABORT_LAUNCH_EDGES, ABORT_PHASE_TOLERANCE_PS, abort_phase_ps));
+        launch_edges = 1;
+      end
     end
-    if (!aligned)
-      fail($sformatf("%s: no dl_clk edge in the middle of a core cycle within 4000 link cycles", what));
+
+    // Wait for the edge before the launch edge
+    launch_index = link_rise_index + 2 * launch_edges;
+    launch_ps = link_half_ps(launch_index);
+    while (link_rise_index < launch_index - 2)
+      @(posedge dl_clk);
     #1;
+  endtask
+
+  // Switch the link clock's offset on a rising edge while the downlink is idle
+  task automatic set_link_offset(int ppm);
+    wait_host_idle("link offset change");
+    link_ppm_next = ppm;
+    link_ppm_change = 1'b1;
+    wait (!link_ppm_change);
+    $display("%s: link clock offset %0d ppm, period %0.3f ps", stamp_text(), link_ppm, link_period_of(link_ppm));
   endtask
 
   // Read SHOT_COUNT during the readout, take the histogram frame the moment its CRC is in, send the next frame
@@ -1541,7 +1668,15 @@ module tdc_chip_bench;
     set_deadline_us(1500);
     wanted = '{0, -1, 1};
     names = '{"in the abort's cycle", "one cycle before the abort", "one cycle after the abort"};
-    $display("%s: shot edges around a frame abort", stamp_text());
+    $display("%s: shot edges around a frame abort, link offset %0d ppm", stamp_text(), link_ppm);
+    abort_latency = 0;
+    abort_latency_known = 1'b0;
+    abort_phase_ps = -1;
+    if (!link_offset_usable(link_ppm)) begin
+      fail($sformatf("link offset %0d ppm leaves a gap of %0d ps between launch phases, too wide for the abort series",
+                     link_ppm, link_phase_gap_ps(link_ppm, ABORT_LAUNCH_EDGES)));
+      return;
+    end
     write_register(REGISTER_FLAGS, 32'h1F);
     set_channel_enable(8'h02);
     write_register(REGISTER_LASER, 32'h0000_0701);
@@ -3152,6 +3287,35 @@ module tdc_chip_bench;
       end
   end
 
+  // Link offset of a run, drawn from the seed and the test name on a generator of its own, so that every other draw
+  // of the run stays as it was. An offset that the abort series cannot use, near a ratio of small numbers, is drawn
+  // again.
+  function automatic longint unsigned mix_bits(longint unsigned value);
+    value = (value ^ (value >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    value = (value ^ (value >> 27)) * 64'h94D0_49BB_1331_11EB;
+    return value ^ (value >> 31);
+  endfunction
+
+  function automatic int draw_link_ppm();
+    longint unsigned state;
+    longint unsigned bits;
+    int ppm;
+    state = mix_bits(64'(unsigned'(seed)));
+    for (int i = 0; i < test_name.len(); i++)
+      state = mix_bits(state ^ 64'(test_name[i]));
+    for (int tries = 0; tries < 100; tries++) begin
+      state += 64'h9E37_79B9_7F4A_7C15;
+      bits = mix_bits(state);
+      ppm = 100 + int'((bits >> 32) % 401);
+      if (bits[0])
+        ppm = -ppm;
+      if (link_offset_usable(ppm))
+        return ppm;
+    end
+    fail("no link offset leaves launch phases close enough for the abort series");
+    return ppm;
+  endfunction
+
   // Run selection
   initial begin : main
     string corner;
@@ -3182,8 +3346,16 @@ module tdc_chip_bench;
     settings = reset_settings();
     clear_calibration_counts();
     link_phase_ps = 2000 + $urandom_range(0, 15000);
-    $display("test %s, seed %0d, core period %0d ps, tap %0d/%0d ps", test_name, seed, period_ps,
-             tdc_line_cells_pkg::rise_ps, tdc_line_cells_pkg::fall_ps);
+    if (!$value$plusargs("link_ppm=%d", link_offset_ppm))
+      link_offset_ppm = draw_link_ppm();
+    if (link_offset_ppm < -1000 || link_offset_ppm > 1000) begin
+      fail($sformatf("link offset %0d ppm lies beyond 1000 ppm", link_offset_ppm));
+      link_offset_ppm = 0;
+    end
+    link_ppm = link_offset_ppm;
+    $display("test %s, seed %0d, core period %0d ps, tap %0d/%0d ps, link offset %0d ppm (period %0.3f ps)",
+             test_name, seed, period_ps, tdc_line_cells_pkg::rise_ps, tdc_line_cells_pkg::fall_ps, link_offset_ppm,
+             link_period_of(link_offset_ppm));
     settings_ready = 1'b1;
     check_model_examples();
     tests_ready = 1'b1;

@@ -2754,8 +2754,10 @@ module tdc_chip_bench;
     run_line_pairs(test_name == "line_slow" ? 8'hF0 : 8'h0F);
     if (test_name == "line_slow")
       run_deep_fronts(run_rise, run_fall);
-    else
+    else begin
       run_deep_fronts(SHORTEST_RISE_PS, SHORTEST_FALL_PS);
+      run_highest_codes();
+    end
   endtask
 
   // Front pair on one line: the second front is seen first at code and the first front, one sample before,
@@ -2855,8 +2857,9 @@ module tdc_chip_bench;
     pairs.shuffle();
   endfunction
 
-  // DR-1: on the shortest line that meets the 8.95 ns target, fronts are first seen up to code 59, and two fronts
-  // of one kind about one period apart are reported by the rule of the previous sample's nearest front
+  // DR-1: on the shortest line that meets the 8.95 ns target, fronts that enter after the edge before their first
+  // are first seen up to code 59, and two fronts of one kind about one period apart are reported by the rule of the
+  // previous sample's nearest front
   task automatic run_line_pairs(logic [7:0] mask);
     longint fire;
     word_queue_t frame;
@@ -3038,6 +3041,185 @@ module tdc_chip_bench;
         $display("%s: channel %0d %s codes %0d and %0d counted %0d and %0d, entries %0d to %0d read", stamp_text(), c,
                  line_name, first + 1, last - 1, counts[first + 1], counts[last - 1], first, last);
       end
+  endtask
+
+  // Taps of the shortest line for both transitions: 64 taps of 140 ps give 8.96 ns, the first whole ps at or above
+  // 8.95 ns, so the lead and the trail line are both at their shortest
+  localparam int SHORTEST_TAP_PS = 140;
+
+  // A front first seen at an edge has not passed node 0 at the edge before, so its age at that edge is below
+  // period + tap, and its code (age / tap - 1) is at most (period - 1) / tap
+  function automatic int highest_first_code(int tap_ps);
+    return int'((period_ps - 1) / tap_ps);
+  endfunction
+
+  // Age of a front at the edge that would first see it at the highest code: the oldest and the youngest front of
+  // that code, the oldest of the code below, and 1 ps older than the oldest, which node 0 shows at the edge before
+  function automatic longint highest_code_age_ps(int kind, int tap_ps);
+    case (kind)
+      0: return period_ps + tap_ps - 1;
+      1: return longint'(highest_first_code(tap_ps) + 1) * tap_ps;
+      2: return longint'(highest_first_code(tap_ps) + 1) * tap_ps - 1;
+      default: return period_ps + tap_ps;
+    endcase
+  endfunction
+
+  // First code of each age; the last is seen by the edge before
+  function automatic int highest_code_first(int kind, int tap_ps);
+    case (kind)
+      0, 1: return highest_first_code(tap_ps);
+      2: return highest_first_code(tap_ps) - 1;
+      default: return 0;
+    endcase
+  endfunction
+
+  // Pulse whose lead has the age of lead_kind at edge_index and whose trail has the age of trail_kind one edge later
+  function automatic void drive_highest_pulse(int channel, longint edge_index, int lead_kind, int trail_kind);
+    schedule_edge(channel, edge_time_ps(edge_index) - highest_code_age_ps(lead_kind, SHORTEST_TAP_PS), 1'b1);
+    schedule_edge(channel, edge_time_ps(edge_index + 1) - highest_code_age_ps(trail_kind, SHORTEST_TAP_PS), 1'b0);
+  endfunction
+
+  // Leads and trails first seen at the highest code that the period allows on the shortest line, at the code below
+  // and at code 0 of the edge before, counted by a calibration of every channel and then measured in a frame
+  task automatic run_highest_codes();
+    int highest;
+    int lead_want[CHANNELS][TAPS];
+    int trail_want[CHANNELS][TAPS];
+    int built[TAPS];
+    int pulses;
+    int spacing;
+    int shots;
+    int events_before[CHANNELS];
+    longint start;
+    longint fire;
+    word_queue_t frame;
+    correction_settings_t frame_settings;
+    set_deadline_us(1500);
+
+    // Set the taps once the chip is idle and the lines are quiet
+    wait_status(32'h1F, 32'h01, 40, "idle before the highest codes");
+    wait_cycles(20);
+    tdc_line_cells_pkg::rise_ps = SHORTEST_TAP_PS;
+    tdc_line_cells_pkg::fall_ps = SHORTEST_TAP_PS;
+    highest = highest_first_code(SHORTEST_TAP_PS);
+    $display("%s: highest first code %0d at a period of %0d ps, taps of %0d ps (line %0d ps) on both transitions",
+             stamp_text(), highest, period_ps, SHORTEST_TAP_PS, TAPS * SHORTEST_TAP_PS);
+    for (int kind = 0; kind < 4; kind++) begin
+      string edge_name;
+      edge_name = "that edge";
+      if (kind == 3)
+        edge_name = "the edge before";
+      $display("%s: a front %0d ps old at an edge is first seen at code %0d by %s", stamp_text(),
+               highest_code_age_ps(kind, SHORTEST_TAP_PS), highest_code_first(kind, SHORTEST_TAP_PS), edge_name);
+    end
+
+    // Calibrate every channel with the laser off, from pulses of random ages on both lines. The hits and the 16
+    // builds take about 41K cycles, so the time-out of 48K cycles ends a calibration that loses codes with a flag.
+    calibration_target = 1 << 10;
+    pulses = calibration_target + 8;
+    spacing = 18;
+    write_register(REGISTER_LASER, 32'h0000_0200);
+    set_channel_enable(8'hFF);
+    foreach (lead_want[c, k]) begin
+      lead_want[c][k] = 0;
+      trail_want[c][k] = 0;
+    end
+    start_calibration(48, 10, start);
+    for (int c = 0; c < CHANNELS; c++)
+      for (int i = 0; i < pulses; i++) begin
+        int lead;
+        int trail;
+        lead = $urandom_range(0, 3);
+        trail = $urandom_range(0, 3);
+        drive_highest_pulse(c, start + 20 + spacing * i + c, lead, trail);
+        if (i < calibration_target) begin
+          lead_want[c][highest_code_first(lead, SHORTEST_TAP_PS)]++;
+          trail_want[c][highest_code_first(trail, SHORTEST_TAP_PS)]++;
+        end
+      end
+    wait_status(32'h04, 32'h04, 10, "calibration start of the highest codes");
+    wait_cycles(20 + spacing * pulses);
+    wait_status(32'h1F, 32'h01, 400, "idle after the highest codes");
+    model_calibrating = 1'b0;
+    model_acquiring = 1'b0;
+    $display("%s: %0d pulses a channel counted", stamp_text(), pulses);
+
+    // Check that the model saw the codes of the derivation
+    for (int c = 0; c < CHANNELS; c++) begin
+      int differences;
+      differences = 0;
+      for (int k = 0; k < TAPS; k++)
+        if (calibration_lead_counts[c][k] != lead_want[c][k] || calibration_trail_counts[c][k] != trail_want[c][k])
+          differences++;
+      check_value(differences, 0, $sformatf("model code counts of channel %0d that differ from the highest codes", c));
+    end
+
+    // Compare every entry of every built table at the pins
+    expect_flags(32'h0, "FLAGS after the calibration of the highest codes");
+    expect_register(REGISTER_CAL_INCOMPLETE, 32'h0, "CAL_INCOMPLETE after the calibration of the highest codes");
+    for (int c = 0; c < CHANNELS; c++)
+      for (int t = TABLE_LEAD; t <= TABLE_TRAIL; t++) begin
+        logic [31:0] values[$];
+        int mismatches;
+        int counts[TAPS];
+        string line_name;
+        line_name = t == TABLE_LEAD ? "lead" : "trail";
+        counts = t == TABLE_LEAD ? calibration_lead_counts[c] : calibration_trail_counts[c];
+        build_table(counts, 10, period_ps, built);
+        tables.load_line(t, c, built);
+        read_table_entries(t, c * 64, TAPS, values);
+        mismatches = 0;
+        foreach (values[k])
+          if (values[k] !== built[k]) begin
+            mismatches++;
+            if (mismatches <= 4)
+              $display("%s: %s entry %0d of channel %0d: chip %0d, model %0d", stamp_text(), line_name, k, c,
+                       values[k], built[k]);
+          end
+        if (values.size() != TAPS)
+          mismatches = TAPS;
+        check_value(mismatches, 0, $sformatf("%s entries of channel %0d at the highest codes that differ from the model",
+                                             line_name, c));
+        if (values.size() == TAPS)
+          $display("%s: channel %0d %s codes 0, %0d and %0d counted %0d, %0d and %0d, entries %0d to %0d: %0d %0d %0d",
+                   stamp_text(), c, line_name, highest - 1, highest, counts[0], counts[highest - 1], counts[highest],
+                   highest - 1, highest + 1, values[highest - 1], values[highest], values[highest + 1]);
+      end
+
+    // Frame on channels 0 to 3 with the calibrated tables and steep walk slopes: every pairing of the four ages on
+    // the two lines, two pulses a channel in each shot
+    $display("%s: frame of the highest codes", stamp_text());
+    for (int c = 0; c < 4; c++)
+      load_walk_table(c, 2000, 30000);
+    frame_settings = reset_settings();
+    frame_settings.period_ps = period_ps;
+    frame_settings.walk_base = -period_ps;
+    frame_settings.walk_shift = 10;
+    frame_settings.window_start = -32768;
+    frame_settings.bin_shift = 10;
+    set_settings(frame_settings);
+    set_channel_enable(8'h0F);
+    shots = 8;
+    write_register(REGISTER_LASER, 32'h0000_0201);
+    write_register(REGISTER_SHOTS_PER_FRAME, shots);
+    set_range(48);
+    start_frame();
+    for (int c = 0; c < CHANNELS; c++)
+      events_before[c] = events_pushed[c];
+    for (int s = 0; s < shots; s++) begin
+      fire_shot(fire);
+      for (int c = 0; c < 4; c++)
+        for (int j = 0; j < 2; j++) begin
+          int pairing;
+          pairing = 2 * s + j;
+          drive_highest_pulse(c, fire + 6 + 2 * c + 20 * j, (pairing + c) % 4, pairing / 4);
+        end
+      wait_until_ps(edge_time_ps(fire + range_cycles + 6));
+    end
+    check_histogram_frame(shots, 1'b0, "highest code frame", frame);
+    for (int c = 0; c < 4; c++)
+      check_value(events_pushed[c] - events_before[c], 2 * shots,
+                  $sformatf("model events of channel %0d in the highest code frame", c));
   endtask
 
 

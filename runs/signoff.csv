@@ -10,7 +10,7 @@ tdc_chip,hold_slack_ns,0.08672
 tdc_chip,max_delays_ns,68.51
 tdc_chip,multicycles,-1
 tdc_chip,period_ns,8.51
-tdc_chip,power_mw,77.7373
+tdc_chip,power_mw,77.717
 tdc_chip,setup_slack_ns,0
 tdc_chip,synth_cells,33372
 tdc_chip,timed_endpoints,44481
@@ -26,7 +26,7 @@ tdc_chip_133,hold_slack_ns,0.08672
 tdc_chip_133,max_delays_ns,76.01
 tdc_chip_133,multicycles,-1
 tdc_chip_133,period_ns,7.5
-tdc_chip_133,power_mw,82.65
+tdc_chip_133,power_mw,82.6303
 tdc_chip_133,setup_slack_ns,0
 tdc_chip_133,synth_cells,33372
 tdc_chip_133,timed_endpoints,44481

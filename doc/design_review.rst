@@ -182,9 +182,9 @@ review. Rows R3-1 to R3-5 come from the review of the 133.33 MHz grade and the s
      - At 7.5 ns the bench's abort-latency calibration finds no ``dl_clk`` edge within 50 ps of the middle of a
        core cycle, because the 20 ns link clock falls at only three phases of the 7.5 ns cycle.
      - moderate
-     - None in this release: the bench is locked. The control run and the coverage, mutant and gate-level runs that
-       need it are listed as pending at 7.5 ns, and all of them pass at 8.51 ns on the same RTL and layout.
-     - ``tb/pending``; bench run ``control`` of the 117.5 MHz configuration
+     - Release 2.0.1: the bench's link clock runs off 50 MHz by an offset drawn for each run, and every abort of a
+       series is launched at the phase that its calibration abort took as the furthest from a core edge.
+     - Bench run ``control`` at both periods, at an offset and at the exact ratio, on RTL and netlists
    * - R3-4
      - Metal1 density was 1.48 points above its 35% minimum once fill kept out of the hard cells (release 1.1), and
        a layer so near its limit leaves no room for a later change.
@@ -195,5 +195,6 @@ review. Rows R3-1 to R3-5 come from the review of the 133.33 MHz grade and the s
    * - R3-5
      - No bench run drives a front first seen at code 60, which the shortest legal line allows.
      - minor
-     - None in this release: the bench is locked. It stays listed in the README.
-     - None
+     - Release 2.0.1: a case of fronts first seen at the highest code of each period (60 and 53) on the shortest
+       legal line.
+     - Bench run ``line_fast`` at both periods

@@ -739,6 +739,54 @@ least 1.4 um from every cell outline and the kit's Activ and GatPoly step is not
 36.48% of the die, against its 35% minimum, TopMetal1 to 42.72% and TopMetal2 to 35.18%, and every density rule
 still passes (run 19).
 
+Verification
+============
+
+The chip testbench (``tb/tdc_chip_bench.sv``) is written from this specification and the interface document, and
+checks the chip at its pins against the reference model (``model/tdc_reference_pkg.sv``). It has twelve runs, each
+named by its ``+test`` plusarg, and takes the core period from ``+period_ns``, so the same runs serve both grades.
+The delay lines are modelled by ``tb/line_cells.v`` at the tap delays of the fast or slow corner, or at the
+shortest legal line.
+
+The host's forwarded clock is asynchronous to the core. The testbench therefore runs ``dl_clk`` 100 to 500 ppm
+above or below 50 MHz, with the offset drawn for each run from its seed and test name on a generator of its own, so
+that the phase of the link against the core walks as that of two oscillators does. A board may also derive both
+clocks from one reference, so the ``uplink`` run and one abort series of the ``control`` run use exactly 50 MHz.
+Each run prints its offset, and ``+link_ppm=N`` sets it.
+
+A command's latency from the downlink pins to the core is fixed once the phase of its launch in the core cycle is
+fixed. The write pointer of the downlink ``cdc_fifo`` changes on a fixed ``link_clk`` rising edge after the
+``dl_clk`` rising edge that launches the packet's first nibble (the ninth for a register write), and everything
+after the pointer's two-flop synchronizer runs on ``core_clk``. The number of core cycles from the launch to the
+command's effect therefore changes only where a ``core_clk`` rising edge passes the launch edge or the pointer's
+edge. The testbench places shot edges one cycle before, in and one cycle after the cycle in which CONTROL.frame_abort
+takes effect on this basis:
+
+* a calibration abort is launched on the ``dl_clk`` rising edge, among the next 64, that lies furthest from a
+  ``core_clk`` rising edge and at least 2 ns from it, and its latency and phase are recorded;
+* every later abort of the series is launched on the first of the next 2,500 rising edges whose phase lies within
+  20 ps of the recorded one, so that its pointer edge lies within 20 ps of the calibration's and its latency is the
+  same.
+
+The latency can move by one cycle only when the pointer's edge lies within 20 ps of a ``core_clk`` rising edge. At
+both grades this cannot happen. The ninth link edge lies 180 ns after the launch, which is exactly 24 core cycles at
+7.5 ns and 21 cycles plus 1.29 ns at 8.51 ns, and an offset of up to 1000 ppm moves it by at most 0.18 ns, so it
+stays at least 0.5 ns from a core edge. An offset near a ratio of small numbers leaves the link edges on a few
+phases that drift too slowly for the search, so an offset whose edges leave a gap wider than 36 ps in the core cycle
+over 2,500 link cycles is drawn again. The 2.0 testbench instead waited for a launch within 50 ps of the middle of a
+core cycle, which the link edges at exactly 20 ns never reach at 7.5 ns.
+
+A front is first seen at the highest code that the period allows when it entered the line less than one tap before
+the previous sampling edge. A front passes node *k* at (*k*\ +1) tap delays after it enters, so a front first seen
+at an edge is younger than one period plus one tap there, and its code is at most (period - 1 ps) / tap, rounded
+down. On the shortest legal line (taps of 140 ps for both transitions, 8.96 ns, the first whole picosecond at or
+above 8.95 ns) that is code 60 at 8.51 ns, from fronts 8,540 to 8,649 ps old, and code 53 at 7.5 ns, from fronts
+7,560 to 7,639 ps old. The exact tap of 139.84 ps gives the same codes. A front entering after the previous edge is
+first seen at code 59 or 52 at most. At the fast corner's 167 ps taps the highest codes are 50 and 44. The run
+``line_fast`` drives leads and trails first seen at the highest code, at the code below and at the age that the
+previous edge already sees at code 0, calibrates every line from them, and checks every built table entry and one
+frame's histogram against the model.
+
 Release 1.1
 ===========
 
@@ -813,3 +861,17 @@ both grades they leave every group met, with the worst register path at +0.479 n
 Each density rule passes with the margin given in run 21. GatPoly is within one point of its 15% minimum (15.63%),
 because the rows are full of cells and filler cells that carry no poly, and the project's GatPoly tiles fit only
 where no cell lies. Decap cells in the rows' empty sites, inserted before detailed routing, would raise it.
+
+Release 2.0.1
+=============
+
+Release 2.0.1 signs off the 133.33 MHz grade on the layout of release 2.0, which it keeps unchanged: the RTL,
+constraints, flow and layout scripts are those of 2.0, and ``make check-layout`` holds the synthesized netlist, the
+final netlist, DEF and SPEF and both GDS files to the sums that commit bba62cd builds (``flow/layout_2_0.sha256``,
+with each GDS summed with its header dates set to zero, since the writer stamps them). Only the testbench changed.
+Its link clock now runs asynchronous to the core, and the abort-latency calibration holds at any phase relation
+(Verification), so the control run, and the coverage, mutant and gate-level runs that need it, pass at 7.5 ns as
+at 8.51 ns. The run ``line_fast`` drives fronts first seen at the highest code of each period, 60 at 8.51 ns and
+53 at 7.5 ns, and the RTL reports the model's codes and table entries for them. Both grades' sign-off plant the
+bench faults (a clock gate whose test enable is tied off, and the shot-at-abort fault of 1.0), and the control run
+catches the second in both of its abort series at both periods.

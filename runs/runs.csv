@@ -50,3 +50,5 @@ run,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2)
 20_speed_grade_trial routed at 7.5 ns,signoff --only timing PASS (7.5 ns),0.000,0.000,0.079,0,0,777138
 21_spares_both_grades 2.0 on 8369644,signoff PASS (8.51 ns); OPEN (7.5 ns: bench control run),0.000,0.000,0.087,0,0,788999
 22_release_2_0 on bba62cd,signoff PASS --release (8.51 ns); FAIL --release (7.5 ns: the four pending bench items only),0.000,0.000,0.087,0,0,788999
+23_asynchronous_link_bench on dbc81a9,signoff --only lock design bench PASS (7.5 ns and 8.51 ns),,,,,,
+24_both_grades_signed_off on dbc81a9,signoff PASS (7.5 ns and 8.51 ns),0.000,0.000,0.087,0,0,788999

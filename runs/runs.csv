@@ -52,3 +52,4 @@ run,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2)
 22_release_2_0 on bba62cd,signoff PASS --release (8.51 ns); FAIL --release (7.5 ns: the four pending bench items only),0.000,0.000,0.087,0,0,788999
 23_asynchronous_link_bench on dbc81a9,signoff --only lock design bench PASS (7.5 ns and 8.51 ns),,,,,,
 24_both_grades_signed_off on dbc81a9,signoff PASS (7.5 ns and 8.51 ns),0.000,0.000,0.087,0,0,788999
+25_release_2_0_1 on b90067f,signoff PASS --release (7.5 ns and 8.51 ns),0.000,0.000,0.087,0,0,788999

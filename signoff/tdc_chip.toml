@@ -1,5 +1,5 @@
 # Sign-off of tdc_chip at 117.5 MHz
-include = ["signoff/tdc_chip.limits.toml", "signoff/tdc_chip_common.toml"]
+include = ["signoff/tdc_chip.limits.toml", "signoff/tdc_chip_common.toml", "signoff/tdc_chip_faults.toml"]
 design = "design.json"
 patience = 4
 

@@ -1,5 +1,5 @@
 # Sign-off of tdc_chip at 133.33 MHz
-include = ["signoff/tdc_chip_133.limits.toml", "signoff/tdc_chip_common.toml"]
+include = ["signoff/tdc_chip_133.limits.toml", "signoff/tdc_chip_common.toml", "signoff/tdc_chip_faults.toml"]
 design = "designs/tdc_chip_133.json"
 patience = 4
 

@@ -109,16 +109,19 @@ foreach inst $spares {
         continue
     }
 
-    # Every input must hang on a tie cell, a flop's clock on the core clock
+    # A spare whose output drives a load is in use. Every input of a free one must hang on a tie
+    # cell, a flop's clock on the core clock.
     set open 1
     foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            set open 0
+        }
+    }
+    foreach iterm [$inst getITerms] {
+        if {!$open || ![$iterm isInputSignal]} continue
         set net [$iterm getNet]
         set pin [[$iterm getMTerm] getName]
-        if {[$iterm isOutputSignal]} {
-            if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { set open 0 }
-            continue
-        }
         set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
         if {$driver eq "NULL"} {
             fail "$name/$pin is not driven"

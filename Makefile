@@ -315,3 +315,4 @@ clean-flow:
 
 FORCE:
 include checks/checks.mk
+include eco/eco.mk

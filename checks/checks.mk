@@ -48,9 +48,15 @@ signoff-function-133:
 signoff-early: $(REPORTS)/place.png
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
 
-ci: check-constraints signoff-function signoff-function-133 reset-xcheck place check-outline check-floorplan \
-		check-spares equivalence-place signoff-early
-	@echo "ci: 10 passed, 0 failed"
+# Lock, design and bench of both ECO configurations, on the patched copy of the sources
+.PHONY: signoff-function-eco
+signoff-function-eco: eco-sources
+	signoff run signoff/tdc_chip_eco2.toml --only lock,design,bench --out build/signoff/function_eco2
+	signoff run signoff/tdc_chip_133_eco2.toml --only lock,design,bench --out build/signoff/function_133_eco2
+
+ci: check-constraints signoff-function signoff-function-133 signoff-function-eco reset-xcheck place check-outline \
+		check-floorplan check-spares equivalence-place signoff-early
+	@echo "ci: 11 passed, 0 failed"
 
 # Whole sign-off of the routed chip, then the project's own target checks
 SIGNOFF_ODB := $(FINAL)/tdc_chip_signoff.odb
@@ -68,7 +74,7 @@ signoff-run: $(SIGNOFF_ODB) final pictures
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 .PHONY: signoff-run-133
-signoff-run-133: $(SIGNOFF_ODB) final pictures handoff
+signoff-run-133: $(SIGNOFF_ODB) final pictures handoff-views
 	signoff run $(SIGNOFF_CONFIG_133) --out $(SIGNOFF_OUT_133) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 target-checks: final check-outline check-floorplan scan-shift-final reset-xcheck-final
@@ -106,12 +112,37 @@ check-clocks:
 		[ $$status -eq 0 ] || exit 1; \
 	done
 
-# The whole run signs the one layout off at 133.33 MHz and at 117.5 MHz, then runs the own checks;
-# it goes on whatever a verdict, and fails if anything failed
+# The whole run builds the layout of release 2.0 and the ECO's, signs each off at 133.33 MHz and at
+# 117.5 MHz, two sign-offs side by side, then runs the own checks on both layouts. It goes on whatever
+# a verdict, and fails if anything failed.
+SIGNOFF_JOBS ?= 7
+SIGNOFF_LOGS := build/signoff/logs
+.PHONY: signoff-views
+signoff-views: $(SIGNOFF_ODB) final pictures handoff-views eco-final eco-picture eco-handoff
+
+define signoff_pair
+	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "Sign-off of $(notdir $(basename $(1))) and $(notdir $(basename $(3))), side by side"
+	status=0; \
+	signoff run $(1) --out $(2) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(notdir $(2)).log 2>&1 & first=$$!; \
+	signoff run $(3) --out $(4) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(notdir $(4)).log 2>&1 & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
+	tail -4 $(SIGNOFF_LOGS)/$(notdir $(2)).log $(SIGNOFF_LOGS)/$(notdir $(4)).log; exit $$status
+endef
+
+.PHONY: signoff-pair-133 signoff-pair-117
+signoff-pair-133:
+	$(call signoff_pair,$(SIGNOFF_CONFIG_133),$(SIGNOFF_OUT_133),signoff/tdc_chip_133_eco2.toml,build/signoff/tdc_chip_133_eco2)
+
+signoff-pair-117:
+	$(call signoff_pair,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),signoff/tdc_chip_eco2.toml,build/signoff/tdc_chip_eco2)
+
 signoff:
-	status=0; $(MAKE) --no-print-directory signoff-run-133 || status=1; \
-	$(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) --no-print-directory target-checks || status=1; exit $$status
+	status=0; $(MAKE) --no-print-directory signoff-views || exit 1; \
+	$(MAKE) --no-print-directory signoff-pair-133 || status=1; \
+	$(MAKE) --no-print-directory signoff-pair-117 || status=1; \
+	$(MAKE) --no-print-directory target-checks || status=1; \
+	$(MAKE) --no-print-directory eco-target-checks || status=1; exit $$status
 
 # Four-state reset check of the RTL, and the same check without a reset, which must fail
 .PHONY: reset-xcheck

@@ -16,7 +16,7 @@ ECO_MAKE = $(MAKE) --no-print-directory FINAL=$(ECO)/final REPORTS=$(ECO)/report
 	ROUTED_ODB=$(ECO_RESULTS)/5_eco.odb ROUTED_CHECKED=$(ECO)/reports/eco_route.checked GDS_VARIANT=eco2
 
 .PHONY: eco-sources eco-bench-only eco-synth eco-diff eco-route eco-final eco-picture eco-handoff
-.PHONY: eco-signoff-run eco-signoff-run-133 eco-target-checks
+.PHONY: eco-signoff-run eco-signoff-run-133 eco-target-checks check-eco-layers
 
 # Copy the RTL, model and bench, and apply the patch to the copy
 eco-sources: $(ECO)/design.json
@@ -123,9 +123,24 @@ eco-signoff-run: eco-final eco-picture eco-handoff
 eco-signoff-run-133: eco-final eco-picture eco-handoff
 	signoff run signoff/tdc_chip_133_eco2.toml --out build/signoff/tdc_chip_133_eco2 -j $(THREADS) $(SIGNOFF_FLAGS)
 
+# GDS layers that the ECO changes against release 2.0's, by digest of each layer and datatype; the same
+# comparison must fail when Metal5 is not allowed to change
+ECO_MASKS := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
+check-eco-layers:
+	@mkdir -p $(ECO)/checks
+	klayout -zz -r checks/gds_layers.py -rd before=$(FINAL)/tdc_chip.gds -rd after=$(ECO)/final/tdc_chip.gds \
+		-rd may_change="$(ECO_MASKS)" > $(ECO)/checks/gds_layers.log 2>&1; status=$$?; \
+		grep -E "changed|GDS LAYERS" $(ECO)/checks/gds_layers.log; [ $$status -eq 0 ]
+	@if klayout -zz -r checks/gds_layers.py -rd before=$(FINAL)/tdc_chip.gds -rd after=$(ECO)/final/tdc_chip.gds \
+		-rd may_change="$(filter-out Metal5,$(ECO_MASKS))" > $(ECO)/checks/gds_layers_fault.log 2>&1; then \
+		echo "check-eco-layers: FAIL, a change on Metal5 was not refused"; exit 1; fi
+	@grep "GDS LAYERS FAIL" $(ECO)/checks/gds_layers_fault.log
+	@echo "check-eco-layers: PASS, and a Metal5 change is refused where Metal5 may not change"
+
 eco-target-checks: eco-final
 	$(ECO_MAKE) check-line-delay check-clocks check-pins check-pins-fault scan-shift-final reset-xcheck-final uplink-budget
 	@mkdir -p $(ECO)/checks
 	ODB=$(ECO)/final/tdc_chip.odb $(LAYOUT_EXE) -no_init -exit checks/spares.tcl > $(ECO)/checks/spares.log 2>&1; status=$$?; \
 		grep -E "^Spares:|^FAIL|SPARES CHECK" $(ECO)/checks/spares.log; [ $$status -eq 0 ]
+	$(MAKE) --no-print-directory check-eco-layers
 	@echo "ECO target checks passed"

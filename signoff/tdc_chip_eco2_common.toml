@@ -10,7 +10,7 @@ gds = "build/eco/final/tdc_chip.gds"
 start = "build/flow/final/tdc_chip_signoff.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "The ECO rewires five spare cells and four pins of the register file in metal and routes each net whose connections change again, whole, on Metal1 to Metal5. Its netlist and logic change by the fix, which is the ECO's function, so they are not kept. The router replaces the wire of a net whole, and seven of those nets ran on Metal4 or Metal5 in release 2.0, so Metal1 to Metal5 and Via1 to Via4 change; TopVia1, TopMetal1, TopVia2 and TopMetal2 carry no signal and stay as they are."
+reason = "The ECO wires five spare cells and moves seven pins of six register-file gates in metal and routes each net whose connections change again, whole, on Metal1 to Metal5. Its netlist and logic change by the fix, which is the ECO's function, so they are not kept. The router replaces the wire of a net whole, and six of those nets ran on Metal4 or Metal5 in release 2.0, so Metal1 to Metal5 and Via1 to Via4 change; TopVia1, TopMetal1, TopVia2 and TopMetal2 carry no signal and stay as they are."
 
 # The ECO's own targets, derived in the specification (Release 2.1)
 [[goal]]

@@ -31,3 +31,35 @@ tdc_chip_133,setup_slack_ns,0
 tdc_chip_133,synth_cells,33372
 tdc_chip_133,timed_endpoints,44481
 tdc_chip_133,wire_length_um,2.13356e+06
+tdc_chip_133_eco2,bench_burst_drain_cycles,8
+tdc_chip_133_eco2,bench_events_per_1000_cycles,1000
+tdc_chip_133_eco2,cell_area_um2,788999
+tdc_chip_133_eco2,core_area_um2,2.43023e+06
+tdc_chip_133_eco2,die_area_um2,5.11664e+06
+tdc_chip_133_eco2,excepted_endpoints,19072
+tdc_chip_133_eco2,exceptions,34
+tdc_chip_133_eco2,hold_slack_ns,0.086721
+tdc_chip_133_eco2,max_delays_ns,76.01
+tdc_chip_133_eco2,multicycles,-1
+tdc_chip_133_eco2,period_ns,7.5
+tdc_chip_133_eco2,power_mw,82.633
+tdc_chip_133_eco2,setup_slack_ns,0
+tdc_chip_133_eco2,synth_cells,33312
+tdc_chip_133_eco2,timed_endpoints,44481
+tdc_chip_133_eco2,wire_length_um,2.13489e+06
+tdc_chip_eco2,bench_burst_drain_cycles,8
+tdc_chip_eco2,bench_events_per_1000_cycles,1000
+tdc_chip_eco2,cell_area_um2,788999
+tdc_chip_eco2,core_area_um2,2.43023e+06
+tdc_chip_eco2,die_area_um2,5.11664e+06
+tdc_chip_eco2,excepted_endpoints,19072
+tdc_chip_eco2,exceptions,34
+tdc_chip_eco2,hold_slack_ns,0.086721
+tdc_chip_eco2,max_delays_ns,68.51
+tdc_chip_eco2,multicycles,-1
+tdc_chip_eco2,period_ns,8.51
+tdc_chip_eco2,power_mw,77.7194
+tdc_chip_eco2,setup_slack_ns,0
+tdc_chip_eco2,synth_cells,33312
+tdc_chip_eco2,timed_endpoints,44481
+tdc_chip_eco2,wire_length_um,2.13489e+06

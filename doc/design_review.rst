@@ -5,7 +5,9 @@ Wisenta-TDC design review
 The plan was reviewed twice before design work, against the Wisenta-TDC requirements alone, by working concrete
 cases through it and recomputing its budgets. Every fault found is listed below with its failing case and the fix
 that the specification now holds. Rows DR-1 to DR-15 come from the plan review and rows R2-1 to R2-6 from the second
-review. Rows R3-1 to R3-5 come from the review of the 133.33 MHz grade and the spare cells of release 2.0. The last column names the bench run or the check that shows the fix holds.
+review. Rows R3-1 to R3-5 come from the review of the 133.33 MHz grade and the spare cells of release 2.0, and rows
+R4-1 to R4-6 from the review of release 2.0.1's RTL against the interface. The last column names the bench run or
+the check that shows the fix holds.
 
 .. list-table::
    :header-rows: 1
@@ -198,3 +200,47 @@ review. Rows R3-1 to R3-5 come from the review of the 133.33 MHz grade and the s
      - Release 2.0.1: a case of fronts first seen at the highest code of each period (60 and 53) on the shortest
        legal line.
      - Bench run ``line_fast`` at both periods
+   * - R4-1
+     - With CHANNEL_ENABLE = 0 and SHOTS_PER_FRAME = 1, a frame started and held in its shots phase, FLAGS cleared
+       and a lead entry read: the readback has status 1, and FLAGS then reads bit 2 clear. The set term of
+       table_refused decodes table writes only. The same during a calibration.
+     - moderate
+     - Release 2.1: the term is (table write | table read) & locked, a spare NAND2 in the metal-only ECO.
+     - Bench run ``control`` (refused reads in a frame and in a calibration, with no refused write before them),
+       which fails on the 2.0 RTL
+   * - R4-2
+     - With CHANNEL_ENABLE = 0 and SHOTS_PER_FRAME = 0, a frame started and STATUS read while the histogram frame
+       streams: bits 4:0 read 0x08, not 0x0A. STATUS bit 1 takes ``running``, and frame_active does not reach the
+       register file.
+     - moderate
+     - Release 2.1: bit 1 takes ``running | readout``, by moving one pin in metal to the decode that already exists.
+     - Bench run ``control`` (STATUS in the shots phase, the drain and three readouts), which fails on the 2.0 RTL
+   * - R4-3
+     - While ``frame_done`` is high, a register read, a frame start, a frame start and a FLAGS read sent back to
+       back: the second start is refused, but the FLAGS read, taken 2 cycles later, reads bit 0 clear, because the
+       refusal reaches FLAGS after 3 cycles. The same for a refused calibration start and for a calibration abort.
+     - moderate
+     - Release 2.1: a FLAGS read returns the flags with the events of its own cycle, three spare MUX2 in the ECO.
+     - Bench run ``control`` (three queued sequences behind readouts), which fails on the 2.0 RTL
+   * - R4-4
+     - A host cannot tell a part with these fixes from one without, since ID is a synthesized constant.
+     - minor
+     - Release 2.1: ID reads 0x54444302, a spare A21OI on read bit 1 and a tie on read bit 0. A next base layout
+       should take the revision from tie cells that a metal change can swap.
+     - Every bench run that reads ID, which fails on the 2.0 RTL
+   * - R4-5
+     - The interface gave STATUS.calibrating as set until idle is entered, while the specification accepted
+       accesses during the bank sweep that ends a calibration, which the lock of "during a calibration" forbids.
+     - minor
+     - The specification's reading holds: calibrating ends when that sweep begins, and the interface now says so.
+       The RTL already behaves so.
+     - Bench run ``control`` (STATUS, an acquisition write, a table read and both starts placed inside the sweep),
+       which passes on the 2.0 and 2.1 RTL
+   * - R4-6
+     - The outcome of a CONTROL.frame_abort that takes effect as the frame's last shot window closes was not given.
+     - minor
+     - The interface gives it: aborted in the window's last open cycle, ignored in the next cycle, in which the
+       frame completes. The RTL already behaves so.
+     - Bench run ``control`` (aborts one cycle before, in and after the last open cycle), which passes on the 2.0
+       and 2.1 RTL
+

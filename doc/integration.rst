@@ -9,9 +9,9 @@ runs at 3.3 V CMOS levels and every output is specified into a board load of up 
 bond, power, clock, reset and test the chip. The behaviour behind the ports is given in the Wisenta-TDC interface
 and the Wisenta-TDC specification.
 
-Figures from a run name it. Run 21 signed off the release 2.0 layout, which these notes describe, at both speed
-grades, and it is recorded in ``runs/`` with the release run that followed it. A part of the 117.5 MHz grade is the
-same die, signed off at 8.51 ns.
+Figures from a run name it. Run 21 signed off the release 2.0 layout at both speed grades. Release 2.1 changes
+that layout in metal alone, by the ECO of run 26, so every figure of run 21 that these notes give holds for a 2.1
+part unless a 2.1 figure is given beside it. A part of the 117.5 MHz grade is the same die, signed off at 8.51 ns.
 
 Pads
 ====
@@ -268,12 +268,16 @@ must be generated and timed before the chip is tested with them.
 Spare cells
 ===========
 
-The layout holds 384 spare cells for metal-only fixes, each named ``spare_<unit>_<group>_<kind>``, with every input
+The layout of release 2.0 holds 384 spare cells for metal-only fixes, each named ``spare_<unit>_<group>_<kind>``, with every input
 tied low by ``sg13g2_tielo`` cells of the same group and every output open. The gates are dont_touch. The flops
 (``sg13g2_sdfrbpq_1``) are clocked by ``core_clk`` as sinks of its tree, with their reset tied low, and are on no
 scan chain. The Wisenta-TDC specification (Floorplan, Spare cells) says how a fix uses them.
 
-.. list-table:: Spare cells by region and kind
+Release 2.1 uses five of them (run 26): ``spare_acquisition_11_mux2``, ``spare_registers_0_mux2``,
+``spare_registers_2_mux2``, ``spare_registers_5_nand2`` and ``spare_registers_0_a21oi``. The table gives the 379
+that are left free in their regions on the 2.1 layout, as ``make eco-target-checks`` counts them.
+
+.. list-table:: Free spare cells by region and kind, release 2.1
    :header-rows: 1
    :widths: 28 8 8 8 8 8 8 8 8 8
 
@@ -374,19 +378,19 @@ scan chain. The Wisenta-TDC specification (Floorplan, Spare cells) says how a fi
      - 7
      - 6
      - 6
-     - 6
+     - 5
      - 7
-     - 52
+     - 51
    * - ``u_registers``
      - 3
      - 3
+     - 2
      - 3
      - 3
+     - 2
+     - 1
      - 3
-     - 3
-     - 3
-     - 3
-     - 24
+     - 20
    * - ``u_link_rx``
      - 6
      - 7
@@ -410,16 +414,17 @@ scan chain. The Wisenta-TDC specification (Floorplan, Spare cells) says how a fi
    * - Total
      - 48
      - 48
+     - 47
      - 48
      - 48
+     - 47
+     - 45
      - 48
-     - 48
-     - 48
-     - 48
-     - 384
+     - 379
 
-The lines' spares stand beside their rows, never in them. Nine each of the inverters, buffers, NAND2, NOR2, A21OI and
-MUX2 have drive 2, in the correction, acquisition, register and link units, and the rest drive 1. 192 tie cells
+The lines' spares stand beside their rows, never in them. In release 2.0 nine each of the inverters, buffers, NAND2,
+NOR2, A21OI and MUX2 have drive 2, in the correction, acquisition, register and link units, and the rest drive 1.
+Release 2.1 uses two of the MUX2 of drive 2, which leaves seven. 192 tie cells
 drive their inputs. ``make check-spares`` prints the count of each region on the final layout.
 
 Process monitor keep-out
@@ -471,7 +476,8 @@ reaches its registers with 1.495 ns of hold slack there.
 Hand-off views
 ==============
 
-``make handoff`` writes the views below to ``build/flow/handoff`` from the final layout, and a manifest that gives each file's SHA-256, the layout and the commit that built them, with a note when the
+``make handoff`` writes the views below to ``build/eco/handoff`` from the layout of release 2.1, the ECO's, and a
+manifest that gives each file's SHA-256, the layout and the commit that built them, with a note when the
 working tree was not clean.
 
 .. list-table:: Hand-off views

@@ -562,7 +562,8 @@ with ``ul_frame`` low, so you count the words by the frame's type. Frames are ne
 The CRC-32 has polynomial 0x04C11DB7 and initial value 0xFFFFFFFF, with no reflection and a final XOR of 0xFFFFFFFF,
 over every word before the CRC, bit 15 of each word first. It equals CRC-32/BZIP2 over the frame's bytes with the
 high byte of each word first (check value 0xFC891918 over ``123456789``). A readback of ID is
-``A502 0000 0000 5444 4301 3B82 DA49``.
+``A502 0000 0000 5444 4302 36C1 FC90`` on a release 2.1 part and ``A502 0000 0000 5444 4301 3B82 DA49`` on an
+earlier one.
 
 SHOT_COUNT.shot_ignored_count is not carried in the histogram frame. You read it through its register.
 
@@ -585,8 +586,8 @@ write during a frame or a calibration, keeps its value and sets FLAGS.register_r
    * - 0x00
      - ID
      - RO
-     - 0x54444301
-     - Chip identifier
+     - 0x54444302
+     - Chip identifier. Bits 7:0 are the revision: 0x01 in releases 1.0 to 2.0.1, 0x02 in release 2.1
    * - 0x01
      - CONTROL
      - WO, pulse
@@ -689,14 +690,15 @@ mean the following.
    * - frame_active
      - A frame runs, from its accepted start through shots, drain and readout until ``frame_done`` falls
    * - calibrating
-     - A calibration runs, from its accepted start until idle is entered
+     - A calibration runs, from its accepted start until the bank sweep that ends it begins
    * - readout
      - ``frame_done`` is high
    * - clearing
      - A bank sweep runs, after reset or at the end of a calibration
 
 In this document, "during a frame" means while frame_active is set, and "during a calibration" means while
-calibrating is set. CAL_CONTROL.cal_log2_hits reads back as written, and the engine clamps it into 10 to 15. A write
+calibrating is set. The bank sweep that ends a calibration is neither, so an acquisition register write or a
+table access is accepted while it runs, and a frame or calibration start is refused, since the chip is not idle. CAL_CONTROL.cal_log2_hits reads back as written, and the engine clamps it into 10 to 15. A write
 of any value to LINK_ERRORS clears both counters.
 
 Tables
@@ -728,7 +730,10 @@ Where requests meet
 ===================
 
 Commands are executed one at a time in arrival order, so a command sees the effect of every command before it. The
-table gives the outcome wherever two requests can meet on one address or resource.
+table gives the outcome wherever two requests can meet on one address or resource. Commands that wait in the
+downlink crossing FIFO are taken one every 2 core cycles, so a FLAGS read can follow the command that sets a flag
+by 2 core cycles. Release 2.1 shows such a flag in that read. Differences between releases gives the outcome on
+earlier parts.
 
 For the rows on ``shot_sync``, an edge is synchronized in the core cycle that follows the second ``core_clk`` rising
 edge to sample the pin high, and a shot that it fires raises ``laser_fire`` at the end of that cycle. A
@@ -770,7 +775,8 @@ core cycles after the end of that cycle.
    * - Table write during a frame or a calibration
      - Refused, FLAGS.table_refused set
    * - Table read during a frame or a calibration
-     - Refused, FLAGS.table_refused set, and answered by a readback frame with status 1
+     - Refused, FLAGS.table_refused set, and answered by a readback frame with status 1. Before release 2.1 the
+       flag is not set.
    * - Table write followed by a frame start
      - The entry is in the table before the frame's first look-up.
    * - Register read at any time
@@ -797,6 +803,18 @@ core cycles after the end of that cycle.
        release 1.0 this is a known fault: the shot fires, counts in the aborted frame, and its window stays open for
        RANGE_CYCLES after the frame, so a shot edge of the next frame inside that window is ignored and counted. With
        1.0, start the next frame no sooner than RANGE_CYCLES core cycles after an abort to avoid it.
+   * - CONTROL.frame_abort that takes effect in the last cycle in which the frame's last shot window is open
+     - The frame ends as aborted. It drains from the abort, is read out with status bit 0 set, and counts every
+       shot. The window's last open cycle is the RANGE_CYCLES-th cycle after the one at whose end that shot's
+       ``laser_fire`` rises, and an abort in any earlier cycle of the shots phase has the same outcome.
+   * - CONTROL.frame_abort that takes effect in the cycle after the last shot window's last open cycle
+     - Ignored. Every shot is taken and no window is open, so the frame completes in that cycle: it is read out
+       with status bit 0 clear, and ``frame_done`` rises 96 core cycles after the end of that cycle, as without
+       the abort.
+   * - FLAGS read taken 2 core cycles after a refused frame start, a refused CONTROL.calibration_start or a
+       CONTROL.calibration_abort during a calibration
+     - The read shows the flag (start_refused, or calibration_aborted) set. Before release 2.1 it reads the flag
+       clear, and a later read shows it.
    * - Calibration abort or time-out while a line is being built
      - The line's table is finished. No build starts after the abort or time-out, and every line left unbuilt is
        flagged in CAL_INCOMPLETE.
@@ -804,3 +822,35 @@ core cycles after the end of that cycle.
      - The flag stays set.
    * - A link error counted in the cycle of a LINK_ERRORS write
      - Whether that error is counted is free.
+
+Differences between releases
+============================
+
+Release 2.1 fixes four faults that every part of releases 1.0 to 2.0.1 carries. Each is reached with ordinary
+packets. You can tell the releases apart by ID, whose low byte reads 0x02 on a release 2.1 part.
+
+.. list-table:: Faults of releases 1.0 to 2.0.1
+   :header-rows: 1
+   :widths: 24 26 20 30
+
+   * - Case
+     - Outcome before release 2.1
+     - Outcome in release 2.1
+     - Way round on an earlier part
+   * - Table read during a frame or a calibration
+     - Refused with readback status 1, but FLAGS.table_refused stays clear unless a refused table write set it
+     - Refused with readback status 1, and FLAGS.table_refused set
+     - Take the refusal from the readback's status, which every refused read carries
+   * - STATUS read while ``frame_done`` is high
+     - frame_active reads 0, so bits 4:0 read 0x08
+     - frame_active reads 1, and bits 4:0 read 0x0A
+     - Take the frame as active while frame_active or readout is set
+   * - FLAGS read 2 core cycles after a refused frame start, a refused calibration start or a calibration abort
+     - The new flag reads clear, because it reaches FLAGS 3 core cycles after the command is taken
+     - The flag reads set
+     - Send another register read between the command and the FLAGS read
+   * - ID
+     - 0x54444301
+     - 0x54444302
+     - None needed
+

@@ -875,3 +875,98 @@ at 8.51 ns. The run ``line_fast`` drives fronts first seen at the highest code o
 53 at 7.5 ns, and the RTL reports the model's codes and table entries for them. Both grades' sign-off plant the
 bench faults (a clock gate whose test enable is tied off, and the shot-at-abort fault of 1.0), and the control run
 catches the second in both of its abort series at both periods.
+
+Release 2.1
+===========
+
+Release 2.1 fixes four faults of the register interface that every part up to release 2.0.1 carries, as a
+metal-only ECO on the 384 spare cells of the 2.0 layout. Every cell, its place and the base-layer fill stay as
+they are. The Wisenta-TDC interface gives each fault's outcome in both releases and the way round it on an earlier
+part.
+
+* A table read refused during a frame or a calibration answered with status 1 but did not set
+  FLAGS.table_refused, whose set term decoded table writes only. The term is now (table write | table read) &
+  locked.
+* STATUS bit 1 took ``running``, so it read 0 while ``frame_done`` was high. It now takes ``running | readout``,
+  which is frame_active.
+* A refused frame or calibration start sets ``start_refused`` in the cycle after the control pulse, and the flag
+  register one cycle later, 3 core cycles after the command is taken. Commands that wait in the downlink FIFO are
+  taken every 2 cycles, so a FLAGS read queued right behind the refused command missed it. The same held for
+  ``calibration_aborted``. The FLAGS read now returns ``flags | flag_set``, the flags with the events of the read's
+  own cycle, so a flag set 2 cycles after its command is seen. The refusals of register and table accesses come
+  from the command itself, which a read is not, so only bits 0, 3 and 4 change.
+* ID reads 0x54444302, so that a host can tell a 2.1 part from a 2.0 part.
+
+Two cases that the interface left open are settled without a change to the RTL. STATUS.calibrating is set from
+the accepted start until the bank sweep that ends the calibration begins; during that sweep STATUS shows clearing
+alone, and acquisition writes and table accesses are accepted, as they are in the sweep after reset. A
+CONTROL.frame_abort that takes effect in the last open cycle of the frame's last shot window ends the frame as
+aborted, and one in the next cycle, in which the frame completes, is ignored.
+
+The RTL, model and testbench changes are one patch, ``eco/interface_faults.patch``, which ``make`` applies to a copy
+of ``rtl/``, ``model/`` and ``tb/`` under ``build/eco/src``. The tree itself still builds the 2.0 layout, equal to
+its sums. The copy is synthesized with the same script, and ``flow/eco_diff.py`` compares the two syntheses by
+simulation on random register and input values and on values that walk the register address through every value
+with a register read and a table read. Only the next state of five registers differs: ``flags[2]`` and
+``readback_data`` bits 0, 1, 3 and 4.
+
+The ECO stage, ``flow/eco_interface.tcl``, starts from the routed 2.0 database. It finds the nets of the fix in
+the 2.0 netlist by the same simulation: the STATUS, FLAGS and ID selects of the read multiplexer, the existing
+``running | readout`` decode of the correction pipeline's table owner, and the table write and read decodes. It then
+takes the nearest free spares of the register, acquisition and calibration regions, moves their inputs from their
+tie cells to the fix's nets, connects their outputs and disconnects what they replace. The used spares stay
+dont_touch.
+
+.. list-table:: Changes of the ECO
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Fault
+     - Cells
+     - Change
+   * - FLAGS.table_refused
+     - a spare NAND2
+     - NAND2 of the complements of the write and read decodes, that is write | read, into the refusal term in place
+       of the write decode
+   * - STATUS.frame_active
+     - none
+     - the STATUS term of read bit 1 moves from ``running`` to the existing ``running | readout``
+   * - FLAGS read, bits 0, 3 and 4
+     - three spare MUX2
+     - each MUX2 selects its event, and its selected input is the event itself, so it gives flag | event, which
+       replaces the flag in the FLAGS term of its read bit
+   * - ID 0x54444302
+     - a spare A21OI
+     - the A21OI takes the ID select beside the LINK_ERRORS term of read bit 1 and replaces that term's NAND2,
+       which keeps its inputs and drives nothing; the ID select of read bit 0 is tied low
+
+Each net whose connections change is routed again, whole, and every other net's wires are held in place while the
+router works, so that no neighbour moves.
+
+.. list-table:: ECO targets
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Figure
+     - Target
+     - Derivation
+   * - cells_added, cells_removed, cells_resized, cells_moved
+     - 0
+     - The fix uses spares and metal alone.
+   * - nets_rerouted
+     - at most 26
+     - STATUS: ``running`` and ``running | readout`` (2). FLAGS: for each of three bits the flag, the event and the
+       MUX2's output, and the two tie nets of each MUX2 (15). Table refusal: the two decodes that the NAND2 reads,
+       the write decode that the term leaves, its output and its tie net (5). ID: the LINK_ERRORS term's net,
+       which the A21OI now drives, its two inputs and the ID select, whose load on read bit 0 moves to the A21OI's
+       tie net, already counted (4).
+
+Metal1 to Metal5 and Via1 to Via4 change, because the router replaces a net's wire whole and 6 of the 26 nets ran
+on Metal4 or Metal5 in release 2.0, so removing their old wires alone changes those layers. The project's metal
+tiles on Metal2 to Metal5 are drawn again around the new wires. Every other layer of the GDS is unchanged:
+Activ, GatPoly and Cont with their fill, the kit's Metal1 fill, and TopVia1, TopMetal1, TopVia2 and TopMetal2,
+which carry the upper grid and no signal. ``make eco-target-checks`` compares the two GDS files layer by layer.
+
+The changed gates sit on register read and flag paths with several nanoseconds of slack. At 7.5 ns and the slow
+corner the worst path through them keeps 2.11 ns of setup slack, against 1.98 ns through the same pins in release
+2.0 (run 26), and no path group's worst slack moves by more than 0.01 ns.

@@ -31,9 +31,13 @@ kind: the core_clk tree, its leaf nets, the 16 delay-line sample branches, the S
 over the macros and pads; the congestion beside the walk table and between the bank columns of record 10's runs
 decided the two floorplan changes there. ``eco_area.png`` is drawn by ``make eco-picture`` in run 19 (commit
 6e00988) and shows the 40 um around the ECO's gate, the gate in green and its three nets in yellow.
+``eco2_area.png`` and ``eco2_<spare>.png`` are drawn by ``make eco-picture`` in run 26 (commit d1c24e1): the cells
+of every net that release 2.1's ECO routes again, and 60 um around each spare that it uses, the spares in green and
+the nets in yellow.
 
 Rows of stage ``signoff`` give the sign-off command's figures for a whole ``make signoff`` from a
 clean checkout, with its verdict in the stage column and the DRC count of the kit's deck.
 ``signoff.csv`` is written by that command's ``--record`` option from the run of commit bd67d61,
 and every later run is held to it. Its ``tdc_chip_eco1`` rows were written by a run of the ECO's
-checks with ``--record`` on the layout that run 19 then rebuilt.
+checks with ``--record`` on the layout that run 19 then rebuilt. Its ``tdc_chip_eco2`` and ``tdc_chip_133_eco2`` rows were
+written by run 26.

@@ -127,7 +127,7 @@ define signoff_pair
 	signoff run $(1) --out $(2) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(notdir $(2)).log 2>&1 & first=$$!; \
 	signoff run $(3) --out $(4) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(notdir $(4)).log 2>&1 & second=$$!; \
 	wait $$first || status=1; wait $$second || status=1; \
-	tail -4 $(SIGNOFF_LOGS)/$(notdir $(2)).log $(SIGNOFF_LOGS)/$(notdir $(4)).log; exit $$status
+	tail -n 4 $(SIGNOFF_LOGS)/$(notdir $(2)).log $(SIGNOFF_LOGS)/$(notdir $(4)).log; exit $$status
 endef
 
 .PHONY: signoff-pair-133 signoff-pair-117

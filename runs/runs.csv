@@ -54,3 +54,4 @@ run,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2)
 24_both_grades_signed_off on dbc81a9,signoff PASS (7.5 ns and 8.51 ns),0.000,0.000,0.087,0,0,788999
 25_release_2_0_1 on b90067f,signoff PASS --release (7.5 ns and 8.51 ns),0.000,0.000,0.087,0,0,788999
 26_interface_eco on d1c24e1,signoff PASS --record (tdc_chip_133_eco2 and tdc_chip_eco2),0.000,0.000,0.087,0,0,788999
+27_release_2_1 on 25c798b,signoff PASS --release (tdc_chip_133 tdc_chip_133_eco2 tdc_chip tdc_chip_eco2),0.000,0.000,0.087,0,0,788999

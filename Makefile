@@ -315,4 +315,3 @@ clean-flow:
 
 FORCE:
 include checks/checks.mk
-include eco/eco.mk

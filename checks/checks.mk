@@ -48,15 +48,9 @@ signoff-function-133:
 signoff-early: $(REPORTS)/place.png
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
 
-# Lock, design and bench of both ECO configurations, on the patched copy of the sources
-.PHONY: signoff-function-eco
-signoff-function-eco: eco-sources
-	signoff run signoff/tdc_chip_eco2.toml --only lock,design,bench --out build/signoff/function_eco2
-	signoff run signoff/tdc_chip_133_eco2.toml --only lock,design,bench --out build/signoff/function_133_eco2
-
-ci: check-constraints signoff-function signoff-function-133 signoff-function-eco reset-xcheck place check-outline \
+ci: check-constraints signoff-function signoff-function-133 reset-xcheck place check-outline \
 		check-floorplan check-spares equivalence-place signoff-early
-	@echo "ci: 11 passed, 0 failed"
+	@echo "ci: 10 passed, 0 failed"
 
 # Whole sign-off of the routed chip, then the project's own target checks
 SIGNOFF_ODB := $(FINAL)/tdc_chip_signoff.odb
@@ -82,24 +76,7 @@ target-checks: final check-outline check-floorplan scan-shift-final reset-xcheck
 	$(MAKE) --no-print-directory check-spares SPARES_ODB=$(FINAL)/tdc_chip.odb
 	LAYOUT_EXE=$(LAYOUT_EXE) tests/check_line_delay_fault.sh $(FINAL)/tdc_chip.odb $(FINAL)/tdc_chip_fast.spef
 	$(MAKE) --no-print-directory check-clocks
-	$(MAKE) --no-print-directory check-layout
 	@echo "target checks passed"
-
-# Release 2.0's layout, which release 2.0.1 rebuilds unchanged
-LAYOUT_VIEWS := $(NETLIST) $(FINAL)/tdc_chip.def $(FINAL)/tdc_chip.v $(FINAL)/tdc_chip.spef \
-	$(FINAL)/tdc_chip_sealed.gds $(FINAL)/tdc_chip.gds
-LAYOUT_SUMS := flow/layout_2_0.sha256
-.PHONY: layout-sums check-layout
-
-# Write the sums from a checkout of release 2.0 in which make final has run
-layout-sums:
-	test -n "$(RELEASE_CHECKOUT)"
-	checks/layout_sums.sh write $(RELEASE_CHECKOUT) $(LAYOUT_VIEWS) > $(LAYOUT_SUMS).new
-	mv $(LAYOUT_SUMS).new $(LAYOUT_SUMS)
-
-check-layout: final
-	checks/layout_sums.sh check $(LAYOUT_SUMS)
-	tests/check_layout_sums_fault.sh $(LAYOUT_SUMS)
 
 # Sample, core and link clocks of the final layout at each corner
 .PHONY: check-clocks
@@ -112,13 +89,12 @@ check-clocks:
 		[ $$status -eq 0 ] || exit 1; \
 	done
 
-# The whole run builds the layout of release 2.0 and the ECO's, signs each off at 133.33 MHz and at
-# 117.5 MHz, two sign-offs side by side, then runs the own checks on both layouts. It goes on whatever
-# a verdict, and fails if anything failed.
+# The whole run builds the layout and signs it off at 133.33 MHz and at 117.5 MHz side by side, then
+# runs the own checks. It goes on whatever a verdict, and fails if anything failed.
 SIGNOFF_JOBS ?= 7
 SIGNOFF_LOGS := build/signoff/logs
 .PHONY: signoff-views
-signoff-views: $(SIGNOFF_ODB) final pictures handoff-views eco-final eco-picture eco-handoff
+signoff-views: $(SIGNOFF_ODB) final pictures handoff-views
 
 define signoff_pair
 	@mkdir -p $(SIGNOFF_LOGS)
@@ -130,19 +106,14 @@ define signoff_pair
 	tail -n 4 $(SIGNOFF_LOGS)/$(notdir $(2)).log $(SIGNOFF_LOGS)/$(notdir $(4)).log; exit $$status
 endef
 
-.PHONY: signoff-pair-133 signoff-pair-117
-signoff-pair-133:
-	$(call signoff_pair,$(SIGNOFF_CONFIG_133),$(SIGNOFF_OUT_133),signoff/tdc_chip_133_eco2.toml,build/signoff/tdc_chip_133_eco2)
-
-signoff-pair-117:
-	$(call signoff_pair,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),signoff/tdc_chip_eco2.toml,build/signoff/tdc_chip_eco2)
+.PHONY: signoff-pair
+signoff-pair:
+	$(call signoff_pair,$(SIGNOFF_CONFIG_133),$(SIGNOFF_OUT_133),$(SIGNOFF_CONFIG),$(SIGNOFF_OUT))
 
 signoff:
 	status=0; $(MAKE) --no-print-directory signoff-views || exit 1; \
-	$(MAKE) --no-print-directory signoff-pair-133 || status=1; \
-	$(MAKE) --no-print-directory signoff-pair-117 || status=1; \
-	$(MAKE) --no-print-directory target-checks || status=1; \
-	$(MAKE) --no-print-directory eco-target-checks || status=1; exit $$status
+	$(MAKE) --no-print-directory signoff-pair || status=1; \
+	$(MAKE) --no-print-directory target-checks || status=1; exit $$status
 
 # Four-state reset check of the RTL, and the same check without a reset, which must fail
 .PHONY: reset-xcheck

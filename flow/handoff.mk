@@ -6,8 +6,7 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,tdc_chip.gds tdc_chip.lef tdc_chip.v td
 
 .PHONY: handoff-views
 handoff-views: $(HANDOFF)/manifest.txt
-# The release's views are those of the ECO's layout; handoff-views writes release 2.0's
-handoff: eco-handoff
+handoff: handoff-views
 
 # Layout with seal ring and fill, once it has passed its keep-out and density checks
 $(HANDOFF)/tdc_chip.gds: $(FINAL)/tdc_chip.gds $(REPORTS)/gds.checked

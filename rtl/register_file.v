@@ -98,7 +98,7 @@ module register_file (
     localparam [7:0] ADDRESS_SHOT_COUNT = 8'h10;
     localparam [7:0] ADDRESS_LINK_ERRORS = 8'h11;
 
-    localparam [31:0] CHIP_ID = 32'h54444301;
+    localparam [31:0] CHIP_ID = 32'h54444302;
     localparam [15:0] READBACK_TYPE = 16'hA502;
 
     localparam [1:0] STATE_READY = 2'd0;
@@ -123,7 +123,7 @@ module register_file (
     wire       acquisition_address = (address >= ADDRESS_CHANNEL_ENABLE) & (address <= ADDRESS_CAL_CONTROL);
     wire       acquisition_write = register_write & acquisition_address & ~locked;
     wire       register_refused = register_write & acquisition_address & locked;
-    wire       table_refused = table_store & locked;
+    wire       table_refused = (table_store | table_fetch) & locked;
 
     // Accept a command only when the previous one has been taken in
     assign command_ready = (state == STATE_READY) & ~command_valid;
@@ -341,14 +341,16 @@ module register_file (
         end
     end
 
-    // Read a register
+    // Read a register. FLAGS shows this cycle's events too, since they reach the flags a cycle later and
+    // a read taken two cycles after a refused start must see the refusal.
     reg [31:0] register_value;
+    wire [4:0] flags_now = flags | flag_set;
 
     always @(*) begin
         case (address)
             ADDRESS_ID: register_value = CHIP_ID;
-            ADDRESS_STATUS: register_value = {walk_valid, trail_valid, lead_valid, 3'd0, clearing, readout, calibrating, running, idle};
-            ADDRESS_FLAGS: register_value = {27'd0, flags};
+            ADDRESS_STATUS: register_value = {walk_valid, trail_valid, lead_valid, 3'd0, clearing, readout, calibrating, running | readout, idle};
+            ADDRESS_FLAGS: register_value = {27'd0, flags_now};
             ADDRESS_CAL_INCOMPLETE: register_value = {16'd0, calibration_incomplete};
             ADDRESS_CHANNEL_ENABLE: register_value = {24'd0, channel_enable};
             ADDRESS_LASER: register_value = {16'd0, fire_cycles, 7'd0, laser_enable};

@@ -1,9 +1,11 @@
-# Equivalence of the placed netlist with the RTL
+# Equivalence of a layout's netlist with the RTL: by default the placed netlist and rtl/
 
 # The checker refuses paths through a symbolic link and inputs in its own folder, so it runs in
 # the resolved build folder and reads everything from the folder below.
 EQUIVALENCE_EXE := $(shell command -v eqcheck)
-EQUIVALENCE_DIR := $(shell realpath -m build)/eqcheck
+EQUIVALENCE_DIR ?= $(shell realpath -m $(BUILD))/eqcheck
+EQUIVALENCE_ODB ?= $(RESULTS)/3_place.odb
+EQUIVALENCE_RTL ?= $(RTL_DIR)
 EQUIVALENCE_INPUTS := $(EQUIVALENCE_DIR)/inputs
 EQUIVALENCE_BUDGET ?= 240
 comma := ,
@@ -15,13 +17,13 @@ SRAM_LIBS := $(foreach macro,RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_256x3
 EQUIVALENCE_LIBS = $(CELL_LIB) $(EQUIVALENCE_INPUTS)/pads.lib $(SRAM_LIBS)
 
 .PHONY: equivalence-place
-equivalence-place: $(RESULTS)/3_place.odb $(NETLIST)
-	@echo "Equivalence: placed netlist against $(RTL_DIR)"
+equivalence-place: $(EQUIVALENCE_ODB) $(NETLIST)
+	@echo "Equivalence: netlist of $(EQUIVALENCE_ODB) against $(EQUIVALENCE_RTL)"
 	rm -rf $(EQUIVALENCE_DIR)
 	mkdir -p $(EQUIVALENCE_INPUTS)
 
 # Write the placed netlist, and a copy without the scan outputs
-	ODB=$(RESULTS)/3_place.odb NETLIST=$(EQUIVALENCE_INPUTS)/placed.v NETLIST_WITHOUT_SCAN=$(EQUIVALENCE_INPUTS)/placed_no_scan.v \
+	ODB=$(EQUIVALENCE_ODB) NETLIST=$(EQUIVALENCE_INPUTS)/placed.v NETLIST_WITHOUT_SCAN=$(EQUIVALENCE_INPUTS)/placed_no_scan.v \
 		$(LAYOUT_EXE) -no_init -exit -threads $(THREADS) flow/write_netlist.tcl > $(EQUIVALENCE_DIR)/netlist.log 2>&1 \
 		|| { tail -5 $(EQUIVALENCE_DIR)/netlist.log; exit 1; }
 
@@ -32,7 +34,7 @@ equivalence-place: $(RESULTS)/3_place.odb $(NETLIST)
 # Write the reference from the RTL, without the scan outputs, which it ties low
 	$(SYNTHESIS_EXE) ref --top tdc_chip $(foreach lib,$(CELL_LIB) $(PAD_LIB) $(SRAM_LIBS),--lib $(lib)) \
 		--remove-port scan_out --threads $(THREADS) --findings $(EQUIVALENCE_INPUTS)/reference.findings \
-		-o $(EQUIVALENCE_INPUTS)/reference.v $(sort $(wildcard $(RTL_DIR)/*.v)) > $(EQUIVALENCE_DIR)/reference.log 2>&1 \
+		-o $(EQUIVALENCE_INPUTS)/reference.v $(sort $(wildcard $(EQUIVALENCE_RTL)/*.v)) > $(EQUIVALENCE_DIR)/reference.log 2>&1 \
 		|| { tail -5 $(EQUIVALENCE_DIR)/reference.log; exit 1; }
 
 # Take the stages of synthesis as hints

@@ -4,7 +4,19 @@ include tools/tools.mk
 
 RTL_DIR ?= rtl
 THREADS ?= 8
-BUILD := build/flow
+
+# Die: the outline frozen at RTL freeze (chip), or the compact die at the utilization that the
+# specification derives for it (Compact die)
+DIE ?= chip
+COMPACT_UTILIZATION ?= 0.65
+export DIE COMPACT_UTILIZATION
+ifeq ($(DIE),compact)
+BUILD ?= build/compact
+DIE_UTILIZATION = $(COMPACT_UTILIZATION)
+else
+BUILD ?= build/flow
+DIE_UTILIZATION = 0.52
+endif
 SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/tdc_chip.v
 WORK := $(BUILD)/orfs
@@ -21,11 +33,12 @@ RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(WORK) NUM_CORES=$(THREADS)
 
-.PHONY: synth floorplan place cts route eco final handoff pictures uplink-budget clean-flow FORCE
+.PHONY: synth floorplan place cts grt route eco final handoff pictures uplink-budget clean-flow FORCE
 synth: $(NETLIST)
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(REPORTS)/place.checked $(REPORTS)/place.png
 cts: $(REPORTS)/cts_clock.txt
+grt: $(RESULTS)/5_1_grt.odb
 route: $(REPORTS)/route.checked
 eco: $(REPORTS)/eco.checked
 final: $(REPORTS)/final_timing.txt $(REPORTS)/final_clock.checked $(REPORTS)/gds.checked
@@ -71,7 +84,7 @@ FLOORPLAN_INPUTS = $(NETLIST) constraints/func.sdc flow/config.mk tools/tools.mk
 	flow/pre_floorplan.tcl flow/protect.tcl flow/outline.tcl flow/pad_ring.tcl flow/post_floorplan.tcl flow/scan_swap.tcl flow/keepout.tcl \
 	flow/macros.tcl flow/post_rows.tcl flow/delay_lines.tcl flow/port_cells.tcl flow/rows.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl flow/channels.tcl
 $(SIGNATURES)/floorplan.sig: $(NETLIST) FORCE
-	$(call sign,$(wildcard $(FLOORPLAN_INPUTS)),$(LAYOUT_EXE) $(FLOW_HOME))
+	$(call sign,$(wildcard $(FLOORPLAN_INPUTS)),$(LAYOUT_EXE) $(FLOW_HOME) $(DIE) $(DIE_UTILIZATION))
 
 $(RESULTS)/2_floorplan.odb: $(SIGNATURES)/floorplan.sig
 	@mkdir -p $(RESULTS)
@@ -80,7 +93,7 @@ $(RESULTS)/2_floorplan.odb: $(SIGNATURES)/floorplan.sig
 	$(ORFS) do-1_synth do-floorplan
 
 # Placement: first global placement, scan stitching, global placement, spare cells, repair and legalization
-PLACE_INPUTS = $(RESULTS)/2_floorplan.odb flow/config.mk tools/tools.mk flow/scan_stitch.tcl flow/spares.tcl flow/repair_placed.tcl
+PLACE_INPUTS = $(RESULTS)/2_floorplan.odb flow/config.mk tools/tools.mk flow/scan_stitch.tcl flow/spares.tcl flow/repair_placed.tcl flow/revision_ties.tcl
 $(SIGNATURES)/place.sig: $(RESULTS)/2_floorplan.odb FORCE
 	$(call sign,$(wildcard $(PLACE_INPUTS)),$(LAYOUT_EXE) $(FLOW_HOME))
 
@@ -109,6 +122,7 @@ $(SIGNATURES)/picture.sig: $(RESULTS)/3_place.odb FORCE
 	$(call sign,$(PICTURE_INPUTS),$(LAYOUT_EXE))
 
 $(REPORTS)/place.png: $(SIGNATURES)/picture.sig
+	@mkdir -p $(REPORTS)
 	ODB=$(RESULTS)/3_place.odb DEF=$(RESULTS)/3_place.def $(LAYOUT_EXE) -no_init -exit flow/write_def.tcl > $(REPORTS)/write_def.log 2>&1
 	DEF=$(RESULTS)/3_place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(THREADS) flow/picture.tcl \
 		> $(REPORTS)/picture.log 2>&1 || { tail -5 $(REPORTS)/picture.log; exit 1; }
@@ -151,7 +165,8 @@ $(RESULTS)/5_1_grt.odb: $(SIGNATURES)/grt.sig
 	$(ORFS) do-5_1_grt
 
 # Detailed route with antenna repair, then filler cells
-ROUTE_INPUTS = $(RESULTS)/5_1_grt.odb flow/config.mk tools/tools.mk
+ROUTE_INPUTS = $(RESULTS)/5_1_grt.odb flow/config.mk tools/tools.mk flow/pre_drt.tcl flow/decaps.tcl \
+	flow/revision_blockages.tcl flow/post_drt.tcl
 $(SIGNATURES)/route.sig: $(RESULTS)/5_1_grt.odb FORCE
 	$(call sign,$(wildcard $(ROUTE_INPUTS)),$(LAYOUT_EXE) $(FLOW_HOME))
 
@@ -315,3 +330,4 @@ clean-flow:
 
 FORCE:
 include checks/checks.mk
+include flow/revision.mk

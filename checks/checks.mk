@@ -3,9 +3,15 @@
 include $(TOOL_RULES)
 include tests/scan_shift.mk
 
-CHECKS := build/checks
-SIGNOFF_CONFIG := signoff/tdc_chip.toml
-SIGNOFF_CONFIG_133 := signoff/tdc_chip_133.toml
+CHECKS ?= $(BUILD)/checks
+export CHECKS
+ifeq ($(DIE),compact)
+LEVEL := tdc_chip_compact
+else
+LEVEL := tdc_chip
+endif
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+SIGNOFF_CONFIG_133 := signoff/$(LEVEL)_133.toml
 PLACED_DEF := $(RESULTS)/3_place.def
 
 .PHONY: check-floorplan check-outline signoff-function signoff-early ci
@@ -17,7 +23,7 @@ check-outline: $(RESULTS)/2_floorplan.odb
 # Hold the floorplan and placement to their targets, and see the check catch planted faults
 check-floorplan: $(REPORTS)/place.checked $(REPORTS)/place.png
 	@mkdir -p $(CHECKS)
-	ODB=$(RESULTS)/2_floorplan.odb STAGE=floorplan CONFIG=flow/config.mk $(LAYOUT_EXE) -no_init -exit checks/floorplan.tcl \
+	ODB=$(RESULTS)/2_floorplan.odb STAGE=floorplan CONFIG=flow/config.mk UTILIZATION=$(DIE_UTILIZATION) $(LAYOUT_EXE) -no_init -exit checks/floorplan.tcl \
 		> $(CHECKS)/floorplan_stage.log 2>&1 || { cat $(CHECKS)/floorplan_stage.log; exit 1; }
 	@grep -E "^(PASS|FAIL)" $(CHECKS)/floorplan_stage.log
 	ODB=$(RESULTS)/3_place.odb STAGE=placed CONFIG=flow/config.mk $(LAYOUT_EXE) -no_init -exit checks/floorplan.tcl \
@@ -35,27 +41,40 @@ check-spares: $(REPORTS)/place.checked
 		grep -E "^Spares:|^FAIL|SPARES CHECK" $(CHECKS)/spares.log; [ $$status -eq 0 ]
 	LAYOUT_EXE=$(LAYOUT_EXE) tests/check_spares_fault.sh $(SPARES_ODB)
 
-# Function sign-off: lock, design, bench, coverage and mutants at 117.5 MHz, and lock, design and bench
-# at 133.33 MHz
+# Function sign-off: lock, design, bench, coverage and mutants of tdc_chip at 117.5 MHz, and lock,
+# design and bench of the other three levels, side by side
+FUNCTION_LEVELS := tdc_chip_133 tdc_chip_compact tdc_chip_compact_133
+.PHONY: signoff-function signoff-function-levels
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run signoff/tdc_chip.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-.PHONY: signoff-function-133
-signoff-function-133:
-	signoff run $(SIGNOFF_CONFIG_133) --only lock,design,bench --out build/signoff/function_133
+signoff-function-levels:
+	@mkdir -p build/signoff/logs
+	status=0; pids=""; \
+	for level in $(FUNCTION_LEVELS); do \
+		signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff/function_$$level \
+			> build/signoff/logs/function_$$level.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in $(FUNCTION_LEVELS); do echo "$$level:"; tail -n 2 build/signoff/logs/function_$$level.log; done; exit $$status
 
 # Constraints and taps on the placed layout
 signoff-early: $(REPORTS)/place.png
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early_$(LEVEL)
 
-ci: check-constraints signoff-function signoff-function-133 reset-xcheck place check-outline \
-		check-floorplan check-spares equivalence-place signoff-early
-	@echo "ci: 10 passed, 0 failed"
+# The placed layout's checks, on one die
+.PHONY: ci-layout
+ci-layout: place check-outline check-floorplan check-spares equivalence-place signoff-early
+
+ci: check-constraints signoff-function signoff-function-levels reset-xcheck
+	$(MAKE) --no-print-directory DIE=chip ci-layout
+	$(MAKE) --no-print-directory DIE=compact ci-layout
+	@echo "ci: 16 passed, 0 failed"
 
 # Whole sign-off of the routed chip, then the project's own target checks
 SIGNOFF_ODB := $(FINAL)/tdc_chip_signoff.odb
-SIGNOFF_OUT := build/signoff/tdc_chip
-SIGNOFF_OUT_133 := build/signoff/tdc_chip_133
+SIGNOFF_OUT := build/signoff/$(LEVEL)
+SIGNOFF_OUT_133 := build/signoff/$(LEVEL)_133
 .PHONY: signoff signoff-run target-checks
 
 $(SIGNOFF_ODB): $(FINAL)/tdc_chip.def checks/def_to_odb.tcl
@@ -75,7 +94,7 @@ target-checks: final check-outline check-floorplan scan-shift-final reset-xcheck
 	$(MAKE) --no-print-directory check-line-delay check-exceptions check-pins check-pins-fault uplink-budget
 	$(MAKE) --no-print-directory check-spares SPARES_ODB=$(FINAL)/tdc_chip.odb
 	LAYOUT_EXE=$(LAYOUT_EXE) tests/check_line_delay_fault.sh $(FINAL)/tdc_chip.odb $(FINAL)/tdc_chip_fast.spef
-	$(MAKE) --no-print-directory check-clocks
+	$(MAKE) --no-print-directory check-clocks check-revision
 	@echo "target checks passed"
 
 # Sample, core and link clocks of the final layout at each corner
@@ -89,8 +108,9 @@ check-clocks:
 		[ $$status -eq 0 ] || exit 1; \
 	done
 
-# The whole run builds the layout and signs it off at 133.33 MHz and at 117.5 MHz side by side, then
-# runs the own checks. It goes on whatever a verdict, and fails if anything failed.
+# The whole run builds both dies side by side, signs each off at 133.33 MHz and at 117.5 MHz, the two
+# dies' sign-offs of one grade side by side, then runs the own checks on each die and the revision
+# trial on the compact die. It goes on whatever a verdict, and fails if anything failed.
 SIGNOFF_JOBS ?= 7
 SIGNOFF_LOGS := build/signoff/logs
 .PHONY: signoff-views
@@ -98,22 +118,36 @@ signoff-views: $(SIGNOFF_ODB) final pictures handoff-views
 
 define signoff_pair
 	@mkdir -p $(SIGNOFF_LOGS)
-	@echo "Sign-off of $(notdir $(basename $(1))) and $(notdir $(basename $(3))), side by side"
+	@echo "Sign-off of $(1) and $(2), side by side"
 	status=0; \
-	signoff run $(1) --out $(2) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(notdir $(2)).log 2>&1 & first=$$!; \
-	signoff run $(3) --out $(4) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(notdir $(4)).log 2>&1 & second=$$!; \
+	signoff run signoff/$(1).toml --out build/signoff/$(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(1).log 2>&1 & first=$$!; \
+	signoff run signoff/$(2).toml --out build/signoff/$(2) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(2).log 2>&1 & second=$$!; \
 	wait $$first || status=1; wait $$second || status=1; \
-	tail -n 4 $(SIGNOFF_LOGS)/$(notdir $(2)).log $(SIGNOFF_LOGS)/$(notdir $(4)).log; exit $$status
+	tail -n 4 $(SIGNOFF_LOGS)/$(1).log $(SIGNOFF_LOGS)/$(2).log; exit $$status
 endef
 
-.PHONY: signoff-pair
-signoff-pair:
-	$(call signoff_pair,$(SIGNOFF_CONFIG_133),$(SIGNOFF_OUT_133),$(SIGNOFF_CONFIG),$(SIGNOFF_OUT))
+.PHONY: signoff-views-both signoff-pair-133 signoff-pair-117
+signoff-views-both:
+	@mkdir -p $(SIGNOFF_LOGS)
+	status=0; \
+	$(MAKE) --no-print-directory DIE=chip signoff-views > $(SIGNOFF_LOGS)/views_chip.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory DIE=compact signoff-views > $(SIGNOFF_LOGS)/views_compact.log 2>&1 & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
+	tail -n 4 $(SIGNOFF_LOGS)/views_chip.log $(SIGNOFF_LOGS)/views_compact.log; exit $$status
+
+signoff-pair-133:
+	$(call signoff_pair,tdc_chip_133,tdc_chip_compact_133)
+
+signoff-pair-117:
+	$(call signoff_pair,tdc_chip,tdc_chip_compact)
 
 signoff:
-	status=0; $(MAKE) --no-print-directory signoff-views || exit 1; \
-	$(MAKE) --no-print-directory signoff-pair || status=1; \
-	$(MAKE) --no-print-directory target-checks || status=1; exit $$status
+	status=0; $(MAKE) --no-print-directory signoff-views-both || exit 1; \
+	$(MAKE) --no-print-directory signoff-pair-133 || status=1; \
+	$(MAKE) --no-print-directory signoff-pair-117 || status=1; \
+	$(MAKE) --no-print-directory DIE=chip target-checks || status=1; \
+	$(MAKE) --no-print-directory DIE=compact target-checks || status=1; \
+	$(MAKE) --no-print-directory DIE=compact revision-trial || status=1; exit $$status
 
 # Four-state reset check of the RTL, and the same check without a reset, which must fail
 .PHONY: reset-xcheck

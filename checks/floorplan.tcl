@@ -1,6 +1,6 @@
 # Floorplan and scan targets
 
-# Usage: ODB=... STAGE=floorplan|placed CONFIG=flow/config.mk <openroad> -no_init -exit checks/floorplan.tcl
+# Usage: ODB=... STAGE=floorplan|placed CONFIG=flow/config.mk UTILIZATION=0.52 <openroad> -no_init -exit checks/floorplan.tcl
 # Prints one line per target and "FLOORPLAN CHECK PASS" or "FLOORPLAN CHECK FAIL: N faults".
 
 set failures 0
@@ -68,7 +68,8 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $cell_area / $free}]
 set text [format "starting utilization %.1f%% of the core left after SRAMs, halos and keep-out" $utilization]
-if {abs($utilization - 52.0) <= 1.0} { pass $text } else { fail "$text, not 52 +- 1%" }
+set target [expr {100.0 * $::env(UTILIZATION)}]
+if {abs($utilization - $target) <= 1.0} { pass $text } else { fail [format "%s, not %.0f +- 1%%" $text $target] }
 }
 
 # Check the placed design for the rest

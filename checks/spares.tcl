@@ -166,7 +166,11 @@ foreach {unit prefix} $units {
     }
     set in_region [expr {[dict exists $count "$unit all"] ? [dict get $count "$unit all"] : 0}]
     puts [format "Spares: %s   %5.1f" $line [expr {100.0 * $in_region / $cells}]]
-    if {$in_region == 0} { fail "$unit has no spare in its region" }
+    if {$in_region == 0} {
+        fail "$unit has no spare in its region"
+    } elseif {100.0 * $in_region / $cells < 0.75} {
+        fail [format "%s has %.2f spares per 100 cells in its region, under 0.75" $unit [expr {100.0 * $in_region / $cells}]]
+    }
 }
 set line [format "%-20s %27s %6s" all "" ""]
 foreach kind $kinds {

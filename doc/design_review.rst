@@ -6,7 +6,8 @@ The plan was reviewed twice before design work, against the Wisenta-TDC requirem
 cases through it and recomputing its budgets. Every fault found is listed below with its failing case and the fix
 that the specification now holds. Rows DR-1 to DR-15 come from the plan review and rows R2-1 to R2-6 from the second
 review. Rows R3-1 to R3-5 come from the review of the 133.33 MHz grade and the spare cells of release 2.0, and rows
-R4-1 to R4-6 from the review of release 2.0.1's RTL against the interface. The last column names the bench run or
+R4-1 to R4-6 from the review of release 2.0.1's RTL against the interface, and rows DR-20 to DR-24 from the review
+of the compact die's plan and the new base of release 3.0. The last column names the bench run or
 the check that shows the fix holds.
 
 .. list-table::
@@ -243,4 +244,49 @@ the check that shows the fix holds.
        frame completes. The RTL already behaves so.
      - Bench run ``control`` (aborts one cycle before, in and after the last open cycle), which passes on the 2.0
        and 2.1 RTL
+   * - DR-20
+     - The SRAMs do not shrink with the die. The 2.0 macro plan stacks the three tables and four banks in one
+       column, 1,189 um of SRAM; a 1,470 um core (65%) leaves 281 um for halos and channels where the 1,557 um core
+       left 368 um, and the unchanged script puts the walk table 21 um above the top bank and the bank columns 15 um
+       from the front-end band. A die bound fixed at 65% before any trial could leave no passing result.
+     - serious
+     - The locked bound is the largest compact outline, 60%. The compact plan puts the SRAMs' pinless backs one
+       halo pair apart and shares the rest of the height equally among the read channel and the two bank
+       channels; 60%, 65% and 70% went to global route, the smallest that met timing after detailed routing was
+       kept, and its bound is the compact configurations' goal.
+     - Run 28 (global-route trials with congestion pictures and worst paths, detailed routes at 65% and 70%); the
+       sign-off goal ``die_area_um2`` of both compact levels
+   * - DR-21
+     - Nothing held a revision change to Metal1, Via1 and Metal2: the tie cells could sit anywhere in the register
+       region, signals route on Metal1 to Metal5, and a touched net is routed again whole. A layer check that only
+       lists masks passes a trial that changes Metal3.
+     - serious
+     - Each tie cell sits in the row above the gate that it drives and its spare in the row above that, both pins
+       over the gate's input pin, under a Metal3 routing blockage while the chip is routed. The trial's layer check
+       allows Metal1, Via1 and Metal2 alone.
+     - ``make check-revision`` on both dies (layers of the revision nets, with a planted net on Metal3);
+       ``make revision-trial`` (GDS layer check, with a planted Metal3 change that must fail)
+   * - DR-22
+     - A tie-cell model in ``rtl/`` would be read by synthesis, clash with the kit cell or fold into a constant, and
+       the named cells could vanish while equivalence still passes. The locked bench checks ID 0x54444302, so it
+       cannot show the trial's 0x03.
+     - serious
+     - No model: the RTL instantiates the kit's cells with ``dont_touch``. An own check holds the 16 named cells in
+       each die's final netlist, and the trial's routed netlist is proven equal to the RTL with revision 0x03.
+     - ``make check-revision`` (with a planted netlist that lost a cell); ``make trial-equivalence``
+   * - DR-23
+     - Folding release 2.1's patch into ``rtl/``, ``model/`` and ``tb/`` breaks the 2.1 ECO build, which applies the
+       same patch to a copy, and the check that the build equals release 2.0's layout, so CI fails at once.
+     - serious
+     - The same commit retired the ECO build, its two configurations and CI step, and the layout sums, with the
+       reason in the README. Releases 2.0 to 2.1 rebuild at their own commits.
+     - CI on that commit
+   * - DR-24
+     - The locked pending row ``*`` was read as listing nothing. Release 2.0's run listed five bench rows under the
+       same locked row and gave SIGNOFF OPEN, so the row works. The 7.5 ns mutants stand at 26 of 30, the bar, and
+       the bench cannot change in this release.
+     - minor
+     - No change to the row. The revision change stays inside the ID's own expression, since the mutant draw follows
+       each expression's text; a new survivor is listed with its cause for the next release.
+     - Sign-off mutants at both grades
 

@@ -587,7 +587,8 @@ write during a frame or a calibration, keeps its value and sets FLAGS.register_r
      - ID
      - RO
      - 0x54444302
-     - Chip identifier. Bits 7:0 are the revision: 0x01 in releases 1.0 to 2.0.1, 0x02 in release 2.1
+     - Chip identifier. Bits 7:0 are the revision: 0x01 in releases 1.0 to 2.0.1, 0x02 in releases 2.1 and 3.0
+       on both dies
    * - 0x01
      - CONTROL
      - WO, pulse
@@ -827,7 +828,10 @@ Differences between releases
 ============================
 
 Release 2.1 fixes four faults that every part of releases 1.0 to 2.0.1 carries. Each is reached with ordinary
-packets. You can tell the releases apart by ID, whose low byte reads 0x02 on a release 2.1 part.
+packets. You can tell the releases apart by ID, whose low byte reads 0x02 on a release 2.1 part. Release 3.0 has
+the function of release 2.1 on both of its dies, and its ID reads 0x54444302 too. From release 3.0 on, the
+revision byte comes from tie cells that a change in Metal1 and Metal2 can step, so a later metal-only fix also
+steps the ID.
 
 .. list-table:: Faults of releases 1.0 to 2.0.1
    :header-rows: 1

@@ -970,3 +970,110 @@ which carry the upper grid and no signal. ``make eco-target-checks`` compares th
 The changed gates sit on register read and flag paths with several nanoseconds of slack. At 7.5 ns and the slow
 corner the worst path through them keeps 2.11 ns of setup slack, against 1.98 ns through the same pins in release
 2.0 (run 26), and no path group's worst slack moves by more than 0.01 ns.
+
+The ECO build and its checks are kept at commit 25c798b. Release 3.0 folds the patch into the sources themselves.
+
+Release 3.0
+===========
+
+Release 3.0 builds a new base layout from sources that hold release 2.1's function, on two dies: the chip's own
+die at the outline frozen at RTL freeze (levels ``tdc_chip`` and ``tdc_chip_133``), and a compact die for a
+lower-cost part (``tdc_chip_compact`` and ``tdc_chip_compact_133``) with the same function, pads, pin numbers,
+package and targets. One RTL and one flow build both; ``make DIE=compact`` selects the compact outline and macro
+plan, which are the only differences. Each die is signed off at both grades. The base adds decap cells, spares at
+about 1% of every unit region, and a revision byte that a metal change can step.
+
+Compact die
+-----------
+
+The compact outline is derived as the frozen one is (Floorplan), from the cell area frozen at RTL freeze, at a
+higher utilization of the core left after the SRAMs, their halos and the keep-out. The SRAMs do not shrink, so the
+macro plan changes with the outline. Trials at 60%, 65% and 70% went to global route, each with the plan that the
+same script derives for its core, and 65% and 70% went on through detailed routing (run 28). At 70% every group met
+at global route, but after routing the recovery of the core reset at 7.5 ns missed by 0.04 to 0.62 ns in three runs,
+one of them with a buffer tree in place of the reset's repair chains, and global routing left the most edges over
+their adjusted capacity. At 65% every group met after routing with no router violation. The kept outline is 65%.
+
+.. list-table:: Compact outline at 65%
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Size
+   * - Standard cells at synthesis, 706,907 um2 at 65%
+     - 1,087,549 um2
+   * - 11 SRAMs with 10 um halos
+     - 979,775 um2
+   * - Keep-out, 300 x 300 um
+     - 90,000 um2
+   * - Core, 2,157,324 um2, rounded up to 389 rows of 3.78 um
+     - 1,470.42 um square
+   * - Pad ring and gap, each side, as on the frozen die
+     - 350 um
+   * - Die, the core rounded up to a whole micron plus two ring margins
+     - 2,171 um square, 4,713,241 um2
+
+The locked bound of the compact levels, 4,844,401 um2, is the 60% outline (397 rows, a 2,201 um die). The compact
+configurations add the kept outline's area, 4,713,241 um2, as a tighter ``die_area_um2`` goal, so that a later
+outline change fails sign-off.
+
+The compact plan keeps every SRAM where the data flow puts it on the frozen die, unrotated: the lead and trail tables
+at the north edge east of the front-end band, the walk table below them across the read channel, and the eight banks
+in two columns of four in facing pairs at the east side. The walk table's back and the top bank's back, and the
+backs of the two bank pairs, sit one halo pair (20 um) apart, since those edges carry no pins. What is left of the
+core's height is shared equally by the read channel and the two channels between facing banks, each rounded down to
+whole rows: 68.04 um at 65%, against 60 and 70 um on the frozen die. The bank columns keep 40 um between them, since at
+21 um the bank channels' wires went over Metal2's capacity where they cross the gap, and they may reach 20 um into
+the front-end band, whose delay lines end 382 um from the core's west edge. With 30 um between backs, the read
+channel fell to 53 um at 70%, and global routing went over capacity at the walk table's west end, where the
+lead table's wires pass.
+
+The pad ring is placed by the same script on the smaller ring: 95.7 um pitch on the west, south and north sides and
+91.9 um on the east side, where the pitch is cut so that no signal pad faces the keep-out. Pin numbers, sides and
+bond order are those of the frozen die. The bond pads move, and the integration notes give their centres.
+
+Revision bits
+-------------
+
+The low byte of the ID register comes from eight kit tie cells, ``u_revision_tie_0`` to ``u_revision_tie_7`` in the
+register file, instantiated by name with ``dont_touch``, and ID reads 0x54444302. Beside each stands a tie cell of
+the other polarity, ``u_revision_spare_<bit>``, whose output drives nothing. The change stays inside the ID's own
+read term. There is no model of the cells in the sources: sign-off models kit cells in RTL from their Liberty.
+
+Before legalization the flow fixes the gate that each bit drives on its nearest legal site, the bit's tie cell in the
+row above with its output pin over the gate's input pin, and the spare in the row above that, over the same pin.
+While the chip is routed, a Metal3 routing blockage covers each bit's three cells, so the router joins the tie cell
+to its gate with Metal1, Via1 and Metal2. A revision step then moves one straight Metal2 wire from the tie cell's
+pin to the spare's. ``make check-revision`` holds the 16 named cells, one load on each bit's pair, the pairs'
+places and the revision nets' layers in each die's final netlist and DEF.
+
+``make revision-trial`` steps the revision to 0x03 on the routed compact die. It moves bit 0's load to its spare,
+routes the two nets again under the same blockage with every other wire held, and takes the result through the
+final stages and the GDS. Its GDS layer check allows Metal1, Via1 and Metal2 alone and refuses a planted trial that
+also changes Metal3, and its routed netlist is proven equal to the RTL with the revision byte at 0x03. The trial is
+not a release and has no sign-off.
+
+Decap cells and density
+-----------------------
+
+Before detailed routing, the kit's decap cells fill every gap of four sites or more in the rows, widest first, and
+filler cells the narrower gaps. Placed after routing, decap cells broke the kit's Metal1 spacing rule. The frozen die
+holds 41,669 decap cells (498,557 um2) and the compact die 21,386 (250,358 um2). The decap cells' gates raise
+GatPoly density, which release 2.0 left 0.63 points above its minimum. Run 29 gives each layer's density and margin on
+both dies.
+
+Spares
+------
+
+Data-path units now get a group of four spares for every 400 of their cells, and control units one for every 150, so
+that every unit region holds about 1% of its cells or more in spares. Each die carries 456 spare cells and 228 tie
+cells for them. ``make check-spares`` fails a region under 0.75 spares per 100 cells.
+
+Closure
+-------
+
+Two changes to the clock adjustments came from the new base. The SRAM clock pins that move up the tree now hang on
+the first net above with room when the net three levels up is full, and the driver of a net that takes on a moved pin
+or an early buffer is sized up one step. Without the first, two banks were clocked 0.4 ns after their read
+registers; without the second, a drive-4 buffer at the fourth level of the tree, given two SRAM buffers, left a
+bank's registers 0.3 ns behind the rest, and the slow corner's skew at 0.63 ns.

@@ -18,16 +18,31 @@ proc sink_count {net} {
     return $count
 }
 
+# Size up a tree buffer or inverter that takes on a moved pin, a step at a time up to drive 16, so
+# that the added load doesn't slow the registers below it. A drive-4 buffer at the fourth level,
+# given two SRAM pins' buffers, left a bank's registers 0.3 ns behind the rest of the tree.
+proc size_up_driver {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} return
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(buf|inv)_(\d+)$} [[$inst getMaster] getName] -> kind drive]} return
+    set next [dict get {1 2 2 4 4 8 8 16 16 16} $drive]
+    if {$next == $drive} return
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_${kind}_$next]
+    puts "Clock adjust: [$inst getName] sized up to sg13g2_${kind}_$next"
+}
+
 # Move a clock pin up the tree by a number of cell levels. The pin goes to the net that many levels
 # up if that net is in its phase and has room; if not, a new buffer or inverter, whichever keeps the
-# phase, takes it from one level higher, which gains the same.
+# phase, takes it from one level higher, which gains the same. Where that net is full too, as the
+# earlier SRAMs' buffers can leave it, the buffer hangs on the first net above with room.
 proc hang_earlier {iterm levels} {
     upvar block block
     set db [ord::get_db]
     set nets [list [$iterm getNet]]
     set inverted 0
     set parity [list 0]
-    while {[llength $nets] <= $levels + 1} {
+    while {[llength $nets] <= $levels + 4} {
         set net [lindex $nets end]
         if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} break
         set inst [[$net getFirstOutput] getInst]
@@ -44,18 +59,20 @@ proc hang_earlier {iterm levels} {
     if {$levels < [llength $nets] && ![lindex $parity $levels] && [sink_count [lindex $nets $levels]] < 8} {
         $iterm disconnect
         $iterm connect [lindex $nets $levels]
+        size_up_driver [lindex $nets $levels]
         remove_if_unloaded $driver
         return $levels
     }
-    set level [expr {$levels + 1}]
-    if {$level < [llength $nets] && [sink_count [lindex $nets $level]] < 8} {
+    for {set level [expr {$levels + 1}]} {$level < [llength $nets]} {incr level} {
+        if {[sink_count [lindex $nets $level]] >= 8} continue
         set master [$db findMaster [expr {[lindex $parity $level] ? "sg13g2_inv_8" : "sg13g2_buf_8"}]]
         lassign [[$iterm getInst] getLocation] x y
         set output [add_cell $master "clock_early_[[$iterm getInst] getId]_[[$iterm getMTerm] getName]" [lindex $nets $level] $x $y]
+        size_up_driver [lindex $nets $level]
         $iterm disconnect
         $iterm connect $output
         remove_if_unloaded $driver
-        return $levels
+        return [expr {$level - 1}]
     }
     return 0
 }

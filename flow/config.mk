@@ -42,7 +42,15 @@ export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/spares.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/repair_placed.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/revision_ties.tcl
+# Placement density sits 8 points above the die's utilization
+DIE ?= chip
+COMPACT_UTILIZATION ?= 0.65
+ifeq ($(DIE),compact)
+export PLACE_DENSITY = $(shell awk 'BEGIN { print $(COMPACT_UTILIZATION) + 0.08 }')
+else
 export PLACE_DENSITY = 0.60
+endif
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
@@ -59,6 +67,8 @@ export TNS_END_PERCENT = 100
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/pre_grt.tcl
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/pre_drt.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/post_drt.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # Run

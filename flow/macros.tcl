@@ -8,6 +8,7 @@ set width [ord::dbu_to_microns [$core dx]]
 set height [ord::dbu_to_microns [$core dy]]
 set site_width 0.48
 set row_height 3.78
+set macro_halo [lindex $::env(MACRO_PLACE_HALO) 0]
 
 # Place a macro by its offset from the core's south-west corner, snapped down to the site and row grid
 proc place_at {name x y orientation} {
@@ -27,15 +28,49 @@ proc size_of {name} {
     return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
 }
 
+# The frozen die's plan keeps the channels of release 2.0. The compact die keeps the SRAMs, which
+# don't shrink, in the same places relative to the data flow, and takes its height from the channels:
+# the walk table's back and the top bank's back, and the backs of the two bank pairs, sit one halo
+# pair apart, since those edges carry no pins, and what is left of the core's height is shared
+# equally by the read channel under the tables and the two channels between facing banks. With 30 um
+# between backs the read channel fell to 53 um at 70% and global routing overflowed at the walk
+# table's west end. The bank columns keep 40 um between them, since at 21 um the channels' wires
+# overflowed Metal2 where they cross the gap; they may then reach 20 um into the front-end band,
+# whose lines end at 382 um.
+set die chip
+if {[info exists ::env(DIE)]} { set die $::env(DIE) }
+set band 560.0
+set front_end 540.0
+set capture_strip 30.24
+set table_gap 40.0
+set uplink_strip 50.0
+lassign [size_of u_core.u_correction.u_lead_table.u_macro] table_width table_height
+lassign [size_of u_core.u_correction.u_walk_table.u_macro] walk_width walk_height
+lassign [size_of u_core.channel\[0\].u_bank.u_sram.u_macro] bank_width bank_height
+if {$die eq "compact"} {
+    set back_gap [expr {2 * $macro_halo}]
+    set pair_gap $back_gap
+    set column_gap 40.0
+    set fixed [expr {$capture_strip + $table_height + $walk_height + $back_gap + 4 * $bank_height + $pair_gap}]
+    set channel [expr {floor(($height - $fixed) / 3.0 / $row_height) * $row_height}]
+    set read_channel $channel
+    set bank_channel $channel
+    set west_x [expr {$width - $uplink_strip - 2 * $bank_width - $column_gap}]
+    if {$channel < 40.0 || $west_x < $front_end} {
+        utl::error FLW 912 [format "The compact plan leaves %.1f um channels and %.1f um for the band: the core is too small." $channel $west_x]
+    }
+} else {
+    set read_channel 60.0
+    set bank_channel 70.0
+    set pair_gap 30.0
+    set column_gap 40.0
+}
+puts [format "Macro plan: %s die, read channel %.2f um, bank channels %.2f um, pair gap %.2f um, column gap %.2f um" \
+    $die $read_channel $bank_channel $pair_gap $column_gap]
+
 # Lead and trail tables side by side at the north edge east of the front-end band, pins south, below
 # a strip that holds the downlink capture flops under their pads; the walk table below them, pins
 # north, across one channel for the read registers
-set band 560.0
-set capture_strip 30.24
-set table_gap 40.0
-set read_channel 60.0
-lassign [size_of u_core.u_correction.u_lead_table.u_macro] table_width table_height
-lassign [size_of u_core.u_correction.u_walk_table.u_macro] walk_width walk_height
 set lead_x $band
 set trail_x [expr {$band + $table_width + $table_gap}]
 set table_y [expr {$height - $capture_strip - $table_height}]
@@ -47,14 +82,9 @@ place_at u_core.u_correction.u_trail_table.u_macro $trail_x $table_y R0
 set walk_x [expr {$trail_x + $table_width - $walk_width}]
 place_at u_core.u_correction.u_walk_table.u_macro $walk_x [expr {$table_y - $read_channel - $walk_height}] MX
 
-# Histogram banks in two columns of four at the east side, below the keep-out and west of the uplink
-# strip. Each pair faces across a channel for its read-modify-write logic: the lower bank is
+# Histogram banks in two columns of four at the east side, below the walk table and west of the
+# uplink strip. Each pair faces across a channel for its read-modify-write logic: the lower bank is
 # mirrored so that its pins face north, the upper one keeps its pins south.
-set uplink_strip 50.0
-set column_gap 40.0
-set bank_channel 70.0
-set pair_gap 30.0
-lassign [size_of u_core.channel\[0\].u_bank.u_sram.u_macro] bank_width bank_height
 set east_x [expr {$width - $uplink_strip - $bank_width}]
 set west_x [expr {$east_x - $column_gap - $bank_width}]
 set slots {}

@@ -1,10 +1,14 @@
 # Die and core outline
 
-# Size the core for 52% utilization of what SRAMs, their halos and the keep-out leave free.
+# Size the core for 52% utilization of what SRAMs, their halos and the keep-out leave free, or, on
+# the compact die, for the utilization that the flow's settings give it.
 # Flops count at the area of their scan twins, which replace them after the floorplan.
 # The cell area is frozen at the figure measured at RTL freeze, so that the outline stays put; a
 # netlist more than 3% away from it stops the floorplan, since the outline must then be derived again.
+set die chip
+if {[info exists ::env(DIE)]} { set die $::env(DIE) }
 set utilization 0.52
+if {$die eq "compact"} { set utilization $::env(COMPACT_UTILIZATION) }
 set frozen_cell_area 706907.0
 set macro_halo 10.0
 set keepout_side 300.0
@@ -48,4 +52,5 @@ set ::env(DIE_AREA) "0 0 $die_side $die_side"
 set ::env(CORE_AREA) "$margin $margin [expr {$margin + $core_side}] [expr {$margin + $core_side}]"
 
 puts [format "Outline: cells %.0f um2, macros with halos %.0f um2, keep-out %.0f um2" $cell_area $macro_area [expr {$keepout_side * $keepout_side}]]
-puts [format "Outline: core %.2f um square at %.0f%%, die %.0f um square" $core_side [expr {100 * $utilization}] $die_side]
+puts [format "Outline: %s die, core %.2f um square (%d rows) at %.0f%%, die %.0f um square" $die $core_side \
+    [expr {round($core_side / $row_height)}] [expr {100 * $utilization}] $die_side]

@@ -7,17 +7,17 @@ set margin [ord::microns_to_dbu 10.0]
 set strip_height [ord::microns_to_dbu 40.0]
 
 # List the units by the name that their spares carry, their instance prefix, cells per group of
-# spares and fewest groups. Control logic gets a group for every 150 of its cells, data paths one for
-# every 1000.
+# spares and fewest groups. Control logic gets a group of four for every 150 of its cells, data paths
+# one for every 400, which gives each region about 1% of its cells or more.
 set units {}
 for {set channel 0} {$channel < 8} {incr channel} {
     foreach unit {lead_line trail_line frontend fifo} {
-        lappend units [list channel${channel}_$unit "u_core.channel\[$channel\].u_$unit." 1000 1]
+        lappend units [list channel${channel}_$unit "u_core.channel\[$channel\].u_$unit." 400 1]
     }
     lappend units [list channel${channel}_bank "u_core.channel\[$channel\].u_bank." 150 2]
 }
 foreach unit {arbiter correction calibration} {
-    lappend units [list $unit u_core.u_$unit. 1000 2]
+    lappend units [list $unit u_core.u_$unit. 400 2]
 }
 foreach unit {acquisition registers link_rx link_tx} {
     lappend units [list $unit u_core.u_$unit. 150 2]

@@ -98,6 +98,8 @@ module register_file (
     localparam [7:0] ADDRESS_SHOT_COUNT = 8'h10;
     localparam [7:0] ADDRESS_LINK_ERRORS = 8'h11;
 
+    // The low byte of CHIP_ID is the base layout's revision. The ID read takes that byte from tie
+    // cells, each beside a tie cell of the other polarity, so that a metal change can step it.
     localparam [31:0] CHIP_ID = 32'h54444302;
     localparam [15:0] READBACK_TYPE = 16'hA502;
 
@@ -341,6 +343,26 @@ module register_file (
         end
     end
 
+    // Revision tie cells
+    wire [7:0] revision;
+    wire [7:0] revision_spare;
+    (* dont_touch = "true" *) sg13g2_tielo u_revision_tie_0 (.L_LO(revision[0]));
+    (* dont_touch = "true" *) sg13g2_tiehi u_revision_spare_0 (.L_HI(revision_spare[0]));
+    (* dont_touch = "true" *) sg13g2_tiehi u_revision_tie_1 (.L_HI(revision[1]));
+    (* dont_touch = "true" *) sg13g2_tielo u_revision_spare_1 (.L_LO(revision_spare[1]));
+    (* dont_touch = "true" *) sg13g2_tielo u_revision_tie_2 (.L_LO(revision[2]));
+    (* dont_touch = "true" *) sg13g2_tiehi u_revision_spare_2 (.L_HI(revision_spare[2]));
+    (* dont_touch = "true" *) sg13g2_tielo u_revision_tie_3 (.L_LO(revision[3]));
+    (* dont_touch = "true" *) sg13g2_tiehi u_revision_spare_3 (.L_HI(revision_spare[3]));
+    (* dont_touch = "true" *) sg13g2_tielo u_revision_tie_4 (.L_LO(revision[4]));
+    (* dont_touch = "true" *) sg13g2_tiehi u_revision_spare_4 (.L_HI(revision_spare[4]));
+    (* dont_touch = "true" *) sg13g2_tielo u_revision_tie_5 (.L_LO(revision[5]));
+    (* dont_touch = "true" *) sg13g2_tiehi u_revision_spare_5 (.L_HI(revision_spare[5]));
+    (* dont_touch = "true" *) sg13g2_tielo u_revision_tie_6 (.L_LO(revision[6]));
+    (* dont_touch = "true" *) sg13g2_tiehi u_revision_spare_6 (.L_HI(revision_spare[6]));
+    (* dont_touch = "true" *) sg13g2_tielo u_revision_tie_7 (.L_LO(revision[7]));
+    (* dont_touch = "true" *) sg13g2_tiehi u_revision_spare_7 (.L_HI(revision_spare[7]));
+
     // Read a register. FLAGS shows this cycle's events too, since they reach the flags a cycle later and
     // a read taken two cycles after a refused start must see the refusal.
     reg [31:0] register_value;
@@ -348,7 +370,7 @@ module register_file (
 
     always @(*) begin
         case (address)
-            ADDRESS_ID: register_value = CHIP_ID;
+            ADDRESS_ID: register_value = {CHIP_ID[31:8], revision};
             ADDRESS_STATUS: register_value = {walk_valid, trail_valid, lead_valid, 3'd0, clearing, readout, calibrating, running | readout, idle};
             ADDRESS_FLAGS: register_value = {27'd0, flags_now};
             ADDRESS_CAL_INCOMPLETE: register_value = {16'd0, calibration_incomplete};

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 layout=${LAYOUT_EXE:?the layout tool, as tools/tools.mk sets it}
 placed=${1:?the placed database}
-work=build/checks
+work=${CHECKS:-build/checks}
 mkdir -p "$work"
 
 echo "Planting faults in a copy of $placed"

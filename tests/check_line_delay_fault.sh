@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 layout=${LAYOUT_EXE:?the layout tool, as tools/tools.mk sets it}
 odb=${1:?the routed database}
 spef=${2:?its fast-corner parasitics}
-work=build/checks
+work=${CHECKS:-build/checks}
 mkdir -p "$work"
 
 echo "Shortening one line in a copy of $odb"

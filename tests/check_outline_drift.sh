@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 layout=${LAYOUT_EXE:?the layout tool, as tools/tools.mk sets it}
 synthesized=${1:?the synthesized database}
-work=build/checks/outline
+work=${CHECKS:-build/checks}/outline
 mkdir -p "$work"
 export IO_SEALRING_OFFSET=70 IO_BONDPAD_SIZE=70 IO_LENGTH=180
 

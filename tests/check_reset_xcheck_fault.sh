@@ -4,7 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 echo "Running the reset check with rst_n left unknown"
-if tools/reset_xcheck.sh build/checks/reset_xcheck_fault +no_reset; then
+if tools/reset_xcheck.sh ${CHECKS:-build/checks}/reset_xcheck_fault +no_reset; then
     echo "FAIL: the reset check passed without a reset"
     exit 1
 fi

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 layout=${LAYOUT_EXE:?the layout tool, as tools/tools.mk sets it}
 odb=${1:?the placed or final database}
-work=build/checks
+work=${CHECKS:-build/checks}
 mkdir -p "$work"
 
 echo "Deleting the register file's spares in a copy of $odb"

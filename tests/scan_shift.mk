@@ -1,6 +1,6 @@
 # Scan shift through every chain
 
-SCAN_SHIFT := build/scan_shift
+SCAN_SHIFT ?= $(BUILD)/scan_shift
 SCAN_CHAINS = $(FLOW_REPORTS)/scan_chains.txt
 
 .PHONY: scan-shift-place scan-shift-final

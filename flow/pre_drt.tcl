@@ -1,0 +1,5 @@
+# Before detailed routing
+set flow_dir [file dirname [info script]]
+source $flow_dir/decaps.tcl
+source $flow_dir/revision_blockages.tcl
+block_revision_metal3 [ord::get_db_block]

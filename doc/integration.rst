@@ -2,16 +2,18 @@
 Wisenta-TDC integration notes
 =================================
 
-``tdc_chip`` is a flat IHP SG13G2 die, 2,262 um square, in a ring of 64 pads for a wire-bonded QFN-64 package. It
-times the returns of eight comparator channels against a core clock of up to 133.33 MHz, counts them into per-channel
-histograms and sends the histograms to the host FPGA over a 50 MHz DDR link that the host clocks. Every signal pad
-runs at 3.3 V CMOS levels and every output is specified into a board load of up to 10 pF. These notes tell you how to
-bond, power, clock, reset and test the chip. The behaviour behind the ports is given in the Wisenta-TDC interface
-and the Wisenta-TDC specification.
+``tdc_chip`` is a flat IHP SG13G2 die in a ring of 64 pads for a wire-bonded QFN-64 package. It times the returns
+of eight comparator channels against a core clock of up to 133.33 MHz, counts them into per-channel histograms and
+sends the histograms to the host FPGA over a 50 MHz DDR link that the host clocks. Every signal pad runs at 3.3 V
+CMOS levels and every output is specified into a board load of up to 10 pF. These notes tell you how to bond, power,
+clock, reset and test the chip. The behaviour behind the ports is given in the Wisenta-TDC interface and the
+Wisenta-TDC specification.
 
-Figures from a run name it. Run 21 signed off the release 2.0 layout at both speed grades. Release 2.1 changes
-that layout in metal alone, by the ECO of run 26, so every figure of run 21 that these notes give holds for a 2.1
-part unless a 2.1 figure is given beside it. A part of the 117.5 MHz grade is the same die, signed off at 8.51 ns.
+From release 3.0 the chip comes on two dies with the same function, pads, pin numbers, package and targets: the
+frozen die, 2,262 um square, and the compact die, 2,171 um square, for a lower-cost part. Only the outline, the
+places of the SRAMs and the bond pads differ. Each die is signed off at both speed grades, and a part of the
+117.5 MHz grade is the same die signed off at 8.51 ns. Figures from a run name it; those of release 3.0 come from
+run 29 and name the die where the two differ. Figures of run 21 describe the layout of releases 2.0 to 2.1.
 
 Pads
 ====
@@ -25,6 +27,11 @@ functional mode (func) unless the scan shift mode (shift) is named.
    :file: pin_list.csv
    :header-rows: 1
    :widths: 5 7 11 18 8 7 11 33
+
+The bond pads stand outside the pad cells, so their centres move with the die. Use these centres for the bond
+diagram of each die.
+
+.. include:: bond_pads.rst
 
 ``make check-pins`` holds this list to the final layout. It reads the placed components of the final DEF and checks
 each pad's instance name, cell, side and orientation, the bond order around the ring, that each bond pad sits
@@ -427,12 +434,26 @@ NOR2, A21OI and MUX2 have drive 2, in the correction, acquisition, register and 
 Release 2.1 uses two of the MUX2 of drive 2, which leaves seven. 192 tie cells
 drive their inputs. ``make check-spares`` prints the count of each region on the final layout.
 
+Revision bits
+=============
+
+The low byte of ID, 0x02 on release 3.0, comes from eight tie cells of the register file,
+``u_core.u_registers.u_revision_tie_<bit>``, each with a free tie cell of the other polarity,
+``u_core.u_registers.u_revision_spare_<bit>``. The tie cell of each bit sits in the row above the gate that it
+drives, with its output pin over the gate's input pin, and the spare in the row above that, over the same pin. The
+tie cell's net runs on Metal1 and Metal2 alone. To step a bit in a metal-only fix, disconnect the gate's pin from the
+tie cell's net, connect it to the spare's, and route the two nets again on Metal1 and Metal2: the new wire is a
+straight Metal2 run over the tie cell to the spare's pin. ``make DIE=compact revision-trial`` does this for bit 0
+and gives ID 0x54444303 with Metal1, Via1 and Metal2 changed alone (run 29). A fix that also needs spare gates
+should step the revision in the same change.
+
 Process monitor keep-out
 ========================
 
 A 300 x 300 um square at the north-east corner of the core is left for the process monitor that test engineering
-adds at assembly. In the die's frame, with the origin at the die's south-west corner, it spans x from 1,610.88 to
-1,910.88 um and y from 1,608.90 to 1,908.90 um.
+adds at assembly. In each die's frame, with the origin at the die's south-west corner, it spans x from 1,610.88 to
+1,910.88 um and y from 1,608.90 to 1,908.90 um on the frozen die, and x from 1,520.16 to 1,820.16 um and y from
+1,518.18 to 1,818.18 um on the compact die.
 
 Below TopMetal1 the square is empty: it holds no cells, no fill on the active, poly or Metal1 to Metal5 layers, and
 no routing, because placement is blocked there and Metal1 to Metal5 carry routing blockages. The final GDS is
@@ -476,9 +497,9 @@ reaches its registers with 1.495 ns of hold slack there.
 Hand-off views
 ==============
 
-``make handoff`` writes the views below to ``build/eco/handoff`` from the layout of release 2.1, the ECO's, and a
-manifest that gives each file's SHA-256, the layout and the commit that built them, with a note when the
-working tree was not clean.
+``make handoff`` writes the views below for each die, to ``build/flow/handoff`` from the frozen die and to
+``build/compact/handoff`` from the compact die, each with a manifest that gives each file's SHA-256, the die, the
+layout and the commit that built them, with a note when the working tree was not clean.
 
 .. list-table:: Hand-off views
    :header-rows: 1

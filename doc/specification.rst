@@ -990,8 +990,9 @@ The compact outline is derived as the frozen one is (Floorplan), from the cell a
 higher utilization of the core left after the SRAMs, their halos and the keep-out. The SRAMs do not shrink, so the
 macro plan changes with the outline. Trials at 60%, 65% and 70% went to global route, each with the plan that the
 same script derives for its core, and 65% and 70% went on through detailed routing (run 28). At 70% every group met
-at global route, but after routing the recovery of the core reset at 7.5 ns missed by 0.04 to 0.62 ns in three runs,
-one of them with a buffer tree in place of the reset's repair chains, and global routing left the most edges over
+at global route, but after routing the recovery of the core reset at 7.5 ns missed by 0.04 to 0.62 ns in five runs,
+one with a buffer tree in place of the reset's repair chains and one with the reset synchronizer at the centre of
+its registers, and global routing left the most edges over
 their adjusted capacity. At 65% every group met after routing with no router violation. The kept outline is 65%.
 
 .. list-table:: Compact outline at 65%
@@ -1065,9 +1066,11 @@ both dies.
 Spares
 ------
 
-Data-path units now get a group of four spares for every 400 of their cells, and control units one for every 150, so
-that every unit region holds about 1% of its cells or more in spares. Each die carries 456 spare cells and 228 tie
-cells for them. ``make check-spares`` fails a region under 0.75 spares per 100 cells.
+Data-path units now get a group of four spares for every 400 of their cells and control units one for every 150,
+both rounded up, so that every unit region holds 1% of its cells or more in spares. Each die carries 504 spare
+cells and 252 tie cells for them. ``make check-spares`` fails a region under 0.75 spares per 100 cells, which
+legalization can leave where it moves a spare out of a small region. With the groups rounded to the nearest whole,
+two front-end regions held 0.68 per 100 cells.
 
 Closure
 -------
@@ -1077,3 +1080,9 @@ the first net above with room when the net three levels up is full, and the driv
 or an early buffer is sized up one step. Without the first, two banks were clocked 0.4 ns after their read
 registers; without the second, a drive-4 buffer at the fourth level of the tree, given two SRAM buffers, left a
 bank's registers 0.3 ns behind the rest, and the slow corner's skew at 0.63 ns.
+
+The core reset reaches about 6,900 register pins through buffer chains that design repair builds for the fanout, and
+its recovery check at 7.5 ns is the last to close. After the first global placement the flow moves the reset
+synchronizer and its test-mode bypass to the centre of the registers that it clears, so that the chains start from
+the middle of the die. Left where the placer put them, east of the core's centre, the chains to the farthest delay
+lines took over 5 ns on the frozen die and recovery missed by 0.18 ns.

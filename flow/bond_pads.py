@@ -4,7 +4,7 @@ import csv
 import re
 import sys
 
-# Usage: flow/bond_pads.py PIN_LIST.csv FROZEN.def COMPACT.def > doc/bond_pads.csv
+# Usage: flow/bond_pads.py PIN_LIST.csv FROZEN.def COMPACT.def RUN > doc/bond_pads.rst
 
 
 def centres(path):
@@ -24,14 +24,21 @@ def main():
     rows = list(csv.DictReader(open(sys.argv[1])))
     frozen, frozen_side = centres(sys.argv[2])
     compact, compact_side = centres(sys.argv[3])
-    writer = csv.writer(sys.stdout, lineterminator="\n")
-    writer.writerow(["Pin", "Name", "Side", f"Frozen die x (um)", "Frozen die y (um)",
-                     "Compact die x (um)", "Compact die y (um)"])
+    print('.. Made by "make bond-pads" (flow/bond_pads.py) from the final DEF of each die; edit the generator.')
+    print()
+    print(f".. csv-table:: Bond pad centres from the die's south-west corner, {sys.argv[4]}")
+    print("   :header-rows: 1")
+    print("   :widths: 8 14 10 17 17 17 17")
+    print()
+    lines = [["Pin", "Name", "Side", f"{frozen_side:.0f} um die, x (um)", "y (um)",
+              f"{compact_side:.0f} um die, x (um)", "y (um)"]]
     for row in rows:
         pin = int(row["Pin"])
         fx, fy = frozen[pin]
         cx, cy = compact[pin]
-        writer.writerow([pin, row["Name"], row["Side"], f"{fx:.1f}", f"{fy:.1f}", f"{cx:.1f}", f"{cy:.1f}"])
+        lines.append([str(pin), row["Name"], row["Side"], f"{fx:.1f}", f"{fy:.1f}", f"{cx:.1f}", f"{cy:.1f}"])
+    for line in lines:
+        print("   " + ",".join(f'"{field}"' if "," in field else field for field in line))
     print(f"Bond pads: 64 pins, frozen die {frozen_side:.0f} um, compact die {compact_side:.0f} um", file=sys.stderr)
 
 

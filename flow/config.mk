@@ -40,7 +40,7 @@ export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/spares.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/post_gpl.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/repair_placed.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/revision_ties.tcl
 # Placement density sits 8 points above the die's utilization

@@ -140,24 +140,29 @@ except NameError:
     selected = ["Activ", "GatPoly", "Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 print(f"Fill: {top.child_instances()} instances in the top cell, filling {' '.join(selected)}")
 
-# Activ with two GatPoly bars across each tile, which end 0.4 um beyond it: clear of cell outlines
-# by 1.8 um, so that the bars keep 1.1 um from the cells' wells, implants and devices. GatPoly bars
-# alone then take what the Activ tiles leave, 1.6 um from them. The two layers are filled together,
-# because the bars belong to the Activ tiles' cell, and the GatPoly markers are grown by the bars' ends.
+# Activ tiles under a GatPoly square that overlaps each tile by 0.4 um on every side, which keeps
+# the kit's 0.8 um GatPoly fill space between neighbours: clear of cell outlines by 1.8 um, so that
+# the squares keep 1.1 um from the cells' wells, implants and devices. Two GatPoly bars across each
+# tile left GatPoly 1.04 points above its minimum once decap cells filled the rows; the squares
+# nearly double the poly over each tile. GatPoly tiles alone then take what the Activ tiles leave,
+# 1.6 um from them. The two layers are filled together, because the squares belong to the Activ
+# tiles' cell, and the GatPoly markers are grown by the squares' overlap.
 if "Activ" in selected or "GatPoly" in selected:
     clear_fill("Activ", 1)
     clear_fill("GatPoly", 5)
     bar_markers = db.Region(top.begin_shapes_rec(layout.layer(5, 23))).sized(um(0.4))
     activ = free_area(1, 1.1, cells.sized(um(1.8))) - bar_markers
-    bars = [(5, (0.1, -0.4, 1.3, 3.8)), (5, (2.1, -0.4, 3.3, 3.8))]
+    bars = [(5, (-0.4, -0.4, 3.8, 3.8))]
     left = fill("Activ", 1, activ, [3.4], 1.6, bars, reach=1.6)
     fill("GatPoly", 5, left & allowed(5), [1.0, 0.8], 0.8)
     remove_close("GatPoly", 5, 0.8)
     remove_close("Activ", 1, 0.42)
 
 # Metal1 to Metal5: clear of drawn metal, of SRAMs and pads. Metal2 and Metal3, whose routes
-# leave the narrowest gaps, also take 1 um tiles, the filler's minimum width, at 0.45 um.
-for name, number, clearance, sizes, space in (("Metal1", 8, 1.0, [5.0, 2.0], 1.2), ("Metal2", 10, 0.45, [5.0, 2.0, 1.0], 0.45),
+# leave the narrowest gaps, also take 1 um tiles, the filler's minimum width, at 0.45 um. Metal2 keeps
+# the kit's own 0.42 um from drawn metal and between tiles, since at 0.45 um the compact die's
+# front-end band held 24.7% in one 800 um window, under the kit's 25% local minimum.
+for name, number, clearance, sizes, space in (("Metal1", 8, 1.0, [5.0, 2.0], 1.2), ("Metal2", 10, 0.42, [5.0, 2.0, 1.0], 0.42),
                                                ("Metal3", 30, 0.6, [5.0, 2.0, 1.0], 0.45), ("Metal4", 50, 1.0, [5.0, 2.0], 1.2),
                                                ("Metal5", 67, 1.0, [5.0, 2.0], 1.2)):
     if name not in selected:

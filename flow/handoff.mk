@@ -6,7 +6,11 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,tdc_chip.gds tdc_chip.lef tdc_chip.v td
 
 .PHONY: handoff-views
 handoff-views: $(HANDOFF)/manifest.txt
-handoff: handoff-views
+
+# Views of both dies, each in its own build folder
+handoff:
+	$(MAKE) --no-print-directory DIE=chip handoff-views
+	$(MAKE) --no-print-directory DIE=compact handoff-views
 
 # Layout with seal ring and fill, once it has passed its keep-out and density checks
 $(HANDOFF)/tdc_chip.gds: $(FINAL)/tdc_chip.gds $(REPORTS)/gds.checked
@@ -68,7 +72,7 @@ $(HANDOFF)/tdc_chip_%.lib: $(HANDOFF)/tdc_chip_%.spef $(FINAL)/tdc_chip.def flow
 # because the state of the tree can change without any view changing
 $(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS) FORCE
 	@echo "Writing the manifest of $(HANDOFF)"
-	{ echo "tdc_chip hand-off views"; \
+	{ echo "tdc_chip hand-off views, $(DIE) die"; \
 	  echo "commit $$(git rev-parse HEAD)"; \
 	  echo "layout $(FINAL)/tdc_chip.def"; \
 	  changes=$$(git status --porcelain); \
@@ -106,3 +110,11 @@ BUDGET_RUN_DIR ?= $(SIGNOFF_OUT)
 budget-sheet:
 	@test -n "$(RUN)" || { echo "budget-sheet: FAIL, name the run with RUN=..."; exit 1; }
 	python3 checks/budget_sheet.py $(BUDGET_RUN_DIR) "$(RUN)" --output doc/budget_sheet.rst
+
+# Bond pad centres of both dies, for the bond diagram, from their final layouts
+BOND_PADS_RUN ?= the layouts of the working tree
+.PHONY: bond-pads
+bond-pads:
+	python3 flow/bond_pads.py doc/pin_list.csv build/flow/final/tdc_chip.def build/compact/final/tdc_chip.def \
+		"$(BOND_PADS_RUN)" > doc/bond_pads.rst.new
+	mv doc/bond_pads.rst.new doc/bond_pads.rst

@@ -8,7 +8,7 @@ set strip_height [ord::microns_to_dbu 40.0]
 
 # List the units by the name that their spares carry, their instance prefix, cells per group of
 # spares and fewest groups. Control logic gets a group of four for every 150 of its cells, data paths
-# one for every 400, which gives each region about 1% of its cells or more.
+# one for every 400, rounded up, which gives each region 1% of its cells or more.
 set units {}
 for {set channel 0} {$channel < 8} {incr channel} {
     foreach unit {lead_line trail_line frontend fifo} {
@@ -95,7 +95,7 @@ foreach unit $units {
     lassign $unit unit_name prefix cells_per_group fewest
     if {![dict exists $members $prefix]} { utl::error FLW 982 "No placed cells begin with $prefix." }
     set points [dict get $members $prefix]
-    set groups [expr {max($fewest, round(double([llength $points]) / $cells_per_group))}]
+    set groups [expr {max($fewest, int(ceil(double([llength $points]) / $cells_per_group)))}]
 
     # Take candidates from the middle of the unit, 20th to 80th percentile in each axis, clear of the
     # lines and the keep-out

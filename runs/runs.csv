@@ -55,3 +55,8 @@ run,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2)
 25_release_2_0_1 on b90067f,signoff PASS --release (7.5 ns and 8.51 ns),0.000,0.000,0.087,0,0,788999
 26_interface_eco on d1c24e1,signoff PASS --record (tdc_chip_133_eco2 and tdc_chip_eco2),0.000,0.000,0.087,0,0,788999
 27_release_2_1 on 25c798b,signoff PASS --release (tdc_chip_133 tdc_chip_133_eco2 tdc_chip tdc_chip_eco2),0.000,0.000,0.087,0,0,788999
+28_compact_die_trials 60% on d868d60,global route,0.000,0.000,,3,,
+28_compact_die_trials 65% on d868d60,global route,0.000,0.000,,2,,
+28_compact_die_trials 70% on d868d60,global route,0.000,0.000,,6,,
+28_compact_die_trials 70% on d868d60,final,-0.477,-0.477,0.060,6,0,
+28_compact_die_trials 70% reset source centred,final,-0.431,-2.646,0.037,,0,

@@ -161,9 +161,10 @@ if "Activ" in selected or "GatPoly" in selected:
 # Metal1 to Metal5: clear of drawn metal, of SRAMs and pads. Metal2 and Metal3, whose routes
 # leave the narrowest gaps, also take 1 um tiles, the filler's minimum width, at 0.45 um. Metal2 keeps
 # the kit's own 0.42 um from drawn metal and between tiles, since at 0.45 um the compact die's
-# front-end band held 24.7% in one 800 um window, under the kit's 25% local minimum.
+# front-end band held 24.7% in one 800 um window, under the kit's 25% local minimum. Metal4 does the
+# same with 1 um tiles, since the frozen die's front-end band held 24.9% of Metal4 with 1.0 um clearance.
 for name, number, clearance, sizes, space in (("Metal1", 8, 1.0, [5.0, 2.0], 1.2), ("Metal2", 10, 0.42, [5.0, 2.0, 1.0], 0.42),
-                                               ("Metal3", 30, 0.6, [5.0, 2.0, 1.0], 0.45), ("Metal4", 50, 1.0, [5.0, 2.0], 1.2),
+                                               ("Metal3", 30, 0.6, [5.0, 2.0, 1.0], 0.45), ("Metal4", 50, 0.42, [5.0, 2.0, 1.0], 0.42),
                                                ("Metal5", 67, 1.0, [5.0, 2.0], 1.2)):
     if name not in selected:
         continue

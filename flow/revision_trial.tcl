@@ -30,9 +30,12 @@ if {[llength $loads] != 1} { error "Trial: bit $bit drives [llength $loads] pins
 set load [lindex $loads 0]
 set pin "[[$load getInst] getName]/[[$load getMTerm] getName]"
 
-# Move the pin
+# Move the pin; the gate is dont_touch against repair, and stays so
+set gate [$load getInst]
+$gate setDoNotTouch 0
 $load disconnect
 $load connect $to
+$gate setDoNotTouch 1
 puts "Trial: $pin from [$tie getName] ([[$tie getMaster] getName]) to [$spare getName] ([[$spare getMaster] getName])"
 
 # Route the two nets again, incrementally, under the Metal3 blockages of the base's route

@@ -79,29 +79,34 @@ pitch on both layers feeds the Metal1 cell rails, and Metal5 straps across each 
 static IR drop limit is 2% per rail (24 mV), and the design is flat, so the whole limit belongs to this die. If you
 place the die in a package or module that adds its own drop, that drop must fit inside the same 2%.
 
-.. list-table:: Static IR drop, bench workload, typical corner, run 21
+.. list-table:: Static IR drop, bench workload, typical corner, run 29
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 20 20 20 20 20
 
    * - Rail
-     - 133.33 MHz
-     - 117.5 MHz
-     - Source
+     - Frozen die, 133.33 MHz
+     - Frozen die, 117.5 MHz
+     - Compact die, 133.33 MHz
+     - Compact die, 117.5 MHz
    * - VDD
-     - 0.521% (6.26 mV)
-     - 0.463% (5.55 mV)
-     - Sign-off IR check
+     - 0.61% (7.29 mV)
+     - 0.54% (6.46 mV)
+     - 0.51% (6.07 mV)
+     - 0.45% (5.39 mV)
    * - VSS
-     - 0.363% (4.36 mV)
-     - 0.322% (3.86 mV)
-     - Sign-off IR check
+     - 0.35% (4.23 mV)
+     - 0.31% (3.75 mV)
+     - 0.34% (4.05 mV)
+     - 0.30% (3.59 mV)
    * - IOVDD, IOVSS
      - not analysed
      - not analysed
-     -
+     - not analysed
+     - not analysed
 
-The total power on the bench workload in run 21 was 82.7 mW at 133.33 MHz and 77.7 mW at 117.5 MHz, of which
-38.4 mW in the pads and 12.7 mW (11.3 mW) in the clock tree. Only static drop of the core rails was analysed.
+The figures are the sign-off's IR check. The total power on the bench workload in run 29 was 83.8 mW at
+133.33 MHz and 78.8 mW at 117.5 MHz on the frozen die, and 82.3 mW and 77.4 mW on the compact die, of which about
+38.5 mW in the pads. Only static drop of the core rails was analysed.
 Dynamic drop, electromigration and crosstalk were not analysed, and neither were the pad ring supplies.
 
 Clocks
@@ -143,8 +148,8 @@ between ``ul_clk`` and the data out of the same window. The chip's testbench sam
 its ``ul_clk`` edge, in the middle and 1.05 ns before the next edge, and fails any change inside the half-period.
 
 The measured figures of every port budget, per mode and corner, stand in the Wisenta-TDC budget sheet, which is
-generated from the sign-off run. The worst uplink slack in run 21 is +0.170 ns after an edge and +0.091 ns before it,
-at the slow corner.
+generated from the sign-off run. The worst uplink slack in run 29 at 8.51 ns is +0.142 ns after an edge and +0.091 ns
+before it on the frozen die, and +0.139 ns and +0.081 ns on the compact die, at the slow corner.
 
 Reset and start-up
 ==================
@@ -275,16 +280,14 @@ must be generated and timed before the chip is tested with them.
 Spare cells
 ===========
 
-The layout of release 2.0 holds 384 spare cells for metal-only fixes, each named ``spare_<unit>_<group>_<kind>``, with every input
-tied low by ``sg13g2_tielo`` cells of the same group and every output open. The gates are dont_touch. The flops
-(``sg13g2_sdfrbpq_1``) are clocked by ``core_clk`` as sinks of its tree, with their reset tied low, and are on no
-scan chain. The Wisenta-TDC specification (Floorplan, Spare cells) says how a fix uses them.
+Each die of release 3.0 holds 504 spare cells for metal-only fixes, each named ``spare_<unit>_<group>_<kind>``,
+with every input tied low by 252 ``sg13g2_tielo`` cells of their groups and every output open. The gates are
+dont_touch. The flops (``sg13g2_sdfrbpq_1``) are clocked by ``core_clk`` as sinks of its tree, with their reset tied
+low, and are on no scan chain. The Wisenta-TDC specification (Floorplan, Spare cells, and Release 3.0, Spares) says
+how a fix uses them. The table gives them by region and kind as ``make check-spares`` counts them on the final
+layout of both dies (run 29); every region holds at least one spare for every 100 of its cells.
 
-Release 2.1 uses five of them (run 26): ``spare_acquisition_11_mux2``, ``spare_registers_0_mux2``,
-``spare_registers_2_mux2``, ``spare_registers_5_nand2`` and ``spare_registers_0_a21oi``. The table gives the 379
-that are left free in their regions on the 2.1 layout, as ``make eco-target-checks`` counts them.
-
-.. list-table:: Free spare cells by region and kind, release 2.1
+.. list-table:: Free spare cells by region and kind, release 3.0, each die
    :header-rows: 1
    :widths: 28 8 8 8 8 8 8 8 8 8
 
@@ -300,34 +303,34 @@ that are left free in their regions on the 2.1 layout, as ``make eco-target-chec
      - Total
    * - Lead line, each channel (x8)
      - 1
-     - 0
      - 1
      - 1
-     - 0
-     - 0
-     - 0
      - 1
-     - 32
+     - 1
+     - 1
+     - 1
+     - 1
+     - 64
    * - Trail line, each channel (x8)
-     - 0
      - 1
-     - 0
      - 0
      - 1
      - 1
-     - 1
      - 0
+     - 0
+     - 0
+     - 1
      - 32
    * - Front end, each channel (x8)
      - 1
-     - 0
      - 1
      - 1
-     - 0
-     - 0
-     - 0
      - 1
-     - 32
+     - 1
+     - 1
+     - 1
+     - 1
+     - 64
    * - Event FIFO, each channel (x8)
      - 0
      - 1
@@ -348,7 +351,7 @@ that are left free in their regions on the 2.1 layout, as ``make eco-target-chec
      - 1
      - 1
      - 64
-   * - ``u_arbiter``
+   * - Arbiter
      - 1
      - 1
      - 1
@@ -358,47 +361,27 @@ that are left free in their regions on the 2.1 layout, as ``make eco-target-chec
      - 1
      - 1
      - 8
-   * - ``u_correction``
-     - 3
-     - 3
-     - 3
-     - 3
-     - 3
-     - 3
-     - 3
-     - 3
-     - 24
-   * - ``u_calibration``
-     - 1
-     - 1
-     - 1
-     - 1
-     - 1
-     - 1
-     - 1
-     - 1
+   * - Correction pipeline
      - 8
-   * - ``u_acquisition``
-     - 7
-     - 6
-     - 7
-     - 7
-     - 6
-     - 6
-     - 5
-     - 7
-     - 51
-   * - ``u_registers``
-     - 3
+     - 8
+     - 8
+     - 8
+     - 8
+     - 8
+     - 8
+     - 8
+     - 64
+   * - Calibration engine
      - 3
      - 2
      - 3
      - 3
      - 2
-     - 1
+     - 2
+     - 2
      - 3
      - 20
-   * - ``u_link_rx``
+   * - Acquisition control
      - 6
      - 7
      - 6
@@ -408,7 +391,7 @@ that are left free in their regions on the 2.1 layout, as ``make eco-target-chec
      - 7
      - 6
      - 52
-   * - ``u_link_tx``
+   * - Register file
      - 3
      - 3
      - 3
@@ -418,21 +401,40 @@ that are left free in their regions on the 2.1 layout, as ``make eco-target-chec
      - 3
      - 3
      - 24
-   * - Total
-     - 48
-     - 48
-     - 47
-     - 48
-     - 48
-     - 47
-     - 45
-     - 48
-     - 379
+   * - Downlink (``link_rx``)
+     - 7
+     - 7
+     - 7
+     - 7
+     - 7
+     - 7
+     - 7
+     - 7
+     - 56
+   * - Uplink (``link_tx``)
+     - 3
+     - 3
+     - 3
+     - 3
+     - 3
+     - 3
+     - 3
+     - 3
+     - 24
+   * - All
+     - 63
+     - 63
+     - 63
+     - 63
+     - 63
+     - 63
+     - 63
+     - 63
+     - 504
 
-The lines' spares stand beside their rows, never in them. In release 2.0 nine each of the inverters, buffers, NAND2,
-NOR2, A21OI and MUX2 have drive 2, in the correction, acquisition, register and link units, and the rest drive 1.
-Release 2.1 uses two of the MUX2 of drive 2, which leaves seven. 192 tie cells
-drive their inputs. ``make check-spares`` prints the count of each region on the final layout.
+The lines' spares stand beside their rows, never in them. A unit's groups take drive 1 in pairs, then drive 2, so
+the larger units hold spares of both drives. The spares of releases 2.0 to 2.1, and the five that release 2.1's ECO
+used, are those of the 2.0 layout, listed at commit 25c798b.
 
 Revision bits
 =============

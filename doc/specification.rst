@@ -382,8 +382,9 @@ by the project's own scripts.
 Floorplan
 =========
 
-The die is square and core-limited. The RTL is frozen, and the outline is fixed from the cell area measured at
-freeze: 52% utilization of the core left after the SRAMs, their halos and the keep-out. Flops count at the area of
+The die is square and core-limited. This section gives the frozen die; the compact die of release 3.0 is derived the
+same way at a higher utilization (Release 3.0, Compact die). The RTL is frozen, and the outline is fixed from the
+cell area measured at freeze: 52% utilization of the core left after the SRAMs, their halos and the keep-out. Flops count at the area of
 their scan twins, which replace them after the floorplan. The die is 2,262 um square, 5,116,644 um2.
 
 .. list-table:: Outline at RTL freeze
@@ -450,7 +451,8 @@ Macros are placed R0 or MX, never rotated. Signals route on Metal1 to Metal5.
 Spare cells
 -----------
 
-The layout carries 384 spare cells, about 1% of the placed cells, so that a later fix can change metal alone. They
+The layout of release 2.0 carries 384 spare cells, about 1% of the placed cells, so that a later fix can change metal
+alone; release 3.0 carries 504 on each die (Release 3.0, Spares). They
 are created after global placement in groups of four, of two kinds that alternate: an inverter, a NAND2, a NOR2 and
 a scan flop, or a buffer, an XOR2, an A21OI and a MUX2. Each group is laid at a cell sampled from the middle of its
 unit's own cells (20th to 80th percentile in each axis), clear of the delay-line rows and the keep-out, and detailed
@@ -865,7 +867,7 @@ where no cell lies. Decap cells in the rows' empty sites, inserted before detail
 Release 2.0.1
 =============
 
-Release 2.0.1 signs off the 133.33 MHz grade on the layout of release 2.0, which it keeps unchanged: the RTL,
+Release 2.0.1 (commit b90067f) signs off the 133.33 MHz grade on the layout of release 2.0, which it keeps unchanged: the RTL,
 constraints, flow and layout scripts are those of 2.0, and ``make check-layout`` holds the synthesized netlist, the
 final netlist, DEF and SPEF and both GDS files to the sums that commit bba62cd builds (``flow/layout_2_0.sha256``,
 with each GDS summed with its header dates set to zero, since the writer stamps them). Only the testbench changed.
@@ -903,7 +905,7 @@ alone, and acquisition writes and table accesses are accepted, as they are in th
 CONTROL.frame_abort that takes effect in the last open cycle of the frame's last shot window ends the frame as
 aborted, and one in the next cycle, in which the frame completes, is ignored.
 
-The RTL, model and testbench changes are one patch, ``eco/interface_faults.patch``, which ``make`` applies to a copy
+At commit 25c798b the RTL, model and testbench changes are one patch, ``eco/interface_faults.patch``, which ``make`` applies to a copy
 of ``rtl/``, ``model/`` and ``tb/`` under ``build/eco/src``. The tree itself still builds the 2.0 layout, equal to
 its sums. The copy is synthesized with the same script, and ``flow/eco_diff.py`` compares the two syntheses by
 simulation on random register and input values and on values that walk the register address through every value
@@ -1058,10 +1060,64 @@ Decap cells and density
 -----------------------
 
 Before detailed routing, the kit's decap cells fill every gap of four sites or more in the rows, widest first, and
-filler cells the narrower gaps. Placed after routing, decap cells broke the kit's Metal1 spacing rule. The frozen die
-holds 41,669 decap cells (498,557 um2) and the compact die 21,386 (250,358 um2). The decap cells' gates raise
-GatPoly density, which release 2.0 left 0.63 points above its minimum. Run 29 gives each layer's density and margin on
-both dies.
+filler cells the narrower gaps. Placed after routing, decap cells broke the kit's Metal1 spacing rule. The frozen
+die holds 42,077 decap cells (503,353 um2) and the compact die 21,310 (248,794 um2), in run 29.
+
+Decap cells carry little poly, and the rows leave no room for fill, so GatPoly gained only 0.4 points from them and
+stood 1.04 points above its 15% minimum on the frozen die and under it on the compact die, whose die has less free
+area for fill. The project's fill draws each Activ tile under a GatPoly square that overlaps it by 0.4 um, where two
+bars crossed it before, which nearly doubles the poly over each tile. Metal2 and Metal4 fill keep the kit's
+0.42 um from drawn metal and between tiles, with 1 um tiles, since one 800 um window over each die's front-end
+band held 24.7% of Metal2 (compact die) and 24.9% of Metal4 (frozen die), under the kit's 25% local minimum.
+
+.. list-table:: Density in run 29, with the kit's limits
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Layer
+     - Limits
+     - Frozen die
+     - Compact die
+   * - Activ
+     - 35 to 55%
+     - 39.45%
+     - 39.00%
+   * - GatPoly
+     - at least 15%
+     - 20.01%
+     - 18.76%
+   * - Metal1
+     - 35 to 60%
+     - 39.84%
+     - 38.99%
+   * - Metal2
+     - 35 to 60%
+     - 37.39%
+     - 36.23%
+   * - Metal3
+     - 35 to 60%
+     - 54.97%
+     - 54.72%
+   * - Metal4
+     - 35 to 60%
+     - 59.24%
+     - 58.27%
+   * - Metal5
+     - 35 to 60%
+     - 50.20%
+     - 50.90%
+   * - TopMetal1
+     - 25 to 70%
+     - 42.72%
+     - 42.61%
+   * - TopMetal2
+     - 25 to 70%
+     - 35.18%
+     - 35.01%
+
+GatPoly stands 5.01 and 3.76 points above its minimum and Metal1 4.84 and 3.99 points. Metal4 stands 0.76 points
+below its 60% maximum on the frozen die, since its 1 um tiles fill the gaps between the Metal4 routes everywhere,
+and Metal2 1.23 points above its minimum on the compact die.
 
 Spares
 ------

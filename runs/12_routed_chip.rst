@@ -73,8 +73,8 @@ that the specification asks (the project's line-delay check). The sign-off comma
 electrical and clock checks passed on the layout before the walk table moved, with a worst hold
 slack of 0.047 ns. Global routing left no overflow (``10_global_route_overflow``).
 
-``route.png`` is this run's routed chip and ``congestion.png`` its global routing congestion,
-drawn by OpenROAD's own global route of the placed tree with the flow's reservations.
+This run's pictures of the routed chip and its global routing congestion, drawn by OpenROAD's own global route of
+the placed tree with the flow's reservations, have since been replaced in ``runs/`` by those of later runs.
 
 Later runs moved the port pins and changed the clock tree (``13_signoff_findings``), which holds
 the figures of the last layout.

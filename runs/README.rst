@@ -22,14 +22,17 @@ router's markers. Rows of stage ``cts`` are timed with placement estimates after
 Runs 01 to 03 used an early netlist of the chip with its final ports, pads, SRAMs and delay lines,
 taken while the rest of the RTL was being written; from run 04 on, the runs used the RTL itself.
 
-The pictures are drawn by ``make pictures`` in run 21 (commit 8369644), the 2.0 layout.
+The pictures are drawn by ``make pictures`` in run 29 (commit 62cf57a), the frozen die of release 3.0, and
+``place_compact.png`` and ``route_compact.png`` by ``make DIE=compact pictures`` in the same run, the compact die.
+``compact_60_congestion.png``, ``compact_65_congestion.png`` and ``compact_70_congestion.png`` are drawn by ``make
+DIE=compact pictures`` in the trials of run 28.
 ``place.png`` shows the placed chip, its cells coloured by unit: delay lines, front ends, FIFOs, arbiter,
 correction pipeline, histogram banks, calibration and link each in their own colour, with the register file and
 acquisition control in grey and named. ``clock.png`` shows the clock nets after the tree is built, coloured by
 kind: the core_clk tree, its leaf nets, the 16 delay-line sample branches, the SRAM branches and the link_clk tree.
 ``route.png`` shows the routed chip without its supply grid. ``congestion.png`` shows the global routing congestion
-over the macros and pads; the congestion beside the walk table and between the bank columns of record 10's runs
-decided the two floorplan changes there. ``eco_area.png`` is drawn by ``make eco-picture`` in run 19 (commit
+over the macros and pads; in run 10 the congestion beside the walk table and between the bank columns decided the two floorplan
+changes there. ``eco_area.png`` is drawn by ``make eco-picture`` in run 19 (commit
 6e00988) and shows the 40 um around the ECO's gate, the gate in green and its three nets in yellow.
 ``eco2_area.png`` and ``eco2_<spare>.png`` are drawn by ``make eco-picture`` in run 26 (commit d1c24e1): the cells
 of every net that release 2.1's ECO routes again, and 60 um around each spare that it uses, the spares in green and
@@ -40,4 +43,4 @@ clean checkout, with its verdict in the stage column and the DRC count of the ki
 ``signoff.csv`` is written by that command's ``--record`` option from the run of commit bd67d61,
 and every later run is held to it. Its ``tdc_chip_eco1`` rows were written by a run of the ECO's
 checks with ``--record`` on the layout that run 19 then rebuilt. Its ``tdc_chip_eco2`` and ``tdc_chip_133_eco2`` rows were
-written by run 26.
+written by run 26, and its rows of the four levels of release 3.0 by run 29.

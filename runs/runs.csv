@@ -60,3 +60,7 @@ run,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2)
 28_compact_die_trials 70% on d868d60,global route,0.000,0.000,,6,,
 28_compact_die_trials 70% on d868d60,final,-0.477,-0.477,0.060,6,0,
 28_compact_die_trials 70% reset source centred,final,-0.431,-2.646,0.037,,0,
+29_new_base_two_dies tdc_chip_133 on 56ee904,signoff PASS --record (frozen die),0.000,0.000,0.091,,0,789522
+29_new_base_two_dies tdc_chip on 3e720d8,signoff FAIL --record (frozen die; the outline_drift patch did not apply),0.000,0.000,0.091,,0,789522
+29_new_base_two_dies tdc_chip_compact_133 on 3e720d8,signoff FAIL --record (compact die; the outline_drift patch did not apply),0.000,0.000,0.076,,0,788250
+29_new_base_two_dies tdc_chip_compact on 3e720d8,signoff FAIL --record (compact die; the outline_drift patch did not apply),0.000,0.000,0.076,,0,788250

@@ -195,19 +195,21 @@ follows LASER.laser_en and has the same 12 ns budget. Both outputs are low in re
      - Worst slack
    * - slow
      - 12 ns
-     - 8.834 ns
-     - 3.166 ns
+     - 8.768 ns
+     - 3.232 ns
    * - typ
      - 12 ns
-     - 5.518 ns
-     - 6.482 ns
+     - 5.463 ns
+     - 6.537 ns
    * - fast
      - 12 ns
-     - 3.792 ns
-     - 8.208 ns
+     - 3.764 ns
+     - 8.236 ns
 
-The figures are from run 21, and the same at both grades, since the budget is 12 ns in each. The measured figure is the limit less the worst slack, and it carries the 250 ps setup
-uncertainty of ``core_clk`` as margin. Between the slow and the fast corner the delay spreads by 5.04 ns, which the
+The figures are from run 29 on the frozen die at 7.5 ns (the budget sheet), and hold at both grades, since the
+budget is 12 ns in each; the compact die keeps more slack. The measured figure is the limit less the worst slack,
+and it carries the 250 ps setup uncertainty of ``core_clk`` as margin. Between the slow and the fast corner the
+delay spreads by 5.00 ns, which the
 reference return calibrates out, since it is common to every channel.
 
 Test
@@ -249,7 +251,7 @@ latch.
    * - 0
      - 17
      - 64
-     - 1,812 (run 21)
+     - 1,812 (runs 21 and 29, both dies)
    * - 1
      - 18
      - 63
@@ -493,8 +495,8 @@ scaled by 1.12 and 0.88, which is the spread of the kit's corners.
 
 Note that the kit gives the SRAMs' fast corner at 1.32 V and -55 C, while the cells and pads are at 1.32 V and
 -40 C, so the fast corner mixes two temperatures. The Wisenta-TDC specification (Corners) says what this means for hold into and out of
-the SRAMs. In run 21 the worst hold slack at the SRAM input pins at the fast corner is +0.087 ns, and read data
-reaches its registers with 1.495 ns of hold slack there.
+the SRAMs. In run 29 the worst hold slack at the SRAM input pins at the fast corner is +0.096 ns on the frozen die
+and +0.076 ns on the compact die, and read data reaches its registers with 1.50 and 1.49 ns of hold slack there.
 
 Hand-off views
 ==============

@@ -3,7 +3,8 @@
 include $(TOOL_RULES)
 include tests/scan_shift.mk
 
-CHECKS ?= $(BUILD)/checks
+# Set per die and not taken from the environment, since the make of both dies exports its own
+CHECKS := $(BUILD)/checks
 export CHECKS
 ifeq ($(DIE),compact)
 LEVEL := tdc_chip_compact

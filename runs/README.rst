@@ -22,8 +22,9 @@ router's markers. Rows of stage ``cts`` are timed with placement estimates after
 Runs 01 to 03 used an early netlist of the chip with its final ports, pads, SRAMs and delay lines,
 taken while the rest of the RTL was being written; from run 04 on, the runs used the RTL itself.
 
-The pictures are drawn by ``make pictures`` in run 29 (commit 62cf57a), the frozen die of release 3.0, and
-``place_compact.png`` and ``route_compact.png`` by ``make DIE=compact pictures`` in the same run, the compact die.
+The pictures are drawn by ``make pictures`` in run 29 (commit 3e720d8), the frozen die of release 3.0, and
+``place_compact.png`` and ``route_compact.png`` by ``make DIE=compact pictures`` in the same run, the compact die. The release run 31 drew ``route.png`` and
+``route_compact.png`` the same, byte for byte.
 ``compact_60_congestion.png``, ``compact_65_congestion.png`` and ``compact_70_congestion.png`` are drawn by ``make
 DIE=compact pictures`` in the trials of run 28.
 ``place.png`` shows the placed chip, its cells coloured by unit: delay lines, front ends, FIFOs, arbiter,

@@ -66,3 +66,7 @@ run,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2)
 29_new_base_two_dies tdc_chip_compact on 3e720d8,signoff FAIL --record (compact die; the outline_drift patch did not apply),0.000,0.000,0.076,,0,788250
 30_release_3_0 tdc_chip_133 on 7bc5ca4,signoff PASS --release (frozen die),0.000,0.000,0.091,,0,789522
 30_release_3_0 tdc_chip_compact_133 on 7bc5ca4,signoff PASS --release (compact die),0.000,0.000,0.076,,0,788250
+31_release_3_0_all_levels tdc_chip_133 on 07523c9,signoff PASS --release (frozen die),0.000,0.000,0.091,,0,789522
+31_release_3_0_all_levels tdc_chip_compact_133 on 07523c9,signoff PASS --release (compact die),0.000,0.000,0.076,,0,788250
+31_release_3_0_all_levels tdc_chip on 07523c9,signoff PASS --release (frozen die),0.000,0.000,0.091,,0,789522
+31_release_3_0_all_levels tdc_chip_compact on 07523c9,signoff PASS --release (compact die),0.000,0.000,0.076,,0,788250

@@ -70,3 +70,7 @@ run,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2)
 31_release_3_0_all_levels tdc_chip_compact_133 on 07523c9,signoff PASS --release (compact die),0.000,0.000,0.076,,0,788250
 31_release_3_0_all_levels tdc_chip on 07523c9,signoff PASS --release (frozen die),0.000,0.000,0.091,,0,789522
 31_release_3_0_all_levels tdc_chip_compact on 07523c9,signoff PASS --release (compact die),0.000,0.000,0.076,,0,788250
+32_release_3_0 tdc_chip_133 on e2494a3,signoff PASS --release (frozen die),0.000,0.000,0.091,,0,789522
+32_release_3_0 tdc_chip_compact_133 on e2494a3,signoff PASS --release (compact die),0.000,0.000,0.076,,0,788250
+32_release_3_0 tdc_chip on e2494a3,signoff PASS --release (frozen die),0.000,0.000,0.091,,0,789522
+32_release_3_0 tdc_chip_compact on e2494a3,signoff PASS --release (compact die),0.000,0.000,0.076,,0,788250

@@ -107,9 +107,9 @@ min = 1000
 figure = "bench_burst_drain_cycles"
 max = 8
 
-# The largest compact outline: 60% utilization of the core left after the SRAMs, their halos and
-# the keep-out, from the cell area measured at freeze, gives a core of 397 rows and a square die
-# of 2,201 um a side.
+# The largest compact outline: 70% utilization of the core left after the SRAMs, their halos and
+# the keep-out, from the cell area measured at freeze, gives a core of 382 rows and a square die
+# of 2,144 um a side.
 [[goal]]
 figure = "die_area_um2"
-max = 4844401
+max = 4596736

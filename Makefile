@@ -93,7 +93,7 @@ $(RESULTS)/2_floorplan.odb: $(SIGNATURES)/floorplan.sig
 	$(ORFS) do-1_synth do-floorplan
 
 # Placement: first global placement, scan stitching, global placement, spare cells, repair and legalization
-PLACE_INPUTS = $(RESULTS)/2_floorplan.odb flow/config.mk tools/tools.mk flow/scan_stitch.tcl flow/post_gpl.tcl flow/spares.tcl flow/reset_source.tcl flow/repair_placed.tcl flow/revision_ties.tcl
+PLACE_INPUTS = $(RESULTS)/2_floorplan.odb flow/config.mk tools/tools.mk flow/scan_stitch.tcl flow/post_gpl.tcl flow/spares.tcl flow/reset_tree.tcl flow/repair_placed.tcl flow/revision_ties.tcl
 $(SIGNATURES)/place.sig: $(RESULTS)/2_floorplan.odb FORCE
 	$(call sign,$(wildcard $(PLACE_INPUTS)),$(LAYOUT_EXE) $(FLOW_HOME))
 

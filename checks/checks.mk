@@ -42,6 +42,25 @@ check-spares: $(REPORTS)/place.checked
 		grep -E "^Spares:|^FAIL|SPARES CHECK" $(CHECKS)/spares.log; [ $$status -eq 0 ]
 	LAYOUT_EXE=$(LAYOUT_EXE) tests/check_spares_fault.sh $(SPARES_ODB)
 
+# Hold the reset trees to what the flow built, on the placed database or the one given, and see the
+# check refuse a buffer added to a tree
+RESET_TREE_ODB ?= $(RESULTS)/3_place.odb
+.PHONY: check-reset-tree reset-report
+check-reset-tree: $(REPORTS)/place.checked
+	@mkdir -p $(CHECKS)
+	ODB=$(RESET_TREE_ODB) $(LAYOUT_EXE) -no_init -exit checks/reset_tree.tcl > $(CHECKS)/reset_tree.log 2>&1; status=$$?; \
+		grep -E "^Reset tree:|^FAIL|RESET TREE CHECK" $(CHECKS)/reset_tree.log; [ $$status -eq 0 ]
+	LAYOUT_EXE=$(LAYOUT_EXE) tests/check_reset_tree_fault.sh $(RESET_TREE_ODB)
+
+# Reset latency per unit, recovery and removal at each corner on the final layout
+reset-report: final
+	@mkdir -p $(REPORTS)
+	for corner in slow fast; do \
+		CORNER=$$corner ODB=$(FINAL)/tdc_chip.odb SPEF=$(FINAL)/tdc_chip_$$corner.spef $(LAYOUT_EXE) -no_init -exit \
+			-threads $(THREADS) flow/reset_report.tcl > $(REPORTS)/reset_$$corner.log 2>&1 || { tail -5 $(REPORTS)/reset_$$corner.log; exit 1; }; \
+		grep "^Reset:" $(REPORTS)/reset_$$corner.log | tee $(REPORTS)/reset_$$corner.txt; \
+	done
+
 # Function sign-off: lock, design, bench, coverage and mutants of tdc_chip at 117.5 MHz, and lock,
 # design and bench of the other three levels, side by side
 FUNCTION_LEVELS := tdc_chip_133 tdc_chip_compact tdc_chip_compact_133
@@ -65,12 +84,12 @@ signoff-early: $(REPORTS)/place.png
 
 # The placed layout's checks, on one die
 .PHONY: ci-layout
-ci-layout: place check-outline check-floorplan check-spares equivalence-place signoff-early
+ci-layout: place check-outline check-floorplan check-spares check-reset-tree equivalence-place signoff-early
 
 ci: check-constraints signoff-function signoff-function-levels reset-xcheck
 	$(MAKE) --no-print-directory DIE=chip ci-layout
 	$(MAKE) --no-print-directory DIE=compact ci-layout
-	@echo "ci: 16 passed, 0 failed"
+	@echo "ci: 18 passed, 0 failed"
 
 # Whole sign-off of the routed chip, then the project's own target checks
 SIGNOFF_ODB := $(FINAL)/tdc_chip_signoff.odb
@@ -94,6 +113,8 @@ signoff-run-133: $(SIGNOFF_ODB) final pictures handoff-views
 target-checks: final check-outline check-floorplan scan-shift-final reset-xcheck-final
 	$(MAKE) --no-print-directory check-line-delay check-exceptions check-pins check-pins-fault uplink-budget
 	$(MAKE) --no-print-directory check-spares SPARES_ODB=$(FINAL)/tdc_chip.odb
+	$(MAKE) --no-print-directory check-reset-tree RESET_TREE_ODB=$(FINAL)/tdc_chip.odb
+	$(MAKE) --no-print-directory reset-report
 	LAYOUT_EXE=$(LAYOUT_EXE) tests/check_line_delay_fault.sh $(FINAL)/tdc_chip.odb $(FINAL)/tdc_chip_fast.spef
 	$(MAKE) --no-print-directory check-clocks check-revision
 	@echo "target checks passed"

@@ -1,4 +1,4 @@
 # After global placement
 set flow_dir [file dirname [info script]]
 source $flow_dir/spares.tcl
-source $flow_dir/reset_source.tcl
+source $flow_dir/reset_tree.tcl

@@ -8,7 +8,7 @@ THREADS ?= 8
 # Die: the outline frozen at RTL freeze (chip), or the compact die at the utilization that the
 # specification derives for it (Compact die)
 DIE ?= chip
-COMPACT_UTILIZATION ?= 0.65
+COMPACT_UTILIZATION ?= 0.70
 export DIE COMPACT_UTILIZATION
 ifeq ($(DIE),compact)
 BUILD ?= build/compact

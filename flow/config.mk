@@ -45,7 +45,7 @@ export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/repair_placed.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/revision_ties.tcl
 # Placement density sits 8 points above the die's utilization
 DIE ?= chip
-COMPACT_UTILIZATION ?= 0.65
+COMPACT_UTILIZATION ?= 0.70
 ifeq ($(DIE),compact)
 export PLACE_DENSITY = $(shell awk 'BEGIN { print $(COMPACT_UTILIZATION) + 0.08 }')
 else

@@ -5,12 +5,12 @@ synth = "build/compact/synth/tdc_chip.v"
 odb = "build/compact/final/tdc_chip_signoff.odb"
 gds = "build/compact/final/tdc_chip.gds"
 
-# The outline kept from the trials, derived in the specification (Compact die): 65% utilization of
-# the core left after the SRAMs, their halos and the keep-out gives a core of 389 rows and a die of
-# 2,171 um a side.
+# The kept outline, derived in the specification (Compact die at 70%): 70% utilization of the core
+# left after the SRAMs, their halos and the keep-out gives a core of 382 rows and a die of 2,144 um
+# a side, the locked bound itself.
 [[goal]]
 figure = "die_area_um2"
-max = 4713241
+max = 4596736
 
 # Planted faults, on the compact die's build
 # Planted faults that the bench must catch

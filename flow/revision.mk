@@ -53,7 +53,7 @@ $(TRIAL)/rtl/register_file.v: rtl/register_file.v
 
 trial-equivalence: $(TRIAL)/rtl/register_file.v $(TRIAL)/results/5_eco.odb
 	$(MAKE) --no-print-directory equivalence-place EQUIVALENCE_ODB=$(TRIAL)/results/5_eco.odb \
-		EQUIVALENCE_RTL=$(TRIAL)/rtl EQUIVALENCE_DIR=$(shell realpath -m $(TRIAL))/eqcheck
+		EQUIVALENCE_RTL=$(TRIAL)/rtl EQUIVALENCE_DIR=$(shell realpath -m $(TRIAL))/equivalence
 
 # The whole trial: route, final database and GDS, layers, revision cells at 0x03, and the ID by equivalence
 revision-trial: $(TRIAL)/reports/trial_route.checked

@@ -64,25 +64,27 @@ def clear_fill(name, layer_number):
         print(f"Fill: {name} {tiles} earlier fill instances of {len(found)} cells removed")
 
 
-def fill(name, layer_number, region, sizes, space, extra=(), reach=None):
+def fill(name, layer_number, region, sizes, space, extra=(), reach=None, spaces=None):
     target = layout.layer(layer_number, 22)
     reach = space if reach is None else reach
     placed_area = 0.0
     remaining = region
-    for size in sizes:
-        pattern = layout.create_cell(f"fill_{name}_{str(size).replace('.', 'p')}")
-        box = db.Box(0, 0, um(size), um(size))
+    for index, size in enumerate(sizes):
+        step_space = space if spaces is None else spaces[index]
+        width, height = size if isinstance(size, tuple) else (size, size)
+        label = f"{width}x{height}" if isinstance(size, tuple) else str(size)
+        pattern = layout.create_cell(f"fill_{name}_{label.replace('.', 'p')}")
+        box = db.Box(0, 0, um(width), um(height))
         pattern.shapes(target).insert(box)
         for number, (left_x, bottom, right, top_y) in extra:
             pattern.shapes(layout.layer(number, 22)).insert(db.Box(um(left_x), um(bottom), um(right), um(top_y)))
-        step = um(size + space)
 
         left = db.Region()
-        top.fill_region(remaining, pattern.cell_index(), box, db.Vector(step, 0), db.Vector(0, step),
-                        None, left, db.Vector(um(reach), um(reach)), None)
+        top.fill_region(remaining, pattern.cell_index(), box, db.Vector(um(width + step_space), 0),
+                        db.Vector(0, um(height + step_space)), None, left, db.Vector(um(reach), um(reach)), None)
         remaining = left
         tiles = sum(instance.size() for instance in top.each_inst() if instance.cell_index == pattern.cell_index())
-        placed_area += tiles * size * size
+        placed_area += tiles * width * height
     share = placed_area / (die_inner.area() * dbu * dbu) * 100.0
     print(f"Fill: {name} fill covers {share:.1f}% of the die ({time.time() - started:.0f} s)")
     return remaining
@@ -163,13 +165,18 @@ if "Activ" in selected or "GatPoly" in selected:
 # the kit's own 0.42 um from drawn metal and between tiles, since at 0.45 um the compact die's
 # front-end band held 24.7% in one 800 um window, under the kit's 25% local minimum. Metal4 does the
 # same with 1 um tiles, since the frozen die's front-end band held 24.9% of Metal4 with 1.0 um clearance.
-for name, number, clearance, sizes, space in (("Metal1", 8, 1.0, [5.0, 2.0], 1.2), ("Metal2", 10, 0.42, [5.0, 2.0, 1.0], 0.42),
-                                               ("Metal3", 30, 0.6, [5.0, 2.0, 1.0], 0.45), ("Metal4", 50, 0.42, [5.0, 2.0, 1.0], 0.42),
-                                               ("Metal5", 67, 1.0, [5.0, 2.0], 1.2)):
+# Its 5 um tiles keep 0.8 um between them, because at 0.42 um the frozen die's Metal4 reached 59.2%,
+# 0.8 points under the kit's 60% maximum. The open areas take the large tiles, the band the small ones.
+# Metal2 also takes 1 x 3 um and 1 x 2 um tiles along its vertical routes, whose gaps in the band
+# are often too narrow for more than one column of tiles.
+for name, number, clearance, sizes, space, spaces in (
+        ("Metal1", 8, 1.0, [5.0, 2.0], 1.2, None), ("Metal2", 10, 0.42, [5.0, 2.0, (1.0, 3.0), 1.0, (1.0, 2.0)], 0.42, None),
+        ("Metal3", 30, 0.6, [5.0, 2.0, 1.0], 0.45, None), ("Metal4", 50, 0.42, [5.0, 2.0, 1.0], 0.42, [0.8, 0.42, 0.42]),
+        ("Metal5", 67, 1.0, [5.0, 2.0], 1.2, None)):
     if name not in selected:
         continue
     clear_fill(name, number)
-    fill(name, number, free_area(number, clearance, blocks.sized(um(1.0))), sizes, space)
+    fill(name, number, free_area(number, clearance, blocks.sized(um(1.0))), sizes, space, spaces=spaces)
     remove_close(name, number, 0.42)
 
 # TopMetal1 and TopMetal2: clear of drawn metal by 3 um and of pads

@@ -35,12 +35,14 @@ proc size_of {name} {
 # equally by the read channel under the tables and the two channels between facing banks. With 30 um
 # between backs the read channel fell to 53 um at 70% and global routing overflowed at the walk
 # table's west end. The bank columns keep 40 um between them, since at 21 um the channels' wires
-# overflowed Metal2 where they cross the gap; they may then reach 20 um into the front-end band,
-# whose lines end at 382 um.
+# overflowed Metal2 where they cross the gap. They sit 80 um from the east edge, not 50 um as on the
+# frozen die, and may reach 45 um into the front-end band, whose lines end at 382 um: at 50 um the
+# 800 um windows over the band and the west bank column held 24.7% of Metal2 at 70%, under the kit's
+# 25% local minimum, since the band's short routes leave little room for fill and the SRAMs carry more.
 set die chip
 if {[info exists ::env(DIE)]} { set die $::env(DIE) }
 set band 560.0
-set front_end 540.0
+set front_end 515.0
 set capture_strip 30.24
 set table_gap 40.0
 set uplink_strip 50.0
@@ -51,6 +53,7 @@ if {$die eq "compact"} {
     set back_gap [expr {2 * $macro_halo}]
     set pair_gap $back_gap
     set column_gap 40.0
+    set uplink_strip 80.0
     set fixed [expr {$capture_strip + $table_height + $walk_height + $back_gap + 4 * $bank_height + $pair_gap}]
     set channel [expr {floor(($height - $fixed) / 3.0 / $row_height) * $row_height}]
     set read_channel $channel

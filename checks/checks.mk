@@ -53,7 +53,7 @@ check-reset-tree: $(REPORTS)/place.checked
 	LAYOUT_EXE=$(LAYOUT_EXE) tests/check_reset_tree_fault.sh $(RESET_TREE_ODB)
 
 # Reset latency per unit, recovery and removal at each corner on the final layout
-reset-report: final
+reset-report: $(FINAL)/tdc_chip.def
 	@mkdir -p $(REPORTS)
 	for corner in slow fast; do \
 		CORNER=$$corner ODB=$(FINAL)/tdc_chip.odb SPEF=$(FINAL)/tdc_chip_$$corner.spef $(LAYOUT_EXE) -no_init -exit \

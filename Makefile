@@ -182,21 +182,29 @@ $(REPORTS)/route.checked: $(RESULTS)/5_route.odb flow/check_route.tcl
 		grep -E "^Route:|CHECK FAIL" $(REPORTS)/check_route.log; [ $$status -eq 0 ]
 	touch $@
 
-# ECO on the routed layout: centre the uplink window on extracted parasitics, then check it again
+# ECO on the routed layout: centre the uplink window and buffer the nets over a slew or capacitance
+# limit, on extracted parasitics, then check it again. The limits are judged with 10% more
+# capacitance than the slow corner's, for the sign-off's own extraction.
 $(RESULTS)/5_eco.odb: $(RESULTS)/5_route.odb $(REPORTS)/route.checked flow/extract.tcl flow/eco_choose.tcl \
-		flow/eco_apply.tcl constraints/func.sdc
-	rm -f $@ $(RESULTS)/5_eco_cells.txt
+		flow/eco_limits.tcl flow/eco_apply.tcl constraints/func.sdc
+	rm -f $@ $(RESULTS)/5_eco_cells.txt $(RESULTS)/5_eco_buffers.txt
 	ODB=$(RESULTS)/5_route.odb SPEF=$(RESULTS)/5_eco.spef RCX_RULES=$(RCX_RULES) $(LAYOUT_EXE) -no_init -exit \
 		-threads $(THREADS) flow/extract.tcl > $(LOGS)/5_4_eco_extract.log 2>&1 || { tail $(LOGS)/5_4_eco_extract.log; exit 1; }
 	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT 1.12 PF/' $(RESULTS)/5_eco.spef > $(RESULTS)/5_eco_slow.spef
 	grep -q "C_UNIT 1.12 PF" $(RESULTS)/5_eco_slow.spef
+	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT 1.232 PF/' $(RESULTS)/5_eco.spef > $(RESULTS)/5_eco_limits.spef
+	grep -q "C_UNIT 1.232 PF" $(RESULTS)/5_eco_limits.spef
 	ECO_SPEF=$(CURDIR)/$(RESULTS)/5_eco_slow.spef $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_choose.tcl \
 		RUN_LOG_NAME_STEM=5_4_eco_choose > /dev/null 2>&1
 	! grep -B5 "^Error" $(LOGS)/5_4_eco_choose.log
+	LIMITS_SPEF=$(CURDIR)/$(RESULTS)/5_eco_limits.spef $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_limits.tcl \
+		RUN_LOG_NAME_STEM=5_4_eco_limits > /dev/null 2>&1
+	! grep -B5 "^Error" $(LOGS)/5_4_eco_limits.log
+	grep "^ECO: [0-9]* nets" $(LOGS)/5_4_eco_limits.log
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply > /dev/null 2>&1
 	! grep -B5 "^Error" $(LOGS)/5_5_eco_apply.log
 	grep -h "^ECO:" $(LOGS)/5_4_eco_choose.log $(LOGS)/5_5_eco_apply.log
-	rm -f $(RESULTS)/5_eco.spef $(RESULTS)/5_eco_slow.spef
+	rm -f $(RESULTS)/5_eco.spef $(RESULTS)/5_eco_slow.spef $(RESULTS)/5_eco_limits.spef
 	test -f $@
 
 $(REPORTS)/eco.checked: $(RESULTS)/5_eco.odb flow/check_route.tcl

@@ -99,8 +99,46 @@ for {set bit 0} {$bit < 8} {incr bit} {
     # Fix the gate, then the tie cell and the spare over its input pin
     fix_near $gate $gate_pin $row $x
     set target [centre_x $gate_pin]
-    set tie_off [fix_near $tie $tie_pin [row_at [expr {$bottom + $row_height}]] $target]
-    set spare_off [fix_near $spare $spare_pin [row_at [expr {$bottom + 2 * $row_height}]] $target]
+    set tie_row [row_at [expr {$bottom + $row_height}]]
+    set spare_row [row_at [expr {$bottom + 2 * $row_height}]]
+    set tie_off [fix_near $tie $tie_pin $tie_row $target]
+    set spare_off [fix_near $spare $spare_pin $spare_row $target]
+
+    # Where a fixed cell kept the tie cell or the spare more than a micron off the gate's pin, move the
+    # gate along its row to the nearest site at which all three rows are clear for the column, so that
+    # the revision wire stays one straight Metal2 run
+    if {max($tie_off, $spare_off) > [ord::microns_to_dbu 1.0]} {
+        foreach inst [list $gate $tie $spare] { $inst setPlacementStatus PLACED }
+        lassign [$gate getLocation] gate_x gate_y
+        set pin_offset [expr {[centre_x $gate_pin] - $gate_x}]
+        set tie_offset [expr {[centre_x $tie_pin] - [lindex [$tie getLocation] 0]}]
+        set spare_offset [expr {[centre_x $spare_pin] - [lindex [$spare getLocation] 0]}]
+        set origin [lindex [$row getOrigin] 0]
+        set found 0
+        for {set step 0} {$step < 400 && !$found} {incr step} {
+            foreach left [list [expr {$gate_x - $step * $site_width}] [expr {$gate_x + $step * $site_width}]] {
+                set pin_x [expr {$left + $pin_offset}]
+                set tie_left [expr {$origin + (($pin_x - $tie_offset - $origin + $site_width / 2) / $site_width) * $site_width}]
+                set spare_left [expr {$origin + (($pin_x - $spare_offset - $origin + $site_width / 2) / $site_width) * $site_width}]
+                if {[clear $row $left [expr {$left + [[$gate getMaster] getWidth]}]]
+                        && [clear $tie_row $tie_left [expr {$tie_left + [[$tie getMaster] getWidth]}]]
+                        && [clear $spare_row $spare_left [expr {$spare_left + [[$spare getMaster] getWidth]}]]} {
+                    $gate setLocation $left $gate_y
+                    $tie setLocation $tie_left [lindex [$tie_row getOrigin] 1]
+                    $spare setLocation $spare_left [lindex [$spare_row getOrigin] 1]
+                    set found 1
+                    break
+                }
+            }
+        }
+        if {!$found} { utl::error FLW 996 "No clear column for revision bit $bit." }
+        foreach inst [list $gate $tie $spare] { $inst setPlacementStatus FIRM }
+        set target [centre_x $gate_pin]
+        set tie_off [expr {abs([centre_x $tie_pin] - $target)}]
+        set spare_off [expr {abs([centre_x $spare_pin] - $target)}]
+        puts [format "Revision: bit %d's gate moved %.2f um along its row to a clear column" $bit \
+            [ord::dbu_to_microns [expr {abs($left - $gate_x)}]]]
+    }
     puts [format "Revision: bit %d, %s over %s/%s and %s over it, pins %.2f and %.2f um off the gate's pin" $bit \
         [[$tie getMaster] getName] [$gate getName] [[$gate_pin getMTerm] getName] [[$spare getMaster] getName] \
         [ord::dbu_to_microns $tie_off] [ord::dbu_to_microns $spare_off]]

@@ -182,12 +182,13 @@ $(REPORTS)/route.checked: $(RESULTS)/5_route.odb flow/check_route.tcl
 		grep -E "^Route:|CHECK FAIL" $(REPORTS)/check_route.log; [ $$status -eq 0 ]
 	touch $@
 
-# ECO on the routed layout: centre the uplink window and buffer the nets over a slew or capacitance
-# limit, on extracted parasitics, then check it again. The limits are judged with 10% more
+# ECO on the routed layout: centre the uplink window, size up the drivers of register paths that
+# routing left short, and buffer the nets over a slew or capacitance limit, on extracted parasitics,
+# then check it again. The limits are judged with 10% more
 # capacitance than the slow corner's, for the sign-off's own extraction.
 $(RESULTS)/5_eco.odb: $(RESULTS)/5_route.odb $(REPORTS)/route.checked flow/extract.tcl flow/eco_choose.tcl \
-		flow/eco_limits.tcl flow/eco_apply.tcl constraints/func.sdc
-	rm -f $@ $(RESULTS)/5_eco_cells.txt $(RESULTS)/5_eco_buffers.txt
+		flow/eco_limits.tcl flow/eco_setup.tcl flow/eco_apply.tcl constraints/func.sdc
+	rm -f $@ $(RESULTS)/5_eco_cells.txt $(RESULTS)/5_eco_buffers.txt $(RESULTS)/5_eco_sizes.txt
 	ODB=$(RESULTS)/5_route.odb SPEF=$(RESULTS)/5_eco.spef RCX_RULES=$(RCX_RULES) $(LAYOUT_EXE) -no_init -exit \
 		-threads $(THREADS) flow/extract.tcl > $(LOGS)/5_4_eco_extract.log 2>&1 || { tail $(LOGS)/5_4_eco_extract.log; exit 1; }
 	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT 1.12 PF/' $(RESULTS)/5_eco.spef > $(RESULTS)/5_eco_slow.spef
@@ -201,6 +202,10 @@ $(RESULTS)/5_eco.odb: $(RESULTS)/5_route.odb $(REPORTS)/route.checked flow/extra
 		RUN_LOG_NAME_STEM=5_4_eco_limits > /dev/null 2>&1
 	! grep -B5 "^Error" $(LOGS)/5_4_eco_limits.log
 	grep "^ECO: [0-9]* nets" $(LOGS)/5_4_eco_limits.log
+	ECO_SPEF=$(CURDIR)/$(RESULTS)/5_eco_slow.spef $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_setup.tcl \
+		RUN_LOG_NAME_STEM=5_4_eco_setup > /dev/null 2>&1
+	! grep -B5 "^Error" $(LOGS)/5_4_eco_setup.log
+	grep "^ECO: [0-9]* cells sized" $(LOGS)/5_4_eco_setup.log
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply > /dev/null 2>&1
 	! grep -B5 "^Error" $(LOGS)/5_5_eco_apply.log
 	grep -h "^ECO:" $(LOGS)/5_4_eco_choose.log $(LOGS)/5_5_eco_apply.log

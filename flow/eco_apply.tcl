@@ -1,8 +1,9 @@
 # ECO on the routed layout: the change
 
 # Give the cells of the forwarded clock and of the uplink branch the sizes that were chosen on
-# extracted parasitics, and the nets over a limit their buffers, then legalize them and route their
-# nets again; the rest of the routed layout stays as it is.
+# extracted parasitics, the drivers of failing paths their larger sizes and the nets over a limit
+# their buffers, then legalize them and route their nets again; the rest of the routed layout stays
+# as it is.
 read_db $::env(RESULTS_DIR)/5_route.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -17,6 +18,20 @@ while {[gets $handle line] >= 0} {
     $inst swapMaster [$db findMaster $master]
     $inst setDoNotTouch $kept
     lappend changed $inst
+    puts "ECO: $name now $master"
+}
+close $handle
+
+# Size up the drivers that the setup step chose
+set grown {}
+set handle [open $::env(RESULTS_DIR)/5_eco_sizes.txt]
+while {[gets $handle line] >= 0} {
+    lassign $line name master
+    set inst [$block findInst $name]
+    set growth [expr {[[$db findMaster $master] getWidth] - [[$inst getMaster] getWidth]}]
+    $inst swapMaster [$db findMaster $master]
+    lappend changed $inst
+    lappend grown $inst $growth
     puts "ECO: $name now $master"
 }
 close $handle
@@ -44,9 +59,9 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 
-# Make room for each buffer in the filled rows: take out the filler and decap cells nearest to it
-# until twice its width is free, move it to the nearest of them, and fill what legalization leaves
-# open again afterwards. Under the SRAMs and in the channels the nearest free sites can lie 100 um
+# Make room for each buffer and each sized-up cell in the filled rows: take out the filler and decap
+# cells nearest to it until twice its width or its growth is free, move a buffer to the nearest of
+# them, and fill what legalization leaves open again afterwards. Under the SRAMs and in the channels the nearest free sites can lie 100 um
 # or more from the driver.
 set buffers [lrange $changed end-[expr {$index - 1}] end]
 set spaces {}
@@ -54,7 +69,10 @@ foreach inst [$block getInsts] {
     if {[regexp {^sg13g2_(fill|decap)_} [[$inst getMaster] getName]]} { lappend spaces $inst }
 }
 set removed 0
-foreach buffer $buffers {
+set needs {}
+foreach buffer $buffers { lappend needs $buffer [expr {2 * [[$buffer getMaster] getWidth]}] 1 }
+foreach {inst growth} $grown { lappend needs $inst [expr {2 * $growth}] 0 }
+foreach {buffer need moves} $needs {
     lassign [$buffer getLocation] x y
     set near [lsort -integer -index 0 [lmap inst $spaces {
         lassign [$inst getLocation] space_x space_y
@@ -69,13 +87,15 @@ foreach buffer $buffers {
         set spaces [lsearch -all -inline -not -exact $spaces $inst]
         odb::dbInst_destroy $inst
         incr removed
-        if {$freed >= 2 * [[$buffer getMaster] getWidth]} break
+        if {$freed >= $need} break
     }
-    $buffer setLocation {*}$target
-    puts [format "ECO: %s moved %.1f um from its driver" [$buffer getName] \
-        [ord::dbu_to_microns [expr {abs([lindex $target 0] - $x) + abs([lindex $target 1] - $y)}]]]
+    if {$moves} {
+        $buffer setLocation {*}$target
+        puts [format "ECO: %s moved %.1f um from its driver" [$buffer getName] \
+            [ord::dbu_to_microns [expr {abs([lindex $target 0] - $x) + abs([lindex $target 1] - $y)}]]]
+    }
 }
-if {$index} {
+if {[llength $needs]} {
     global_connect
     puts "ECO: $removed filler and decap cells taken out for the buffers"
 }
@@ -84,7 +104,7 @@ if {[llength $changed]} {
     source $::env(FASTROUTE_TCL)
     global_route -start_incremental
     detailed_placement
-    if {$index} { filler_placement $::env(FILL_CELLS) }
+    if {[llength $needs]} { filler_placement $::env(FILL_CELLS) }
     foreach inst $changed {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]

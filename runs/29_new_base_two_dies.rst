@@ -190,13 +190,15 @@ by less than 0.01 ns; its laser_fire figure is the budget sheet's 8.83 ns agains
 2.1 were not kept. The core skew is the project's clock check over the core domain's registers; the sign-off's
 ``clock_skew_ns`` (1.96 ns on the frozen die) counts the SRAM pins, which the flow moves up the tree on purpose,
 and the gated branches. Reset recovery, which the sign-off's table puts in other groups, keeps 1.21 ns on the frozen
-die and 1.34 ns on the compact die at 7.5 ns by the flow's ``flow/timing_groups.tcl`` (no derate).
+die and 1.34 ns on the compact die at 7.5 ns by the flow's ``flow/timing_groups.tcl`` (with the 5% derate).
 
 Worst path of each group
 ------------------------
 
-At 7.5 ns, slow corner, by ``flow/timing_groups.tcl`` on each final database with the flow's extraction and no
-derate, so each figure sits a little above the sign-off's:
+At 7.5 ns, slow corner, by ``flow/timing_groups.tcl`` on each final database with the flow's extraction and the
+constraints' 5% derate. This record first said "no derate, so each figure sits a little above the sign-off's"; both
+were wrong. Each figure sits at or below the sign-off's, since the flow's extraction also loads the nets between the
+ports and their pads with the bond pads' metal, which the sign-off leaves out (run 33):
 
 .. list-table::
    :header-rows: 1

@@ -22,9 +22,9 @@ router's markers. Rows of stage ``cts`` are timed with placement estimates after
 Runs 01 to 03 used an early netlist of the chip with its final ports, pads, SRAMs and delay lines,
 taken while the rest of the RTL was being written; from run 04 on, the runs used the RTL itself.
 
-The pictures are drawn by ``make pictures`` in run 29 (commit 3e720d8), the frozen die of release 3.0, and
-``place_compact.png`` and ``route_compact.png`` by ``make DIE=compact pictures`` in the same run, the compact die. The release run 31 drew ``route.png`` and
-``route_compact.png`` the same, byte for byte.
+The pictures are drawn by ``make pictures`` in run 33 (commit fd69645), the frozen die of release 3.1, and
+``place_compact.png``, ``route_compact.png`` and ``congestion_compact.png`` by ``make DIE=compact pictures`` in the
+same run, the compact die at 70%. The placement, clock and congestion pictures are scaled to 480 pixels a side.
 ``compact_60_congestion.png``, ``compact_65_congestion.png`` and ``compact_70_congestion.png`` are drawn by ``make
 DIE=compact pictures`` in the trials of run 28.
 ``place.png`` shows the placed chip, its cells coloured by unit: delay lines, front ends, FIFOs, arbiter,
@@ -44,4 +44,5 @@ clean checkout, with its verdict in the stage column and the DRC count of the ki
 ``signoff.csv`` is written by that command's ``--record`` option from the run of commit bd67d61,
 and every later run is held to it. Its ``tdc_chip_eco1`` rows were written by a run of the ECO's
 checks with ``--record`` on the layout that run 19 then rebuilt. Its ``tdc_chip_eco2`` and ``tdc_chip_133_eco2`` rows were
-written by run 26, and its rows of the four levels of release 3.0 by run 29.
+written by run 26, and its rows of the four levels of release 3.1 by run 33, from the checks whose figures are
+recorded (bench, size, placement, routing, power, slack, constrained and exceptions).

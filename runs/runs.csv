@@ -74,3 +74,10 @@ run,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2)
 32_release_3_0 tdc_chip_compact_133 on e2494a3,signoff PASS --release (compact die),0.000,0.000,0.076,,0,788250
 32_release_3_0 tdc_chip on e2494a3,signoff PASS --release (frozen die),0.000,0.000,0.091,,0,789522
 32_release_3_0 tdc_chip_compact on e2494a3,signoff PASS --release (compact die),0.000,0.000,0.076,,0,788250
+33_reset_trees_compact_70 compact 70% 3.0 plan on 9fb6cc0,final,0.000,0.000,0.036,6,0,
+33_reset_trees_compact_70 compact 70% columns 70 um apart,final,-0.593,-8.761,0.040,,0,
+33_reset_trees_compact_70 compact 70% columns 80 um from the east edge on 7585afd,final,0.000,0.000,0.040,,0,
+33_reset_trees_compact_70 compact 70% pair moved on 4d63adf without the setup ECO,final,-0.006,-0.006,0.042,,0,
+33_reset_trees_compact_70 compact 70% repair with 0.1 ns setup margin,final,-0.178,-0.415,0.045,,0,
+33_reset_trees_compact_70 tdc_chip_133 on fd69645,signoff --record --only (frozen die),0.000,0.000,0.083,1,0,787515
+33_reset_trees_compact_70 tdc_chip_compact_133 on fd69645,signoff --record --only (compact die),0.000,0.000,0.084,2,0,788246

@@ -7,8 +7,9 @@ cases through it and recomputing its budgets. Every fault found is listed below 
 that the specification now holds. Rows DR-1 to DR-15 come from the plan review and rows R2-1 to R2-6 from the second
 review. Rows R3-1 to R3-5 come from the review of the 133.33 MHz grade and the spare cells of release 2.0, and rows
 R4-1 to R4-6 from the review of release 2.0.1's RTL against the interface, and rows DR-20 to DR-24 from the review
-of the compact die's plan and the new base of release 3.0. The last column names the bench run or
-the check that shows the fix holds.
+of the compact die's plan and the new base of release 3.0, and rows DR-25 to DR-29 from the review of release 3.1's
+plan for a designed reset distribution and a denser compact die. The last column names the bench run or the check
+that shows the fix holds.
 
 .. list-table::
    :header-rows: 1
@@ -289,4 +290,45 @@ the check that shows the fix holds.
      - No change to the row. The revision change stays inside the ID's own expression, since the mutant draw follows
        each expression's text; a new survivor is listed with its cause for the next release.
      - Sign-off mutants at both grades
-
+   * - DR-25
+     - The compact macro plan stops when the west bank column starts less than 540 um from the core's west edge, so
+       the core must be at least 1,435 um wide. A 75% core (376 rows, about 1,421 um) leaves 525.6 um and an 80%
+       core 502.5 um; both stop at floorplan, and their channels would be 49 and 42 um against the 56.7 um that
+       routed at 70%. The pad ring never limits (east pitch about 88 um at 75% against 80 um pad cells).
+     - serious
+     - 70% must close. The specification derives the densest outline that the plan allows across and up, with
+       channels at least as wide as at 70%, and tries a redesigned plan only if that gives 73% or denser. It gives
+       70%: 71% is 0.04 um short across and 72% leaves 52.92 um channels, so 70% is kept.
+     - The derivation in the specification (Release 3.1, Compact die at 70%); run 33 (70% routed and closed at
+       7.5 ns at both corners)
+   * - DR-26
+     - The compact bound of 4,596,736 um2 (70%) was locked before the reset fix had closed; at 70% reset recovery
+       missed in all five runs of release 3.0. If the new distribution missed too, no compact outline would pass,
+       and release 3.0's commit fails the lock on the two compact limits files.
+     - serious
+     - No change to the bound. The designed tree leaves +4.92 ns of recovery at 70%. The README gives what the lock
+       says on each release's commit.
+     - Sign-off goals of both compact levels; runs 33 and 34
+   * - DR-27
+     - The locked pending row ``*`` matches every key, so a reset tie-off that changed a reset outcome, listed as a
+       bench item, would still let the release close.
+     - serious
+     - The row stays as the form of a locked bench. No item of the bench, the gate-level runs, the shift
+       simulation, the four-state simulation or the die-area goal is listed; ``tb/pending`` is empty. No reset pin
+       is tied off, and the RTL does not change.
+     - Sign-off bench and gate-level runs, the scan shift and four-state checks on the final netlists (runs 33 and
+       34)
+   * - DR-28
+     - The clock-tree tool takes only clock and macro pins as sinks, so on the reset net it finds none of the 6,872
+       reset pins.
+     - minor
+     - The project's own script builds the tree by location, marks its cells and nets ``dont_touch`` and keeps
+       repair off them; a check holds the layout to the tree.
+     - ``checks/reset_tree.tcl`` in CI and the target checks, which fails on a planted buffer; recovery and removal
+       in sign-off
+   * - DR-29
+     - The flow placed the reset synchronizer at the centre of every cell with a reset pin, spares and tied-off
+       flops included, which pulls it away from the loads left on the net.
+     - minor
+     - The synchronizer moves to the centre of the reset net's own loads, traced from its bypass.
+     - The placement log (``Reset tree:`` lines) and the latency per unit in run 33

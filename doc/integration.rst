@@ -10,7 +10,8 @@ clock, reset and test the chip. The behaviour behind the ports is given in the W
 Wisenta-TDC specification.
 
 From release 3.0 the chip comes on two dies with the same function, pads, pin numbers, package and targets: the
-frozen die, 2,262 um square, and the compact die, 2,171 um square, for a lower-cost part. Only the outline, the
+frozen die, 2,262 um square, and the compact die, for a lower-cost part. The compact die is 2,144 um square from
+release 3.1 (2,171 um in release 3.0). Only the outline, the
 places of the SRAMs and the bond pads differ. Each die is signed off at both speed grades, and a part of the
 117.5 MHz grade is the same die signed off at 8.51 ns. Figures from a run name it; those of release 3.0 come from
 run 29 and name the die where the two differ. Figures of run 21 describe the layout of releases 2.0 to 2.1.
@@ -456,8 +457,8 @@ Process monitor keep-out
 
 A 300 x 300 um square at the north-east corner of the core is left for the process monitor that test engineering
 adds at assembly. In each die's frame, with the origin at the die's south-west corner, it spans x from 1,610.88 to
-1,910.88 um and y from 1,608.90 to 1,908.90 um on the frozen die, and x from 1,520.16 to 1,820.16 um and y from
-1,518.18 to 1,818.18 um on the compact die.
+1,910.88 um and y from 1,608.90 to 1,908.90 um on the frozen die, and x from 1,493.76 to 1,793.76 um and y from
+1,491.72 to 1,791.72 um on the compact die of release 3.1.
 
 Below TopMetal1 the square is empty: it holds no cells, no fill on the active, poly or Metal1 to Metal5 layers, and
 no routing, because placement is blocked there and Metal1 to Metal5 carry routing blockages. The final GDS is

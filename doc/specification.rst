@@ -382,8 +382,8 @@ by the project's own scripts.
 Floorplan
 =========
 
-The die is square and core-limited. This section gives the frozen die; the compact die of release 3.0 is derived the
-same way at a higher utilization (Release 3.0, Compact die). The RTL is frozen, and the outline is fixed from the
+The die is square and core-limited. This section gives the frozen die; the compact die is derived the same way at a
+higher utilization (Release 3.1, Compact die at 70%). The RTL is frozen, and the outline is fixed from the
 cell area measured at freeze: 52% utilization of the core left after the SRAMs, their halos and the keep-out. Flops count at the area of
 their scan twins, which replace them after the floorplan. The die is 2,262 um square, 5,116,644 um2.
 
@@ -1142,3 +1142,289 @@ its recovery check at 7.5 ns is the last to close. After the first global placem
 synchronizer and its test-mode bypass to the centre of the registers that it clears, so that the chains start from
 the middle of the die. Left where the placer put them, east of the core's centre, the chains to the farthest delay
 lines took over 5 ns on the frozen die and recovery missed by 0.18 ns.
+
+Release 3.1
+===========
+
+Release 3.1 keeps the function, pads, package and targets of release 3.0 and changes the layout of both dies. The
+core and link resets get a distribution designed from their loads in place of the buffer chains that design repair
+built, and the compact die moves from 65% to 70% utilization, 2,144 um square. One RTL and one flow still build both
+dies. The RTL does not change.
+
+Reset distribution
+------------------
+
+The core reset leaves ``u_core_reset`` through its test-mode bypass (``u_bypass``, a kit mux) and clears every
+register of the core domain. It has 6,892 loads: 6,852 reset pins and 40 logic inputs that use the reset as data,
+20 of them through an inverter.
+
+.. list-table:: Core reset loads by unit and region
+   :header-rows: 1
+   :widths: 30 10 16 14 30
+
+   * - Unit
+     - Copies
+     - Reset pins a copy
+     - Reset pins
+     - Region
+   * - ``tdc_line`` (64 sample, 64 resample and 7 decode flops)
+     - 16
+     - 135
+     - 2,160
+     - Front-end band, west
+   * - ``channel_frontend``
+     - 8
+     - 126
+     - 1,008
+     - Front-end band, west
+   * - ``event_fifo``
+     - 8
+     - 98
+     - 784
+     - Front-end band, west
+   * - ``correction_pipeline``
+     - 1
+     - 778
+     - 778
+     - Centre
+   * - ``histogram_bank``
+     - 8
+     - 83
+     - 664
+     - Bank channels, east
+   * - ``calibration_engine``
+     - 1
+     - 467
+     - 467
+     - Centre
+   * - ``acquisition_control``
+     - 1
+     - 343
+     - 343
+     - Centre and south-west
+   * - ``register_file``
+     - 1
+     - 315
+     - 315
+     - Centre
+   * - ``link_rx``
+     - 1
+     - 176
+     - 176
+     - North, between the tables and the keep-out
+   * - ``link_tx``
+     - 1
+     - 112
+     - 112
+     - East strip
+   * - ``event_arbiter``
+     - 1
+     - 45
+     - 45
+     - Centre
+   * - ``tdc_core``
+     - 1
+     - 2
+     - 2
+     - Centre
+
+The front-end band holds 3,952 of the pins (58%), the centre 1,948, the bank channels 664 and the link units 288.
+Left to design repair, the net got chains of up to 32 buffers (1,632 buffers on the compact die of release 3.0), and
+the farthest delay lines saw the reset 4.9 ns after the bypass at the slow corner.
+
+The kit's Liberty limits a net to a fanout of 8, so the tree has ceil(log8 6,892) = 5 levels: 859 leaf buffers for
+the 6,872 loads of one phase, then 108, 14 and 2, and one buffer beside the synchronizer. The 20 inverted loads hang
+on their own tree of 4 buffers behind one ``sg13g2_inv_4``. ``flow/reset_tree.tcl`` builds it after global
+placement, before design repair. It takes the loads off the buffers that synthesis put on the net and cuts them into
+groups of eight by recursive bisection across the longer side of each group, so that each group lies together and
+each cut leaves a multiple of eight on one side. A buffer at the centre of each group drives it, and the buffers are
+grouped the same way, level by level. The drive follows the half perimeter of the group: ``sg13g2_buf_2`` under
+60 um, ``buf_4`` under 200 um, ``buf_8`` under 500 um and ``buf_16`` above, which gives leaves of drive 2 or 4, a
+second level of drive 4 or 8 and the upper levels drive 16. The tree's cells and nets are marked ``dont_touch``, so
+repair, timing repair and the ECO stage neither size, remove nor buffer them. ``checks/reset_tree.tcl`` traces the
+net on the placed layout in CI and on the final layout in the target checks, and fails on any buffer that is not the
+tree's own, on a tree net with more than eight loads or without ``dont_touch``, and on a tree cell left off the net.
+A planted buffer on one leaf must fail it.
+
+The synchronizer and its bypass move to the centre of the net's own loads before the tree is built. Release 3.0
+took the centre of every register with a reset pin, which counts the spare flops, whose reset is tied, and so pulled
+the source away from the loads.
+
+Recovery is checked at 7.5 ns at the slow corner with 5% OCV and 0.25 ns of setup uncertainty. The budget from the
+synchronizer's clock edge is one period less the uncertainty, the flop's recovery time (0.06 to 0.4 ns at the
+tree's slews), the clock skew between the synchronizer and the farthest register (0.6 ns at most) and the derate on
+about 5 ns of clock and data path (0.25 ns), which leaves about 6 ns for the synchronizer's clock-to-output, the
+bypass and the tree. Five levels at no more than 0.35 ns each use under 2 ns of it. Removal is checked at the fast
+corner with 0.05 ns of hold uncertainty; the tree's shortest branch and the synchronizer's clock-to-output must
+outlast the flop's removal time and the skew, which both corners meet with the tree as built.
+
+.. list-table:: Core reset at 7.5 ns, from ``make reset-report`` on each final layout
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Frozen die
+     - Compact die
+   * - Cells and levels
+     - 989 in 5 levels
+     - 989 in 5 levels
+   * - Latency from the bypass, slow
+     - 0.90 to 1.31 ns
+     - 0.93 to 1.43 ns
+   * - Recovery slack, slow, worst
+     - +4.95 ns
+     - +4.92 ns
+   * - Latency from the bypass, fast
+     - 0.36 to 0.55 ns
+     - 0.37 to 0.58 ns
+   * - Removal slack, fast, worst
+     - +0.54 ns
+     - +0.57 ns
+   * - Routed wire of the tree
+     - 128 mm
+     - 122 mm
+
+No reset pin is tied off. The tree leaves nearly 5 ns of recovery slack, so tying off the 2,048 sample and
+resample flops of the lines, which every cycle writes, would gain no timing, and it would change the cycle in which
+a front that is in a line when reset ends is reported.
+
+The link reset's 394 loads lie in ``link_rx`` and ``link_tx``. Repair had given them chains of up to 28 buffers at
+20 ns; the same script builds a tree of 58 cells in 3 levels from ``u_link_reset``, which moves to the centre of
+those loads.
+
+Compact die at 70%
+------------------
+
+.. list-table:: Compact outline at 70%
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Size
+   * - Standard cells at synthesis, 706,907 um2 at 70%
+     - 1,009,867 um2
+   * - 11 SRAMs with 10 um halos
+     - 979,775 um2
+   * - Keep-out, 300 x 300 um
+     - 90,000 um2
+   * - Core, 2,079,642 um2, rounded up to 382 rows of 3.78 um
+     - 1,443.96 um square
+   * - Pad ring and gap, each side, as on the frozen die
+     - 350 um
+   * - Die, the core rounded up to a whole micron plus two ring margins
+     - 2,144 um square, 4,596,736 um2
+
+The lock bounds the compact levels' die area at 4,596,736 um2, this outline, and the compact configurations hold the
+same figure as their goal. The floorplan lays 381 rows in the core, 1,440.18 um, which leaves each of the three
+channels 15 rows, 56.70 um, by the rule of Release 3.0 (Compact die). The bank columns sit 80 um from the core's east
+edge, where the frozen die has 50 um, so that the west column starts 518.7 um from the core's west edge, 45 um into
+the front-end band, whose delay lines end at 382 um. With 50 um the two 800 um windows over the band and the west
+bank column held 24.7% and 24.8% of Metal2, under the kit's 25% local minimum, because the band's short routes leave
+little room for fill while the SRAMs carry more metal. With 80 um they hold 25.9% and 26.3%.
+
+The densest outline that this macro plan allows follows from the SRAMs, which do not shrink. Across, the core needs
+the 515 um that the plan leaves the front-end band, two bank columns of 402.61 um, the 40 um between them and the
+80 um uplink strip: 1,440.22 um. Up, the rows must hold the 30.24 um capture strip, the tables (191.34 um), the walk
+table (118.78 um), four banks (879.08 um), the two 20 um gaps between pinless backs and three channels at least as
+wide as those that routed at 70% (56.70 um), 1,429.44 um. That takes 379 rows, and the floorplan lays one row fewer
+than the core's side, so the side must be at least 380 rows.
+
+.. list-table:: Densest outlines of the compact macro plan
+   :header-rows: 1
+   :widths: 16 14 16 18 18 18
+
+   * - Utilization
+     - Core rows
+     - Core side (um)
+     - Channels (um)
+     - Across (um, 1,440.22 needed)
+     - Fits
+   * - 70%
+     - 382
+     - 1,443.96
+     - 56.70
+     - 1,443.96
+     - yes
+   * - 71%
+     - 381
+     - 1,440.18
+     - 56.70
+     - 1,440.18
+     - no, 0.04 um short across
+   * - 72%
+     - 379
+     - 1,432.62
+     - 52.92
+     - 1,432.62
+     - no
+   * - 73%
+     - 378
+     - 1,428.84
+     - 52.92
+     - 1,428.84
+     - no
+
+The height alone stops the plan short of 72%, whatever the band: at 379 rows the channels fall to 14 rows,
+52.92 um. A band sized from its own cells could give back the 4 um that 71% misses across, but not the rows, so no
+redesigned plan reaches 73%, and 70% is kept.
+
+The pad ring on the 2,144 um die has a pitch of 94.0 um on the west, south and north sides and 89.7 um on the east
+side, where the pitch is cut so that the last signal pad (pin 45, ``ul_data[7]``, centred 1,442 um from the die's
+south edge) ends 9.7 um south of the keep-out. On the north side the first signal pad (pin 53) ends 52.8 um west of
+it. The pad cells are 80 um wide. Pin numbers, sides and bond order are unchanged, and the integration notes give the bond pad
+centres.
+
+Density
+-------
+
+The frozen die's Metal4 stood 0.76 points under its 60% maximum in release 3.0, since its 1 um tiles fill the gaps
+between routes everywhere. The 5 um tiles now keep 0.8 um between them, where the open areas take them, and the
+front-end band keeps the small tiles that hold its window over 25%. Metal2 adds 1 x 3 um and 1 x 2 um tiles along
+its vertical routes.
+
+The compact die's Metal2 stays under 2 points above its 35% minimum. The twelve hard cells (the SRAMs and the pads)
+cover about half of the die and take no fill, the keep-out takes none, and in the front-end band the 0.42 um that
+fill must keep from drawn Metal2 leaves few gaps wide enough for a 1 um tile. Run 33 gives each layer's figure.
+
+ECO on the routed layout
+------------------------
+
+At 70% the compact die leaves little room to repair, and routing moves a few paths and pins past what repair saw on
+global routes. The ECO stage on the routed layout, after the uplink window's sizes, now does two more things on the
+extracted parasitics, each only where it finds a fault, so that the frozen die passes through it unchanged.
+
+* Setup: at the slow corner it takes the worst register path under 0.05 ns, tries each driver on it one size up and
+  keeps the size that gains the path the most without costing hold, until every register path has the margin or no
+  size gains. Routing had left drive-1 gates on long wires: a ``nand2_1`` in the histogram increment of bank 0 and
+  an ``xnor2_1`` in the downlink's overflow count drove 0.11 to 0.14 pF, and their paths missed by up to 0.29 ns.
+* Limits: it times the layout with 10% more capacitance than the slow corner's and with the mode ports released
+  from case analysis, and gives each net over a slew or capacitance limit a buffer that takes all its loads. The
+  first sign-off at 70% found two SRAM address pins at 0.643 ns of slew against 0.595 ns, a read-data pin at
+  65.0 fF against 64 fF, and the ``test_mode`` pad's core-side output at 1.23 ns against 1.2 ns. The flow's
+  extraction read them a few percent lower, and ``test_mode`` is held constant by case analysis, so its 3 mm net,
+  which reaches both reset bypasses, the link clock mux and the laser gates, had no slew in the flow's timing at all.
+
+The rows are full of cells, decaps and fillers after routing, so each new buffer takes the sites of the filler and
+decap cells nearest its driver, up to twice its width, and each sized-up cell those nearest it, up to twice its
+growth; legalization and the router do the rest. Run 33 lists the cells.
+
+The revision cells moved too. At 70% a fixed cell kept bit 5's tie cell 4 um off its gate's pin, so its spare no
+longer stood over it and the router took the net up to Metal3. Where a tie cell or spare would stand more than a
+micron off the pin, the flow now moves the gate along its row to the nearest column at which all three rows are
+clear.
+
+Port figures of the flow and the sign-off
+-----------------------------------------
+
+The flow's timing of the final layout and the sign-off's read the same layout, constraints, derates and
+uncertainty, and differ in the parasitics of the 40 nets between the ports and their pad cells. The flow's
+extraction loads each with its bond pad's metal, 0.39 pF (0.44 pF at the slow corner), and the sign-off leaves them
+unextracted, on the pad pin's capacitance alone. On ``dl_clk`` the extra load lengthens the input segment that the
+uplink data and ``ul_clk`` share, and the 5% early and late derate on that segment gets no credit for the common
+path, since the clock is the data. On the frozen die of release 3.0 the port nets move the flow's uplink setup figure
+by 95 ps, 83 ps of it from ``dl_clk``'s net, and the two extractions of the other nets and the two timers take back
+14 ps, which leaves the 81 ps between +0.061 ns in the flow and +0.142 ns in sign-off. On ``core_clk`` it costs the laser outputs 0.5 ns, since
+they are timed against an ideal clock edge. Register paths do not see it, because the common clock path cancels,
+and differ only by the two extractions (+0.369 against +0.389 ns). The flow's figures are the stricter ones, and the
+targets give them, with the check that measured each (run 33).
+

@@ -13,8 +13,9 @@ From release 3.0 the chip comes on two dies with the same function, pads, pin nu
 frozen die, 2,262 um square, and the compact die, for a lower-cost part. The compact die is 2,144 um square from
 release 3.1 (2,171 um in release 3.0). Only the outline, the
 places of the SRAMs and the bond pads differ. Each die is signed off at both speed grades, and a part of the
-117.5 MHz grade is the same die signed off at 8.51 ns. Figures from a run name it; those of release 3.0 come from
-run 29 and name the die where the two differ. Figures of run 21 describe the layout of releases 2.0 to 2.1.
+117.5 MHz grade is the same die signed off at 8.51 ns. Figures from a run name it; those of release 3.1 come from
+runs 33 and 34 and name the die where the two differ, those of release 3.0 from run 29, and those of run 21
+describe the layout of releases 2.0 to 2.1.
 
 Pads
 ====
@@ -80,7 +81,7 @@ pitch on both layers feeds the Metal1 cell rails, and Metal5 straps across each 
 static IR drop limit is 2% per rail (24 mV), and the design is flat, so the whole limit belongs to this die. If you
 place the die in a package or module that adds its own drop, that drop must fit inside the same 2%.
 
-.. list-table:: Static IR drop, bench workload, typical corner, run 29
+.. list-table:: Static IR drop, bench workload, typical corner, run 34
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -90,23 +91,23 @@ place the die in a package or module that adds its own drop, that drop must fit 
      - Compact die, 133.33 MHz
      - Compact die, 117.5 MHz
    * - VDD
-     - 0.61% (7.29 mV)
-     - 0.54% (6.46 mV)
-     - 0.51% (6.07 mV)
-     - 0.45% (5.39 mV)
+     - 0.55% (6.59 mV)
+     - 0.49% (5.85 mV)
+     - 0.44% (5.29 mV)
+     - 0.39% (4.69 mV)
    * - VSS
-     - 0.35% (4.23 mV)
-     - 0.31% (3.75 mV)
-     - 0.34% (4.05 mV)
-     - 0.30% (3.59 mV)
+     - 0.35% (4.21 mV)
+     - 0.31% (3.74 mV)
+     - 0.35% (4.19 mV)
+     - 0.31% (3.73 mV)
    * - IOVDD, IOVSS
      - not analysed
      - not analysed
      - not analysed
      - not analysed
 
-The figures are the sign-off's IR check. The total power on the bench workload in run 29 was 83.8 mW at
-133.33 MHz and 78.8 mW at 117.5 MHz on the frozen die, and 82.3 mW and 77.4 mW on the compact die, of which about
+The figures are the sign-off's IR check. The total power on the bench workload in run 34 was 83.3 mW at
+133.33 MHz and 78.3 mW at 117.5 MHz on the frozen die, and 81.9 mW and 77.1 mW on the compact die, of which about
 38.5 mW in the pads. Only static drop of the core rails was analysed.
 Dynamic drop, electromigration and crosstalk were not analysed, and neither were the pad ring supplies.
 
@@ -149,8 +150,11 @@ between ``ul_clk`` and the data out of the same window. The chip's testbench sam
 its ``ul_clk`` edge, in the middle and 1.05 ns before the next edge, and fails any change inside the half-period.
 
 The measured figures of every port budget, per mode and corner, stand in the Wisenta-TDC budget sheet, which is
-generated from the sign-off run. The worst uplink slack in run 29 at 8.51 ns is +0.142 ns after an edge and +0.091 ns
-before it on the frozen die, and +0.139 ns and +0.081 ns on the compact die, at the slow corner.
+generated from the sign-off run. In run 34 the worst uplink slack at the slow corner is +0.165 ns after an edge and
++0.093 ns before it on the frozen die, and +0.160 ns and +0.084 ns on the compact die, in sign-off. The flow's own
+timing of the same layouts, which also loads the nets between the ports and their pads with the bond pads' metal,
+gives +0.086 ns and +0.043 ns on the frozen die and +0.079 ns and +0.042 ns on the compact die (run 33); plan your
+board's skew against these smaller figures.
 
 Reset and start-up
 ==================
@@ -196,21 +200,22 @@ follows LASER.laser_en and has the same 12 ns budget. Both outputs are low in re
      - Worst slack
    * - slow
      - 12 ns
-     - 8.768 ns
-     - 3.232 ns
+     - 8.491 ns
+     - 3.509 ns
    * - typ
      - 12 ns
-     - 5.463 ns
-     - 6.537 ns
+     - 5.334 ns
+     - 6.666 ns
    * - fast
      - 12 ns
-     - 3.764 ns
-     - 8.236 ns
+     - 3.724 ns
+     - 8.276 ns
 
-The figures are from run 29 on the frozen die at 7.5 ns (the budget sheet), and hold at both grades, since the
-budget is 12 ns in each; the compact die keeps more slack. The measured figure is the limit less the worst slack,
+The figures are from run 34 on the frozen die at 7.5 ns (the budget sheet), and hold at both grades, since the
+budget is 12 ns in each. ``laser_en`` is the latest of the three core outputs, with +2.837 ns in sign-off and
++2.310 ns in the flow's own timing, which loads ``core_clk``'s port net with its bond pad (run 33). The measured figure is the limit less the worst slack,
 and it carries the 250 ps setup uncertainty of ``core_clk`` as margin. Between the slow and the fast corner the
-delay spreads by 5.00 ns, which the
+delay spreads by 4.77 ns, which the
 reference return calibrates out, since it is common to every channel.
 
 Test
@@ -283,14 +288,15 @@ must be generated and timed before the chip is tested with them.
 Spare cells
 ===========
 
-Each die of release 3.0 holds 504 spare cells for metal-only fixes, each named ``spare_<unit>_<group>_<kind>``,
+Each die of releases 3.0 and 3.1 holds 504 spare cells for metal-only fixes, each named ``spare_<unit>_<group>_<kind>``,
 with every input tied low by 252 ``sg13g2_tielo`` cells of their groups and every output open. The gates are
 dont_touch. The flops (``sg13g2_sdfrbpq_1``) are clocked by ``core_clk`` as sinks of its tree, with their reset tied
 low, and are on no scan chain. The Wisenta-TDC specification (Floorplan, Spare cells, and Release 3.0, Spares) says
 how a fix uses them. The table gives them by region and kind as ``make check-spares`` counts them on the final
-layout of both dies (run 29); every region holds at least one spare for every 100 of its cells.
+layout of both dies (runs 29 and 33, which count the same spares in every region); every region holds at least one
+spare for every 100 of its cells.
 
-.. list-table:: Free spare cells by region and kind, release 3.0, each die
+.. list-table:: Free spare cells by region and kind, releases 3.0 and 3.1, each die
    :header-rows: 1
    :widths: 28 8 8 8 8 8 8 8 8 8
 
@@ -449,7 +455,7 @@ drives, with its output pin over the gate's input pin, and the spare in the row 
 tie cell's net runs on Metal1 and Metal2 alone. To step a bit in a metal-only fix, disconnect the gate's pin from the
 tie cell's net, connect it to the spare's, and route the two nets again on Metal1 and Metal2: the new wire is a
 straight Metal2 run over the tie cell to the spare's pin. ``make DIE=compact revision-trial`` does this for bit 0
-and gives ID 0x54444303 with Metal1, Via1 and Metal2 changed alone (run 29). A fix that also needs spare gates
+and gives ID 0x54444303 with Metal1, Via1 and Metal2 changed alone (runs 29 and 34). A fix that also needs spare gates
 should step the revision in the same change.
 
 Process monitor keep-out
@@ -496,8 +502,8 @@ scaled by 1.12 and 0.88, which is the spread of the kit's corners.
 
 Note that the kit gives the SRAMs' fast corner at 1.32 V and -55 C, while the cells and pads are at 1.32 V and
 -40 C, so the fast corner mixes two temperatures. The Wisenta-TDC specification (Corners) says what this means for hold into and out of
-the SRAMs. In run 29 the worst hold slack at the SRAM input pins at the fast corner is +0.096 ns on the frozen die
-and +0.076 ns on the compact die, and read data reaches its registers with 1.50 and 1.49 ns of hold slack there.
+the SRAMs. In run 34 the worst hold slack at the SRAM input pins at the fast corner is +0.090 ns on the frozen die
+and +0.117 ns on the compact die, and read data reaches its registers with 1.49 and 1.48 ns of hold slack there.
 
 Hand-off views
 ==============

@@ -1230,7 +1230,7 @@ register of the core domain. It has 6,892 loads: 6,852 reset pins and 40 logic i
 
 The front-end band holds 3,952 of the pins (58%), the centre 1,948, the bank channels 664 and the link units 288.
 Left to design repair, the net got chains of up to 32 buffers (1,632 buffers on the compact die of release 3.0), and
-the farthest delay lines saw the reset 4.9 ns after the bypass at the slow corner.
+the farthest delay lines saw the reset 4.9 ns after the bypass at the slow corner (run 33).
 
 The kit's Liberty limits a net to a fanout of 8, so the tree has ceil(log8 6,892) = 5 levels: 859 leaf buffers for
 the 6,872 loads of one phase, then 108, 14 and 2, and one buffer beside the synchronizer. The 20 inverted loads hang
@@ -1258,7 +1258,7 @@ bypass and the tree. Five levels at no more than 0.35 ns each use under 2 ns of 
 corner with 0.05 ns of hold uncertainty; the tree's shortest branch and the synchronizer's clock-to-output must
 outlast the flop's removal time and the skew, which both corners meet with the tree as built.
 
-.. list-table:: Core reset at 7.5 ns, from ``make reset-report`` on each final layout
+.. list-table:: Core reset at 7.5 ns, from ``make reset-report`` on each final layout of run 33
    :header-rows: 1
    :widths: 40 30 30
 
@@ -1320,7 +1320,7 @@ channels 15 rows, 56.70 um, by the rule of Release 3.0 (Compact die). The bank c
 edge, where the frozen die has 50 um, so that the west column starts 518.7 um from the core's west edge, 45 um into
 the front-end band, whose delay lines end at 382 um. With 50 um the two 800 um windows over the band and the west
 bank column held 24.7% and 24.8% of Metal2, under the kit's 25% local minimum, because the band's short routes leave
-little room for fill while the SRAMs carry more metal. With 80 um they hold 25.9% and 26.3%.
+little room for fill while the SRAMs carry more metal. With 80 um they hold 25.9% and 26.3% (run 33).
 
 The densest outline that this macro plan allows follows from the SRAMs, which do not shrink. Across, the core needs
 the 515 um that the plan leaves the front-end band, two bank columns of 402.61 um, the 40 um between them and the
@@ -1368,8 +1368,8 @@ The height alone stops the plan short of 72%, whatever the band: at 379 rows the
 52.92 um. A band sized from its own cells could give back the 4 um that 71% misses across, but not the rows, so no
 redesigned plan reaches 73%, and 70% is kept.
 
-The pad ring on the 2,144 um die has a pitch of 94.0 um on the west, south and north sides and 89.7 um on the east
-side, where the pitch is cut so that the last signal pad (pin 45, ``ul_data[7]``, centred 1,442 um from the die's
+In run 33 the pad ring on the 2,144 um die has a pitch of 94.0 um on the west, south and north sides and 89.7 um on
+the east side, where the pitch is cut so that the last signal pad (pin 45, ``ul_data[7]``, centred 1,442 um from the die's
 south edge) ends 9.7 um south of the keep-out. On the north side the first signal pad (pin 53) ends 52.8 um west of
 it. The pad cells are 80 um wide. Pin numbers, sides and bond order are unchanged, and the integration notes give the bond pad
 centres.

@@ -81,3 +81,7 @@ run,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2)
 33_reset_trees_compact_70 compact 70% repair with 0.1 ns setup margin,final,-0.178,-0.415,0.045,,0,
 33_reset_trees_compact_70 tdc_chip_133 on fd69645,signoff --record --only (frozen die),0.000,0.000,0.083,1,0,787515
 33_reset_trees_compact_70 tdc_chip_compact_133 on fd69645,signoff --record --only (compact die),0.000,0.000,0.084,2,0,788246
+34_release_3_1 tdc_chip_133 on 14f22f9,signoff PASS --release (frozen die),0.000,0.000,0.083,1,0,787515
+34_release_3_1 tdc_chip_compact_133 on 14f22f9,signoff PASS --release (compact die),0.000,0.000,0.084,2,0,788246
+34_release_3_1 tdc_chip on 14f22f9,signoff PASS --release (frozen die),0.000,0.000,0.083,1,0,787515
+34_release_3_1 tdc_chip_compact on 14f22f9,signoff PASS --release (compact die),0.000,0.000,0.084,2,0,788246

@@ -1155,7 +1155,7 @@ Reset distribution
 ------------------
 
 The core reset leaves ``u_core_reset`` through its test-mode bypass (``u_bypass``, a kit mux) and clears every
-register of the core domain. It has 6,892 loads: 6,852 reset pins and 40 logic inputs that use the reset as data,
+register of the core domain. It has 6,892 loads: 6,854 reset pins and 38 logic inputs that use the reset as data,
 20 of them through an inverter.
 
 .. list-table:: Core reset loads by unit and region
@@ -1228,7 +1228,7 @@ register of the core domain. It has 6,892 loads: 6,852 reset pins and 40 logic i
      - 2
      - Centre
 
-The front-end band holds 3,952 of the pins (58%), the centre 1,948, the bank channels 664 and the link units 288.
+The front-end band holds 3,952 of the pins (58%), the centre 1,950, the bank channels 664 and the link units 288.
 Left to design repair, the net got chains of up to 32 buffers (1,632 buffers on the compact die of release 3.0), and
 the farthest delay lines saw the reset 4.9 ns after the bypass at the slow corner (run 33).
 
@@ -1256,7 +1256,7 @@ tree's slews), the clock skew between the synchronizer and the farthest register
 about 5 ns of clock and data path (0.25 ns), which leaves about 6 ns for the synchronizer's clock-to-output, the
 bypass and the tree. Five levels at no more than 0.35 ns each use under 2 ns of it. Removal is checked at the fast
 corner with 0.05 ns of hold uncertainty; the tree's shortest branch and the synchronizer's clock-to-output must
-outlast the flop's removal time and the skew, which both corners meet with the tree as built.
+outlast the flop's removal time and the skew, which the tree as built does by 0.54 ns or more.
 
 .. list-table:: Core reset at 7.5 ns, from ``make reset-report`` on each final layout of run 33
    :header-rows: 1

@@ -30,9 +30,13 @@ module acquisition_control #(
     input  wire         calibration_accepting,
     input  wire         calibration_finished,
 
+    // Channels with an open event
+    input  wire [7:0]   event_open,
+
     // Channel timing, aligned to the sampling edge of the fronts now reported
     output reg  [15:0]  stamp,
     output reg  [7:0]   accept,
+    output reg          closing,
     output reg          window_open,
     output reg  [15:0]  fire_stamp,
     output reg          clear_counters,
@@ -78,6 +82,7 @@ module acquisition_control #(
 
     // Drain long enough for full FIFOs at one event every other cycle
     localparam integer DRAIN_CYCLES = 16 * EVENT_FIFO_DEPTH + 64;
+    localparam [15:0]  CLOSING_CYCLES = 16'd1024;
     localparam [7:0]   DRAIN_LAST = DRAIN_CYCLES[7:0] - 8'd1;
     localparam [7:0]   SETTLE_LAST = 8'd3;
 
@@ -165,6 +170,12 @@ module acquisition_control #(
     wire frame_complete = (state == STATE_RUN) & ~window_active & ~shots_left;
     wire frame_stop = (state == STATE_RUN) & (frame_complete | frame_abort);
 
+    // Wait after the last window for the trails of open events, for at most 1024 cycles, since widths
+    // saturate at 1023 cycles. The window counter times the wait, and an abort waits for no event.
+    wire closing_now = (state == STATE_DRAIN) & window_active;
+    wire events_open = closing_now & (|event_open);
+    wire drain_end = (state == STATE_DRAIN) & ~events_open & (wait_count == 8'd0);
+
     // Require every table of every enabled channel
     wire tables_ready = &(~channel_enable | (lead_valid & trail_valid & walk_valid));
     wire frame_begin = idle & frame_start & tables_ready;
@@ -175,6 +186,8 @@ module acquisition_control #(
         end else if (fire) begin
             window_remaining <= range_cycles;
         end else if (frame_stop) begin
+            window_remaining <= frame_complete ? CLOSING_CYCLES : 16'd0;
+        end else if (drain_end) begin
             window_remaining <= 16'd0;
         end else if (window_active) begin
             window_remaining <= window_remaining - 16'd1;
@@ -232,23 +245,28 @@ module acquisition_control #(
     wire [7:0] accept_now = ((state == STATE_RUN) | calibration_accepting) ? channel_enable : 8'd0;
     wire       window_now = (state == STATE_RUN) & window_active;
     reg  [7:0] accept_delayed;
+    reg        closing_delayed;
     reg        window_delayed;
     reg [15:0] fire_stamp_delayed;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             accept_delayed <= 8'd0;
+            closing_delayed <= 1'b0;
             window_delayed <= 1'b0;
             fire_stamp_delayed <= 16'd0;
             accept <= 8'd0;
+            closing <= 1'b0;
             window_open <= 1'b0;
             fire_stamp <= 16'd0;
             stamp <= 16'd0;
         end else begin
             accept_delayed <= accept_now;
+            closing_delayed <= closing_now;
             window_delayed <= window_now;
             fire_stamp_delayed <= fire_stamp_now;
             accept <= accept_delayed;
+            closing <= closing_delayed;
             window_open <= window_delayed;
             fire_stamp <= fire_stamp_delayed;
             stamp <= cycle_count - 16'd1;
@@ -491,7 +509,9 @@ module acquisition_control #(
                     end
                 end
                 STATE_DRAIN: begin
-                    if (wait_count == 8'd0) begin
+                    if (events_open) begin
+                        wait_count <= DRAIN_LAST;
+                    end else if (wait_count == 8'd0) begin
                         state <= STATE_READOUT;
                         frame_done <= 1'b1;
                         clear_pending <= 1'b1;

@@ -147,7 +147,11 @@ module register_file (
         end
     end
 
-    // Keep the flags; a new event wins over a clear in the same cycle
+    // Keep the flags; a new event wins over a clear in the same cycle, except a refused start or an abort.
+    // Those two are set two cycles after their own command, when the next command may already be the
+    // clear, so that clear wins.
+    localparam [4:0] CLEAR_WINS = 5'b10001;
+
     reg [4:0] flags;
 
     wire [4:0] flag_set = {calibration_aborted, calibration_timed_out, table_refused, register_refused, start_refused};
@@ -157,7 +161,7 @@ module register_file (
         if (!rst_n) begin
             flags <= 5'd0;
         end else begin
-            flags <= (flags & ~flag_clear) | flag_set;
+            flags <= (flags & ~flag_clear) | (flag_set & ~(flag_clear & CLEAR_WINS));
         end
     end
 

@@ -79,6 +79,8 @@ module tdc_core #(
     wire        frame_active;
     wire [15:0] stamp;
     wire [7:0]  accept;
+    wire        closing;
+    wire [7:0]  event_open;
     wire        window_open;
     wire [15:0] fire_stamp;
     wire        clear_counters;
@@ -116,6 +118,8 @@ module tdc_core #(
             wire [5:0]  lead_code;
             wire        trail_front;
             wire [5:0]  trail_code;
+            wire        second_front;
+            wire [5:0]  second_code;
             wire        push;
             wire [37:0] channel_event;
             wire        side_request;
@@ -124,21 +128,25 @@ module tdc_core #(
             tdc_line #(
                 .TRAIL (0)
             ) u_lead_line (
-                .clk         (core_clk),
-                .rst_n       (core_rst_n),
-                .hit         (hit[c]),
-                .front_valid (lead_front),
-                .front_code  (lead_code)
+                .clk          (core_clk),
+                .rst_n        (core_rst_n),
+                .hit          (hit[c]),
+                .front_valid  (lead_front),
+                .front_code   (lead_code),
+                .second_valid (),
+                .second_code  ()
             );
 
             tdc_line #(
                 .TRAIL (1)
             ) u_trail_line (
-                .clk         (core_clk),
-                .rst_n       (core_rst_n),
-                .hit         (hit[c]),
-                .front_valid (trail_front),
-                .front_code  (trail_code)
+                .clk          (core_clk),
+                .rst_n        (core_rst_n),
+                .hit          (hit[c]),
+                .front_valid  (trail_front),
+                .front_code   (trail_code),
+                .second_valid (second_front),
+                .second_code  (second_code)
             );
 
             channel_frontend u_frontend (
@@ -148,14 +156,18 @@ module tdc_core #(
                 .lead_code           (lead_code),
                 .trail_valid         (trail_front),
                 .trail_code          (trail_code),
+                .second_valid        (second_front),
+                .second_code         (second_code),
                 .stamp               (stamp),
                 .accept              (accept[c]),
+                .closing             (closing),
                 .window_open         (window_open),
                 .fire_stamp          (fire_stamp),
                 .calibrating         (calibrating),
                 .clear_counters      (clear_counters),
                 .push                (push),
                 .event_data          (channel_event),
+                .event_open          (event_open[c]),
                 .lead_drop_count     (lead_drop_count[c * 16 +: 16]),
                 .orphan_trail_count  (orphan_trail_count[c * 16 +: 16]),
                 .window_reject_count (window_reject_count[c * 16 +: 16])
@@ -347,7 +359,9 @@ module tdc_core #(
         .calibration_accepting (calibration_accepting),
         .calibration_finished  (calibration_finished),
         .stamp                 (stamp),
+        .event_open            (event_open),
         .accept                (accept),
+        .closing               (closing),
         .window_open           (window_open),
         .fire_stamp            (fire_stamp),
         .clear_counters        (clear_counters),

@@ -7,7 +7,9 @@ module tdc_line #(
     input  wire       rst_n,
     input  wire       hit,
     output reg        front_valid,
-    output reg  [5:0] front_code
+    output reg  [5:0] front_code,
+    output wire       second_valid,
+    output wire [5:0] second_code
 );
 
     localparam [5:0] NO_FRONT = 6'd63;
@@ -68,23 +70,20 @@ module tdc_line #(
 
     // Mark fronts with a three-tap bubble window
     wire [63:0] marker;
-    wire [62:0] nearer;
 
     generate
         for (k = 0; k < 63; k = k + 1) begin : window
-            localparam [5:0] POSITION = k;
-
             assign marker[k] = extended[k] & ~extended[k + 1] & ~extended[k + 2];
-            assign nearer[k] = marker[k] & (POSITION < front_code);
         end
     endgenerate
 
     assign marker[63] = 1'b0;
 
-    // Find the front nearest the input with a binary tree.
+    // Find the fronts nearest and deepest with binary trees.
     // Nodes are numbered as a heap: node n has children 2n and 2n+1, leaves 64..127.
     wire [127:1] found;
     wire [5:0]   nearest [1:127];
+    wire [5:0]   deepest [1:127];
 
     generate
         for (k = 0; k < 64; k = k + 1) begin : leaf
@@ -92,25 +91,76 @@ module tdc_line #(
 
             assign found[64 + k] = marker[k];
             assign nearest[64 + k] = POSITION;
+            assign deepest[64 + k] = POSITION;
         end
 
         for (node = 1; node < 64; node = node + 1) begin : branch
             assign found[node] = found[2 * node] | found[2 * node + 1];
             assign nearest[node] = found[2 * node] ? nearest[2 * node] : nearest[2 * node + 1];
+            assign deepest[node] = found[2 * node + 1] ? deepest[2 * node + 1] : deepest[2 * node];
         end
     endgenerate
 
     // Report a front unless the previous sample held one at or nearer the input.
     // front_code keeps the previous sample's nearest front whether reported or not.
     // Code 63 stands for a sample without a front, so every marker is then nearer.
+    wire entered;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             front_valid <= 1'b0;
             front_code <= NO_FRONT;
         end else begin
-            front_valid <= |nearer;
+            front_valid <= found[1] & ((nearest[1] < front_code) | entered);
             front_code <= found[1] ? nearest[1] : NO_FRONT;
         end
     end
+
+    generate
+        if (TRAIL != 0) begin : second
+            reg       input_level;
+            reg       second_front;
+            reg [5:0] second_position;
+
+            // Note a trail that has passed node 0 since the previous sample. A second trail can follow the
+            // first by less than one period and then lie deeper than the first did, so position alone misses it.
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    input_level <= 1'b1;
+                end else begin
+                    input_level <= level[0];
+                end
+            end
+
+            assign entered = level[0] & ~input_level;
+
+            // Report the deepest front as well when a sample without fronts is followed by two.
+            // Its code is held until the next such sample, since the channel may take it a cycle late.
+            wire two_new = found[1] & (front_code == NO_FRONT) & (deepest[1] != nearest[1]);
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    second_front <= 1'b0;
+                end else begin
+                    second_front <= two_new;
+                end
+            end
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    second_position <= NO_FRONT;
+                end else if (two_new) begin
+                    second_position <= deepest[1];
+                end
+            end
+
+            assign second_valid = second_front;
+            assign second_code = second_position;
+        end else begin : single
+            assign entered = 1'b0;
+            assign second_valid = 1'b0;
+            assign second_code = NO_FRONT;
+        end
+    endgenerate
 
 endmodule

@@ -134,7 +134,8 @@ for {set pin 1} {$pin <= 64 && [dict size $pads] == 64} {incr pin} {
 }
 if {$failures == 0} { pass "64 pads on their sides in bond order" }
 
-# Trace a net forward to the scan input of the next chain element, through buffers, inverters and delay cells
+# Trace a net forward to the scan input of the next chain element, through buffers, inverters and delay cells.
+# A functional output pad on the way is passed by, since a flop that drives one also feeds the chain.
 proc next_element {net} {
     set front [list $net]
     for {set depth 0} {$depth < 32 && [llength $front]} {incr depth} {
@@ -147,7 +148,7 @@ proc next_element {net} {
                 set pin [[$iterm getMTerm] getName]
                 if {[string match sg13g2_sdf* $master] && $pin eq "SCD"} { return $inst }
                 if {[string match sg13g2_dllrq* $master] && $pin eq "D"} { return $inst }
-                if {[string match sg13g2_IOPadOut* $master]} { return $inst }
+                if {[string match sg13g2_IOPadOut* $master] && [string match pad_??_scan_out_* [$inst getName]]} { return $inst }
                 if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
                     foreach out [$inst getITerms] {
                         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend following [$out getNet] }

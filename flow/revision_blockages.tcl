@@ -28,7 +28,9 @@ proc revision_boxes {block} {
             set x1 [expr {max($x1, [$box xMax])}]
             set y1 [expr {max($y1, [$box yMax])}]
         }
-        lappend boxes [list $x0 $y0 $x1 $y1]
+        # Reach past the cells, so that the router cannot climb to Metal3 just beside a pin
+        set margin [ord::microns_to_dbu 2.0]
+        lappend boxes [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
     }
     return $boxes
 }

@@ -210,27 +210,75 @@ package tdc_reference_pkg;
     return front;
   endfunction
 
+  // Deepest marked position and the number of markers
+  function automatic front_t deepest_front(logic [TAPS-1:0] sample, bit trail, output int markers);
+    front_t front;
+    logic [TAPS:0] s;
+    front = '0;
+    markers = 0;
+    s = {trail, sample};
+    for (int p = 0; p <= TAPS - 2; p++) begin
+      bit marker;
+      if (trail)
+        marker = !s[p] && s[p + 1] && s[p + 2];
+      else
+        marker = s[p] && !s[p + 1] && !s[p + 2];
+      if (marker) begin
+        front.valid = 1'b1;
+        front.code = p[5:0];
+        markers++;
+      end
+    end
+    return front;
+  endfunction
+
   class line_decoder;
     bit trail;
     bit prev_valid;
     int prev_pos;
+    bit prev_input;
+    front_t nearest;
+    front_t second;
+    bit fall_only;
 
     function new(bit trail_line);
       trail = trail_line;
-      prev_valid = 1'b0;
-      prev_pos = 0;
+      clear();
     endfunction
 
-    // One sampling edge: the reported front, if any
+    function void clear();
+      prev_valid = 1'b0;
+      prev_pos = 0;
+      prev_input = 1'b0;
+      nearest = '0;
+      second = '0;
+      fall_only = 1'b0;
+    endfunction
+
+    // One sampling edge: the reported front, if any. The trail line also reports a fall that has entered since
+    // the last edge, and an older trail when a sample after none holds two.
     function front_t step(logic [TAPS-1:0] sample);
       front_t current;
+      front_t deepest;
       front_t report;
+      int markers;
       current = nearest_front(sample, trail);
+      deepest = deepest_front(sample, trail, markers);
       report = '0;
+      second = '0;
+      fall_only = 1'b0;
       if (current.valid && (!prev_valid || prev_pos > int'(current.code)))
         report = current;
+      if (trail && current.valid && prev_input && !sample[0] && !report.valid) begin
+        report = current;
+        fall_only = 1'b1;
+      end
+      if (trail && !prev_valid && markers >= 2)
+        second = deepest;
       prev_valid = current.valid;
       prev_pos = current.code;
+      prev_input = sample[0];
+      nearest = current;
       return report;
     endfunction
   endclass
@@ -256,10 +304,13 @@ package tdc_reference_pkg;
     int lead_drop_count;
     int orphan_trail_count;
     int window_reject_count;
+    longint double_close_edge;
+    event_t closed[$];
     event_t pushed[$];
 
     function new();
       open = 1'b0;
+      double_close_edge = -2;
       clear_counters();
     endfunction
 
@@ -282,11 +333,12 @@ package tdc_reference_pkg;
       fire_stamp_at_lead = fire_stamp;
     endfunction
 
-    function void take_trail(int code, int stamp);
+    function void take_trail(int code, int stamp, bit count_orphan);
       event_t value;
       int width;
       if (!open) begin
-        orphan_trail_count = saturate_increment(orphan_trail_count);
+        if (count_orphan)
+          orphan_trail_count = saturate_increment(orphan_trail_count);
         return;
       end
       width = (stamp - lead_stamp) & 16'hFFFF;
@@ -296,29 +348,59 @@ package tdc_reference_pkg;
       value.lead_fine = lead_fine;
       value.trail_fine = code;
       value.width_cycles = width;
-      pushed.push_back(value);
+      closed.push_back(value);
       open = 1'b0;
     endfunction
 
-    // Fronts reported for one sampling edge; stamp is the count at that edge
-    function void step(front_t lead, front_t trail, int stamp, bit accepting, bit window_open, int fire_stamp,
-                       bit calibrating);
-      if (!accepting) begin
+    // Fronts of one sampling edge, numbered edge_index: the reported lead and trail, the older trail that a first
+    // sample of two trails adds, and the trail line's nearest front, reported or not. After the last window an
+    // open event still takes its trail while finishing is set, and no lead or orphan trail is counted.
+    function void step(front_t lead, front_t trail, front_t older_trail, front_t nearest_trail, longint edge_index,
+                       bit accepting, bit finishing, bit window_open, int fire_stamp, bit calibrating);
+      front_t taken_trail;
+      bit lead_taken;
+      int stamp;
+      stamp = int'(edge_index & 16'hFFFF);
+      if (!accepting && !finishing) begin
         open = 1'b0;
         return;
       end
-      if (lead.valid && trail.valid) begin
-        if (trail.code > lead.code) begin
-          take_trail(trail.code, stamp);
+
+      // A trail nearer the input than a new lead came after it
+      taken_trail = trail;
+      if (!taken_trail.valid && lead.valid && nearest_trail.valid && nearest_trail.code < lead.code)
+        taken_trail = nearest_trail;
+
+      // Take the fronts oldest first
+      closed.delete();
+      lead_taken = !(lead.valid && accepting);
+      if (older_trail.valid) begin
+        if (!lead_taken && lead.code > older_trail.code) begin
           take_lead(lead.code, stamp, fire_stamp, window_open, calibrating);
-        end else begin
-          take_lead(lead.code, stamp, fire_stamp, window_open, calibrating);
-          take_trail(trail.code, stamp);
+          lead_taken = 1'b1;
         end
-      end else if (lead.valid)
+        take_trail(older_trail.code, stamp, accepting);
+      end
+      if (!lead_taken && taken_trail.valid && taken_trail.code > lead.code) begin
+        take_trail(taken_trail.code, stamp, accepting);
         take_lead(lead.code, stamp, fire_stamp, window_open, calibrating);
-      else if (trail.valid)
-        take_trail(trail.code, stamp);
+      end else begin
+        if (!lead_taken)
+          take_lead(lead.code, stamp, fire_stamp, window_open, calibrating);
+        if (taken_trail.valid)
+          take_trail(taken_trail.code, stamp, accepting);
+      end
+
+      // The second of two events closed in one cycle is pushed a cycle late, and an event closed in the next
+      // cycle would meet it, so that one is lost and counted as a dropped lead
+      foreach (closed[i]) begin
+        if (i == 0 && edge_index == double_close_edge + 1)
+          lead_drop_count = saturate_increment(lead_drop_count);
+        else
+          pushed.push_back(closed[i]);
+      end
+      if (closed.size() >= 2)
+        double_close_edge = edge_index;
     endfunction
   endclass
 

@@ -59,11 +59,11 @@ module tdc_chip_bench;
   longint deadline_ps = 64'd10_000_000_000;
 
   // Time in ps; $realtime goes through a variable, because the simulator reads it as whole ns inside a
-  // cast or conversion
+  // cast or conversion. $rtoi returns 32 bits and wraps after 2.147 ms, so the rounded value is cast instead.
   function automatic longint now_ps();
     real now_ns;
     now_ns = $realtime;
-    return $rtoi(now_ns * 1000.0 + 0.5);
+    return longint'($floor(now_ns * 1000.0 + 0.5));
   endfunction
 
   task automatic wait_until_ps(longint target);
@@ -551,8 +551,19 @@ module tdc_chip_bench;
   int events_pushed[CHANNELS];
   int leads_reported[CHANNELS];
   int trails_reported[CHANNELS];
+
+  // Trails that only the later decode rules find: a second trail in a first sample of trails, a fall at the
+  // input whose trail lies deeper than the last one did, and a trail nearer the input than a new lead
+  int older_trails_reported = 0;
+  int fall_trails_reported = 0;
+  int trails_after_lead = 0;
   bit frame_done_before = 1'b0;
   longint frame_done_rise_edge = 0;
+
+  // First edge after a frame's last window, where one is due, and the edge of the last trail taken after it
+  localparam int FINISH_CYCLES = 1024;
+  longint finish_edge = -1;
+  longint finish_close_edge = -1;
   bit trace_fronts = 1'b0;
 
   // Events by walk position: below walk_base, inside the 32 bins, beyond bin 31
@@ -639,17 +650,23 @@ module tdc_chip_bench;
       logic [TAPS-1:0] sample;
       front_t lead;
       front_t trail;
+      front_t older_trail;
       bit accepting;
+      bit finishing;
       bit window_open;
       sample = tdc_line_cells_pkg::node[c];
-      accepting = model_acquiring && model_enable[c];
+      accepting = model_acquiring && model_enable[c] && !(finish_edge >= 0 && stamp >= finish_edge);
+      finishing = model_enable[c] && finish_edge >= 0 && stamp >= finish_edge &&
+                  stamp < finish_edge + FINISH_CYCLES;
       if (sample !== last_sample[c]) begin
         lead = lead_decoder[c].step(sample);
         trail = trail_decoder[c].step(sample);
+        older_trail = trail_decoder[c].second;
         last_sample[c] = sample;
       end else begin
         lead = '0;
         trail = '0;
+        older_trail = '0;
       end
       if (lead.valid) begin
         leads_reported[c]++;
@@ -657,13 +674,25 @@ module tdc_chip_bench;
       if (trail.valid) begin
         trails_reported[c]++;
       end
+      if (older_trail.valid) begin
+        trails_reported[c]++;
+        older_trails_reported++;
+      end
+      if (trail.valid && trail_decoder[c].fall_only)
+        fall_trails_reported++;
+      if (lead.valid && !trail.valid && trail_decoder[c].nearest.valid &&
+          trail_decoder[c].nearest.code < lead.code)
+        trails_after_lead++;
       if (trace_fronts && (lead.valid || trail.valid))
-        $display("%s: channel %0d edge %0d lead %0d/%0d trail %0d/%0d", stamp_text(), c, stamp, lead.valid,
-                 lead.code, trail.valid, trail.code);
+        $display("%s: channel %0d edge %0d lead %0d/%0d trail %0d/%0d older trail %0d/%0d nearest trail %0d/%0d",
+                 stamp_text(), c, stamp, lead.valid, lead.code, trail.valid, trail.code, older_trail.valid,
+                 older_trail.code, trail_decoder[c].nearest.valid, trail_decoder[c].nearest.code);
       if (lead.valid || trail.valid || !accepting) begin
         window_open = (stamp - fire_edge) >= 0 && (stamp - fire_edge) < range_cycles;
-        frontend[c].step(lead, trail, int'(stamp & 16'hFFFF), accepting, window_open, int'(fire_edge & 16'hFFFF),
-                         model_calibrating);
+        frontend[c].step(lead, trail, older_trail, trail_decoder[c].nearest, stamp, accepting, finishing,
+                         window_open, int'(fire_edge & 16'hFFFF), model_calibrating);
+        if (finishing && frontend[c].pushed.size() > 0)
+          finish_close_edge = stamp;
         while (frontend[c].pushed.size() > 0)
           handle_event(c, frontend[c].pushed.pop_front());
       end
@@ -799,9 +828,10 @@ module tdc_chip_bench;
     model_acquiring = 1'b0;
     model_calibrating = 1'b0;
     frame_number = 0;
+    finish_edge = -1;
     for (int c = 0; c < CHANNELS; c++) begin
-      lead_decoder[c].prev_valid = 1'b0;
-      trail_decoder[c].prev_valid = 1'b0;
+      lead_decoder[c].clear();
+      trail_decoder[c].clear();
       frontend[c].open = 1'b0;
       frontend[c].clear_counters();
     end
@@ -879,6 +909,7 @@ module tdc_chip_bench;
     for (int c = 0; c < CHANNELS; c++)
       frontend[c].clear_counters();
     expected.clear();
+    finish_edge = -1;
     model_acquiring = 1'b1;
   endtask
 
@@ -1546,6 +1577,7 @@ module tdc_chip_bench;
       for (int c = 0; c < CHANNELS; c++)
         frontend[c].clear_counters();
       expected.clear();
+      finish_edge = -1;
       model_acquiring = 1'b1;
     end
   endtask
@@ -1803,6 +1835,12 @@ module tdc_chip_bench;
     watch_fire(fires_before, last_fire + 2, fired);
     check(fired && fire_edge == last_fire, $sformatf("%s: last shot gave no laser fire at edge %0d", what, last_fire));
     pulse(1, edge_time_ps(last_fire + 5) + random_phase_ps(), 3000);
+
+    // An abort waits for no open event: this one opens 3 cycles before the abort and is discarded
+    if (aborted) begin
+      schedule_edge(1, first_seen_ps(predicted - 3, tdc_line_cells_pkg::rise_ps), 1'b1);
+      schedule_edge(1, first_seen_ps(predicted + 9, tdc_line_cells_pkg::fall_ps), 1'b0);
+    end
     wait_edge(predicted + 3);
     model_acquiring = 1'b0;
 
@@ -1842,6 +1880,7 @@ module tdc_chip_bench;
     for (int c = 0; c < CHANNELS; c++)
       frontend[c].clear_counters();
     expected.clear();
+    finish_edge = -1;
     model_acquiring = 1'b1;
   endfunction
 
@@ -1889,13 +1928,15 @@ module tdc_chip_bench;
     expect_flags(32'h4, $sformatf("FLAGS after a table read %s", what));
   endtask
 
-  // While frame_done is high, read STATUS and queue three commands behind that read. The readback waits for the
-  // histogram frame's CRC, so the three are taken back to back once the readout ends.
-  task automatic queue_behind_readout(longint rise_before, byte_queue_t commands[$], string what);
+  // While frame_done is high, read a register (STATUS unless told otherwise) and queue three commands behind that
+  // read. The readback waits for the histogram frame's CRC, so the three are taken back to back once the readout
+  // ends.
+  task automatic queue_behind_readout(longint rise_before, byte_queue_t commands[$], string what,
+                                      input logic [7:0] head_address = REGISTER_STATUS);
     longint rise;
     wait_frame_done(rise_before, 2000, what, rise);
     readbacks.delete();
-    send_packet(register_read_packet(REGISTER_STATUS));
+    send_packet(register_read_packet(head_address));
     foreach (commands[i])
       send_packet(commands[i]);
     #1000;
@@ -1920,7 +1961,7 @@ module tdc_chip_bench;
     word_queue_t frame;
     longint rise_before;
     byte_queue_t commands[$];
-    set_deadline_us(1000);
+    set_deadline_us(1400);
 
     // Frame held in its shots phase with no channel enabled
     $display("%s: table read refused in the shots phase", stamp_text());
@@ -1983,6 +2024,71 @@ module tdc_chip_bench;
     check_queued_answers(32'h10, "after a calibration abort queued behind the calibration start");
     wait_status(32'h1F, 32'h01, 20, "idle after the queued calibration abort");
     expect_register(REGISTER_CAL_INCOMPLETE, 32'h0000_000C, "CAL_INCOMPLETE after the queued calibration abort");
+    check(histogram_frames.size() == 0, "a refused frame start gave a histogram frame");
+    run_queued_flag_clears();
+  endtask
+
+  // A FLAGS write queued right behind a command that sets a flag is taken 2 cycles after it, and must leave the
+  // flag clear, because commands execute in arrival order
+  task automatic run_queued_flag_clears();
+    word_queue_t frame;
+    longint rise_before;
+    byte_queue_t commands[$];
+    readback_t values[$];
+    $display("%s: FLAGS clears queued behind a refused start and a calibration abort", stamp_text());
+
+    // Frame of no channel and no shots, to queue behind its readout
+    write_register(REGISTER_FLAGS, 32'h1F);
+    set_channel_enable(8'h00);
+    rise_before = frame_done_rise_edge;
+    model_start_frame();
+    send_packet(frame_start_packet());
+
+    // A calibration start refused behind a frame start accepted with no channel enabled, then the clear
+    commands = '{frame_start_packet(), register_write_packet(REGISTER_CONTROL, 32'h1),
+                 register_write_packet(REGISTER_FLAGS, 32'h1)};
+    queue_behind_readout(rise_before, commands, "behind a frame of no channel");
+    rise_before = frame_done_rise_edge;
+    check_histogram_frame(0, 1'b0, "frame of no channel", frame);
+    model_start_frame();
+    take_readbacks(1, "read behind a frame of no channel", values);
+    if (values.size() == 1)
+      check_register_answer(values[0], REGISTER_STATUS, 32'h1F, 32'h0A,
+                            "STATUS during the readout of a frame of no channel");
+
+    // FLAGS read behind the next readout, then a frame start refused for channel 0's tables, then the clear
+    commands = '{register_write_packet(REGISTER_CHANNEL_ENABLE, 32'h1), frame_start_packet(),
+                 register_write_packet(REGISTER_FLAGS, 32'h1)};
+    queue_behind_readout(rise_before, commands, "behind a frame of no channel started from the queue",
+                         REGISTER_FLAGS);
+    check_histogram_frame(0, 1'b0, "frame of no channel started from the queue", frame);
+    model_enable = 8'h01;
+    take_readbacks(1, "FLAGS read behind a frame started from the queue", values);
+    if (values.size() == 1)
+      check_register_answer(values[0], REGISTER_FLAGS, 32'hFFFF_FFFF, 32'h0,
+                            "FLAGS after a refused calibration start and a FLAGS write taken 2 cycles later");
+    expect_flags(32'h0, "FLAGS after a refused frame start and a FLAGS write taken 2 cycles later");
+    expect_register_bits(REGISTER_STATUS, 32'h1F, 32'h01, "STATUS after a frame start refused for channel 0");
+    expect_register(REGISTER_CHANNEL_ENABLE, 32'h1, "CHANNEL_ENABLE written from the queue");
+
+    // A calibration of channel 1 started and aborted from the queue, then the clear
+    write_register(REGISTER_FLAGS, 32'h1F);
+    set_channel_enable(8'h02);
+    rise_before = frame_done_rise_edge;
+    model_start_frame();
+    send_packet(frame_start_packet());
+    commands = '{register_write_packet(REGISTER_CONTROL, 32'h1), register_write_packet(REGISTER_CONTROL, 32'h2),
+                 register_write_packet(REGISTER_FLAGS, 32'h10)};
+    queue_behind_readout(rise_before, commands, "behind a frame of no shots on channel 1");
+    check_histogram_frame(0, 1'b0, "frame of no shots on channel 1", frame);
+    take_readbacks(1, "read behind a frame of no shots on channel 1", values);
+    if (values.size() == 1)
+      check_register_answer(values[0], REGISTER_STATUS, 32'h1F, 32'h0A,
+                            "STATUS during the readout of a frame of no shots on channel 1");
+    wait_status(32'h1F, 32'h01, 20, "idle after the calibration aborted from the queue");
+    expect_flags(32'h0, "FLAGS after a calibration abort and a FLAGS write taken 2 cycles later");
+    expect_register(REGISTER_CAL_INCOMPLETE, 32'h0000_000C,
+                    "CAL_INCOMPLETE after the calibration aborted from the queue");
     check(histogram_frames.size() == 0, "a refused frame start gave a histogram frame");
   endtask
 
@@ -2723,6 +2829,7 @@ module tdc_chip_bench;
     word_queue_t frame;
     correction_settings_t frame_settings;
     int train_pulses[2];
+    longint drain;
     set_deadline_us(4000);
     power_up();
     load_channels(8'h03, 0, 0);
@@ -2787,6 +2894,10 @@ module tdc_chip_bench;
     check_histogram_frame(2, 1'b0, "frame with a saturated bin", frame);
     check_value(frame[HEADER_WORDS + BINS], 65535, "saturated count of bank 1 bin 0");
 
+    // The drain of a frame that ends with no event open, from the cycle after the last window's last open cycle
+    drain = frame_done_rise_edge - (fire + range_cycles + 1);
+    $display("%s: frame_done %0d cycles after the frame's last shots-phase cycle", stamp_text(), drain);
+
     // Frame 2: its first return lands in the bin that ended frame 1
     $display("%s: first return of the next frame in the same bin", stamp_text());
     write_register(REGISTER_SHOTS_PER_FRAME, 1);
@@ -2798,6 +2909,94 @@ module tdc_chip_bench;
     wait_until_ps(edge_time_ps(fire + range_cycles + 4));
     check_histogram_frame(1, 1'b0, "frame after the saturated frame", frame);
     check_value(frame[HEADER_WORDS], 1, "bank 0 bin 0 in the frame after");
+    check_value(frame_done_rise_edge, fire + range_cycles + 1 + drain,
+                "frame_done rise edge of a frame that ends with no event open");
+
+    // Returns whose trail comes after the last window, in frames of one and two shots
+    $display("%s: returns whose trail comes after the last window", stamp_text());
+    load_channels(8'hFC);
+    frame_settings = reset_settings();
+    frame_settings.period_ps = period_ps;
+    frame_settings.walk_shift = 13;
+    frame_settings.bin_shift = 11;
+    set_settings(frame_settings);
+    set_channel_enable(8'hFF);
+    set_range(LATE_RANGE);
+    late_trail_frame(1, drain, "frame of one shot with late trails");
+    late_trail_frame(2, drain, "frame of two shots with late trails");
+  endtask
+
+  // Lead of channel c first seen c % 4 cycles before the window's last open cycle ends, and its trail the given
+  // number of cycles after the lead, always after the window
+  localparam int LATE_RANGE = 60;
+  localparam int LATE_TRAIL_CYCLES[CHANNELS] = '{3, 5, 7, 10, 12, 15, 17, 20};
+
+  // Time at which a front enters the line so that the given sampling edge is the first to see it
+  function automatic longint first_seen_ps(longint edge_index, int tap_ps);
+    return edge_time_ps(edge_index) - tap_ps - longint'($urandom_range(30, period_ps - tap_ps - 30));
+  endfunction
+
+  // Drive a late return on every channel for the window of a shot fired at edge fire, and a pulse 4 cycles after
+  // its trail that must not count after the last window; returns the edge that first sees the last late trail
+  function automatic longint late_returns(longint fire);
+    longint last_trail;
+    last_trail = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      longint lead_edge;
+      longint trail_edge;
+      lead_edge = fire + range_cycles - 1 - c % 4;
+      trail_edge = lead_edge + LATE_TRAIL_CYCLES[c];
+      schedule_edge(c, first_seen_ps(lead_edge, tdc_line_cells_pkg::rise_ps), 1'b1);
+      schedule_edge(c, first_seen_ps(trail_edge, tdc_line_cells_pkg::fall_ps), 1'b0);
+      pulse(c, edge_time_ps(trail_edge + 4) + random_phase_ps(), 3000);
+      if (trail_edge > last_trail)
+        last_trail = trail_edge;
+    end
+    return last_trail;
+  endfunction
+
+  // Frame whose every window ends with an event open on every channel. The open events of the last window wait
+  // for their trails, and frame_done rises the drain's cycles after the wait ends, 3 edges after the edge that
+  // first sees the last trail.
+  task automatic late_trail_frame(int shots, longint drain, string what);
+    longint fire;
+    longint last_trail;
+    longint rise_before;
+    longint rise;
+    int events_before[CHANNELS];
+    word_queue_t frame;
+    write_register(REGISTER_SHOTS_PER_FRAME, shots);
+    start_frame();
+    rise_before = frame_done_rise_edge;
+    finish_close_edge = -1;
+    for (int c = 0; c < CHANNELS; c++)
+      events_before[c] = events_pushed[c];
+    for (int s = 0; s < shots; s++) begin
+      if (s > 0)
+        wait_until_ps(edge_time_ps(last_trail + 10));
+      fire_shot(fire);
+      if (s == shots - 1)
+        finish_edge = fire + range_cycles;
+      last_trail = late_returns(fire);
+    end
+    wait_frame_done(rise_before, 400, what, rise);
+    $display("%s: %s: last lead accepted at edge %0d, last trail first seen by edge %0d, frame_done at edge %0d",
+             stamp_text(), what, fire + range_cycles - 1, last_trail, rise);
+    $display("%s: %s: frame_done %0d cycles after the edge that first sees the last trail", stamp_text(), what,
+             rise - last_trail);
+    check_value(finish_close_edge, last_trail, $sformatf("%s: model edge of the last trail taken", what));
+    check_value(rise, last_trail + 3 + drain, $sformatf("%s: frame_done rise edge", what));
+    check_histogram_frame(shots, 1'b0, what, frame);
+    for (int c = 0; c < CHANNELS; c++) begin
+      check_value(events_pushed[c] - events_before[c], shots, $sformatf("%s: model events of channel %0d", what, c));
+      if (frame.size() == HISTOGRAM_WORDS) begin
+        longint counted;
+        counted = frame[HEADER_WORDS + CHANNELS * BINS + 5 * c + 3];
+        for (int b = 0; b < BINS; b++)
+          counted += frame[HEADER_WORDS + c * BINS + b];
+        check_value(counted, shots, $sformatf("%s: returns of channel %0d counted", what, c));
+      end
+    end
   endtask
 
   // Uplink frames against the model, and a corrupted frame that the receiver rejects
@@ -3233,19 +3432,102 @@ module tdc_chip_bench;
       end
       wait_until_ps(edge_time_ps(fire + range_cycles + 4));
       if (s >= 2 * phases + 4) begin
-        check_value(events_pushed[1] - events_before, 2, "model events of a DR-3 sequence and the pulse after it");
-        check_value(frontend[1].lead_drop_count - drops_before, 1, "model lead drops of a DR-3 sequence");
+        check_value(events_pushed[1] - events_before, 3, "model events of a DR-3 sequence and the pulse after it");
+        check_value(frontend[1].lead_drop_count - drops_before, 0, "model lead drops of a DR-3 sequence");
       end
     end
     check_histogram_frame(shots, 1'b0, "line frame", frame);
     $display("%s: %0d leads and %0d trails reported on channel 0, %0d and %0d on channel 1", stamp_text(),
              leads_reported[0], trails_reported[0], leads_reported[1], trails_reported[1]);
+    run_close_returns();
     run_line_pairs(test_name == "line_slow" ? 8'hF0 : 8'h0F);
     if (test_name == "line_slow")
       run_deep_fronts(run_rise, run_fall);
     else begin
       run_deep_fronts(SHORTEST_RISE_PS, SHORTEST_FALL_PS);
       run_highest_codes();
+    end
+  endtask
+
+  // Returns 8 cycles apart whose first pulse ends 3 ns before the second begins
+  localparam int CLOSE_PAIRS = 4;
+  localparam int CLOSE_PHASES = CLOSE_PAIRS * CHANNELS;
+  localparam longint CLOSE_LOW_PS = 3000;
+  localparam longint CLOSE_WIDTH_PS = 2000;
+
+  // Phase of the first lead of pair k in the core cycle, starting from the middle of the cycle
+  function automatic longint close_phase_ps(int k);
+    return (period_ps / 2 + (longint'(k) * period_ps) / CLOSE_PHASES + 7) % period_ps;
+  endfunction
+
+  // Both returns of each pair must count. The phases of the 32 pairs step through the cycle, so that the second
+  // trail is either seen first by the sample that first sees the first trail, or lies deeper than the first trail
+  // lay one sample earlier. A decoder that reports only the nearest new trail loses one return in either case.
+  task automatic run_close_returns();
+    longint fire;
+    longint rise;
+    word_queue_t frame;
+    correction_settings_t close_settings;
+    int events_before[CHANNELS];
+    int older_before;
+    int fall_before;
+    int after_lead_before;
+    $display("%s: pairs of returns 8 cycles apart with %0d ps low between them, %0d phases on every channel",
+             stamp_text(), CLOSE_LOW_PS, CLOSE_PHASES);
+    for (int c = 2; c < CHANNELS; c++) begin
+      load_line_tables(c);
+      load_walk_table(c, 400, 600);
+    end
+    close_settings = reset_settings();
+    close_settings.period_ps = period_ps;
+    close_settings.walk_base = 500;
+    close_settings.walk_shift = 9;
+    close_settings.bin_shift = 11;
+    set_settings(close_settings);
+    set_channel_enable(8'hFF);
+    write_register(REGISTER_LASER, 32'h0000_0201);
+    write_register(REGISTER_SHOTS_PER_FRAME, 1);
+    set_range(3000);
+    start_frame();
+    for (int c = 0; c < CHANNELS; c++)
+      events_before[c] = events_pushed[c];
+    older_before = older_trails_reported;
+    fall_before = fall_trails_reported;
+    after_lead_before = trails_after_lead;
+
+    // Drive the pairs of each channel 20 cycles apart
+    fire_shot(fire);
+    for (int c = 0; c < CHANNELS; c++)
+      for (int j = 0; j < CLOSE_PAIRS; j++) begin
+        rise = edge_time_ps(fire + 10 + 20 * j) + close_phase_ps(CLOSE_PAIRS * c + j);
+        schedule_edge(c, rise, 1'b1);
+        schedule_edge(c, rise + 8 * period_ps - CLOSE_LOW_PS, 1'b0);
+        schedule_edge(c, rise + 8 * period_ps, 1'b1);
+        schedule_edge(c, rise + 8 * period_ps + CLOSE_WIDTH_PS, 1'b0);
+      end
+    wait_until_ps(edge_time_ps(fire + range_cycles + 4));
+    check_histogram_frame(1, 1'b0, "close return frame", frame);
+    $display("%s: model second trails: %0d beside the first in one sample, %0d after a fall at the input, %0d %s",
+             stamp_text(), older_trails_reported - older_before, fall_trails_reported - fall_before,
+             trails_after_lead - after_lead_before, "nearer than a new lead");
+    check(older_trails_reported > older_before &&
+          fall_trails_reported + trails_after_lead > fall_before + after_lead_before,
+          "close pairs: the phases reach only one of the two ways to lose a trail");
+
+    // Count the returns of each channel at the pins
+    for (int c = 0; c < CHANNELS; c++) begin
+      check_value(events_pushed[c] - events_before[c], 2 * CLOSE_PAIRS,
+                  $sformatf("model events of channel %0d from %0d close pairs", c, CLOSE_PAIRS));
+      if (frame.size() == HISTOGRAM_WORDS) begin
+        longint counted;
+        counted = frame[HEADER_WORDS + CHANNELS * BINS + 5 * c + 3];
+        for (int b = 0; b < BINS; b++)
+          counted += frame[HEADER_WORDS + c * BINS + b];
+        check_value(counted, 2 * CLOSE_PAIRS,
+                    $sformatf("returns of channel %0d counted from %0d close pairs", c, CLOSE_PAIRS));
+        check_value(frame[HEADER_WORDS + CHANNELS * BINS + 5 * c + 1], 0,
+                    $sformatf("lead_drop_count of channel %0d after close pairs", c));
+      end
     end
   endtask
 

@@ -27,7 +27,7 @@ def read_cells(path):
 
 def main():
     path = sys.argv[1]
-    expected = int(sys.argv[2], 0) if len(sys.argv) > 2 else 0x02
+    expected = int(sys.argv[2], 0) if len(sys.argv) > 2 else 0x03
     cells, loads = read_cells(path)
     faults = []
     value = 0

@@ -1,15 +1,15 @@
 # Revision trial: the revision byte stepped on a routed layout by moving one wire
 
 TRIAL := $(BUILD)/revision_trial
-TRIAL_BIT := 0
-TRIAL_REVISION := 0x03
+TRIAL_BIT := 2
+TRIAL_REVISION := 0x07
 TRIAL_MASKS := Metal1 Via1 Metal2
 TRIAL_MAKE = $(MAKE) --no-print-directory FINAL=$(TRIAL)/final REPORTS=$(TRIAL)/reports CHECKS=$(TRIAL)/checks \
 	ROUTED_ODB=$(TRIAL)/results/5_eco.odb ROUTED_CHECKED=$(TRIAL)/reports/trial_route.checked GDS_VARIANT=trial
 
 .PHONY: revision-trial check-revision check-revision-layers trial-equivalence
 
-# Move bit 0's load from its tie cell to the spare beside it, and route the two nets again
+# Move bit 2's load from its tie cell to the spare beside it, and route the two nets again
 $(TRIAL)/results/5_eco.odb: $(FINAL)/tdc_chip.def flow/revision_trial.tcl flow/revision_blockages.tcl flow/fastroute.tcl
 	@mkdir -p $(TRIAL)/results
 	rm -f $@
@@ -42,8 +42,8 @@ check-revision-layers:
 	rm -f $(TRIAL)/checks/planted.gds
 	@echo "check-revision-layers: PASS, and a planted Metal3 change is refused"
 
-# The trial's ID: its routed netlist against the RTL with the revision byte at 0x03, by equivalence
-$(TRIAL)/rtl/register_file.v: rtl/register_file.v
+# The trial's ID: its routed netlist against the RTL with the revision byte at 0x07, by equivalence
+$(TRIAL)/rtl/register_file.v: $(wildcard rtl/*.v)
 	rm -rf $(TRIAL)/rtl
 	mkdir -p $(TRIAL)/rtl
 	cp rtl/*.v $(TRIAL)/rtl/
@@ -55,7 +55,7 @@ trial-equivalence: $(TRIAL)/rtl/register_file.v $(TRIAL)/results/5_eco.odb
 	$(MAKE) --no-print-directory equivalence-place EQUIVALENCE_ODB=$(TRIAL)/results/5_eco.odb \
 		EQUIVALENCE_RTL=$(TRIAL)/rtl EQUIVALENCE_DIR=$(shell realpath -m $(TRIAL))/equivalence
 
-# The whole trial: route, final database and GDS, layers, revision cells at 0x03, and the ID by equivalence
+# The whole trial: route, final database and GDS, layers, revision cells at 0x07, and the ID by equivalence
 revision-trial: $(TRIAL)/reports/trial_route.checked
 	$(TRIAL_MAKE) $(TRIAL)/final/tdc_chip.gds
 	$(MAKE) --no-print-directory check-revision-layers

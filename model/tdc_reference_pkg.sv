@@ -46,7 +46,7 @@ package tdc_reference_pkg;
   localparam logic [7:0] REGISTER_SHOT_COUNT = 8'h10;
   localparam logic [7:0] REGISTER_LINK_ERRORS = 8'h11;
 
-  localparam logic [31:0] CHIP_ID = 32'h54444302;
+  localparam logic [31:0] CHIP_ID = 32'h54444303;
 
   // STATUS and FLAGS bits
   localparam int STATUS_BANKS_CLEAR = 0;

@@ -100,7 +100,7 @@ module register_file (
 
     // The low byte of CHIP_ID is the base layout's revision. The ID read takes that byte from tie
     // cells, each beside a tie cell of the other polarity, so that a metal change can step it.
-    localparam [31:0] CHIP_ID = 32'h54444302;
+    localparam [31:0] CHIP_ID = 32'h54444303;
     localparam [15:0] READBACK_TYPE = 16'hA502;
 
     localparam [1:0] STATE_READY = 2'd0;
@@ -350,8 +350,8 @@ module register_file (
     // Revision tie cells
     wire [7:0] revision;
     wire [7:0] revision_spare;
-    (* dont_touch = "true" *) sg13g2_tielo u_revision_tie_0 (.L_LO(revision[0]));
-    (* dont_touch = "true" *) sg13g2_tiehi u_revision_spare_0 (.L_HI(revision_spare[0]));
+    (* dont_touch = "true" *) sg13g2_tiehi u_revision_tie_0 (.L_HI(revision[0]));
+    (* dont_touch = "true" *) sg13g2_tielo u_revision_spare_0 (.L_LO(revision_spare[0]));
     (* dont_touch = "true" *) sg13g2_tiehi u_revision_tie_1 (.L_HI(revision[1]));
     (* dont_touch = "true" *) sg13g2_tielo u_revision_spare_1 (.L_LO(revision_spare[1]));
     (* dont_touch = "true" *) sg13g2_tielo u_revision_tie_2 (.L_LO(revision[2]));

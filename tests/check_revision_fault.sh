@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 netlist=${1:?a netlist}
 layout=${2:?the layout DEF}
 cells=${3:?the cells LEF}
-expected=${4:-0x02}
+expected=${4:-0x03}
 work=${CHECKS:-build/checks}/revision
 mkdir -p "$work"
 

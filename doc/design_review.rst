@@ -41,10 +41,11 @@ that shows the fix holds.
        second trail enters while the first is still in the line. A decoder that reports only after an empty sample
        never reports it, and the second lead is paired with a later trail.
      - serious
-     - The nearest front is reported when the previous sample held none or held its nearest front deeper. An
-       overtaken lead is dropped and counted, a trail with no open lead is discarded and counted, and fronts of one
-       kind less than a period apart are reported once.
-     - Bench runs ``line_fast`` and ``line_slow``, that sequence at both tap delays
+     - The nearest front is reported when the previous sample held none or held its nearest front deeper. A trail
+       is also reported when ``hit`` has fallen since the previous sample, when a lead reported in the same cycle
+       lies deeper, and, as a second front, when a sample holds two trails after one with none. Fronts of one cycle
+       are taken oldest first, so both returns are counted.
+     - Bench runs ``line_fast`` and ``line_slow``, that sequence at both tap delays and several phases
    * - DR-4
      - After reset and a calibration with N = 12, the first frame finds 64 to 160 counts a bin in bins 0 to 127 and
        reports a false return. A frame start sent just after ``frame_done`` puts counts into bins not yet read out.

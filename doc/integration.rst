@@ -176,8 +176,9 @@ is in reset.
 
 Every downlink packet that starts 100 ns or more after ``rst_n`` rises is received. A packet that starts earlier is
 either executed whole or dropped whole without being counted. After reset the core writes zero to every bin of
-the eight histogram banks (512 core cycles, about 3.8 us at 133.33 MHz and 4.4 us at 117.5 MHz). During that sweep STATUS reads 0x00000010, register and
-table writes and reads are accepted, and frame and calibration starts are refused. Once STATUS reads 0x00000001
+the eight histogram banks. The chip is idle 517 core cycles after the first ``core_clk`` rising edge that samples
+``rst_n`` high (about 3.9 us at 133.33 MHz and 4.4 us at 117.5 MHz). During the sweep STATUS reads 0x00000010,
+register and table writes and reads are accepted, and frame and calibration starts are refused. Once STATUS reads 0x00000001
 the chip is idle and accepts a frame start or a calibration start. A practical sequence is to write the registers
 and preload the tables first, then read STATUS before the first frame start.
 
@@ -448,15 +449,16 @@ used, are those of the 2.0 layout, listed at commit 25c798b.
 Revision bits
 =============
 
-The low byte of ID, 0x02 on release 3.0, comes from eight tie cells of the register file,
+The low byte of ID, 0x03 on release 3.2, comes from eight tie cells of the register file,
 ``u_core.u_registers.u_revision_tie_<bit>``, each with a free tie cell of the other polarity,
 ``u_core.u_registers.u_revision_spare_<bit>``. The tie cell of each bit sits in the row above the gate that it
 drives, with its output pin over the gate's input pin, and the spare in the row above that, over the same pin. The
 tie cell's net runs on Metal1 and Metal2 alone. To step a bit in a metal-only fix, disconnect the gate's pin from the
 tie cell's net, connect it to the spare's, and route the two nets again on Metal1 and Metal2: the new wire is a
-straight Metal2 run over the tie cell to the spare's pin. ``make DIE=compact revision-trial`` does this for bit 0
-and gives ID 0x54444303 with Metal1, Via1 and Metal2 changed alone (runs 29 and 34). A fix that also needs spare gates
-should step the revision in the same change.
+straight Metal2 run over the tie cell to the spare's pin. Each tie cell, spare and gate lies under a Metal3
+blockage that reaches 2 um past them during routing. ``make DIE=compact revision-trial`` does this for bit 2 and
+gives ID 0x54444307 with Metal1, Via1 and Metal2 changed alone (run 36). A fix that also needs spare gates should
+step the revision in the same change.
 
 Process monitor keep-out
 ========================

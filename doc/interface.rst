@@ -562,8 +562,8 @@ with ``ul_frame`` low, so you count the words by the frame's type. Frames are ne
 The CRC-32 has polynomial 0x04C11DB7 and initial value 0xFFFFFFFF, with no reflection and a final XOR of 0xFFFFFFFF,
 over every word before the CRC, bit 15 of each word first. It equals CRC-32/BZIP2 over the frame's bytes with the
 high byte of each word first (check value 0xFC891918 over ``123456789``). A readback of ID is
-``A502 0000 0000 5444 4302 36C1 FC90`` on a release 2.1 part and ``A502 0000 0000 5444 4301 3B82 DA49`` on an
-earlier one.
+``A502 0000 0000 5444 4303 3200 E127`` on a release 3.2 part, ``A502 0000 0000 5444 4302 36C1 FC90`` on a release
+2.1 to 3.1 part and ``A502 0000 0000 5444 4301 3B82 DA49`` on an earlier one.
 
 SHOT_COUNT.shot_ignored_count is not carried in the histogram frame. You read it through its register.
 
@@ -586,9 +586,9 @@ write during a frame or a calibration, keeps its value and sets FLAGS.register_r
    * - 0x00
      - ID
      - RO
-     - 0x54444302
-     - Chip identifier. Bits 7:0 are the revision: 0x01 in releases 1.0 to 2.0.1, 0x02 in releases 2.1 and 3.0
-       on both dies
+     - 0x54444303
+     - Chip identifier. Bits 7:0 are the revision: 0x01 in releases 1.0 to 2.0.1, 0x02 in releases 2.1 to 3.1
+       and 0x03 in release 3.2, on both dies
    * - 0x01
      - CONTROL
      - WO, pulse
@@ -670,7 +670,7 @@ write during a frame or a calibration, keeps its value and sets FLAGS.register_r
      - SHOT_COUNT
      - RO
      - 0x00000000
-     - 15:0 shots taken in the current or last frame, 31:16 shot_ignored_count
+     - 15:0 shots taken in the current or last frame, 31:16 shot_ignored_count, saturating
    * - 0x11
      - LINK_ERRORS
      - RO, clear on write
@@ -699,8 +699,10 @@ mean the following.
 
 In this document, "during a frame" means while frame_active is set, and "during a calibration" means while
 calibrating is set. The bank sweep that ends a calibration is neither, so an acquisition register write or a
-table access is accepted while it runs, and a frame or calibration start is refused, since the chip is not idle. CAL_CONTROL.cal_log2_hits reads back as written, and the engine clamps it into 10 to 15. A write
-of any value to LINK_ERRORS clears both counters.
+table access is accepted while it runs, and a frame or calibration start is refused, since the chip is not idle.
+CAL_CONTROL.cal_log2_hits reads back as written, and the engine clamps it into 10 to 15. A write of any value to
+LINK_ERRORS clears both counters. A LINK_ERRORS read returns the counts that have reached the core when the read is
+executed, which may include bad packets that arrived after the read.
 
 Tables
 ======
@@ -730,16 +732,19 @@ table nor its flags.
 Where requests meet
 ===================
 
-Commands are executed one at a time in arrival order, so a command sees the effect of every command before it. The
-table gives the outcome wherever two requests can meet on one address or resource. Commands that wait in the
+Commands are executed one at a time in arrival order, so a command sees the effect of every command before it. Each
+command's outcome is decided in the cycle in which the core takes it from the downlink FIFO. The table gives the
+outcome wherever two requests can meet on one address or resource. Commands that wait in the
 downlink crossing FIFO are taken one every 2 core cycles, so a FLAGS read can follow the command that sets a flag
 by 2 core cycles. Release 2.1 shows such a flag in that read. Differences between releases gives the outcome on
 earlier parts.
 
 For the rows on ``shot_sync``, an edge is synchronized in the core cycle that follows the second ``core_clk`` rising
 edge to sample the pin high, and a shot that it fires raises ``laser_fire`` at the end of that cycle. A
-CONTROL.frame_abort takes effect in one core cycle of the shots phase, which is its last, and ``frame_done`` rises 96
-core cycles after the end of that cycle.
+CONTROL.frame_abort takes effect in one core cycle of the shots phase, which is its last, and ``frame_done`` rises
+64 + 16 x EVENT_FIFO_DEPTH core cycles (96 at the chip's depth of 2) after the end of that cycle. A frame that
+completes is read out after the same number of cycles from the end of its last shots-phase cycle, or from the cycle
+in which a return's trail closes an event that was still open then (Wisenta-TDC specification, Acquisition).
 
 .. list-table:: Outcomes
    :header-rows: 1
@@ -767,7 +772,11 @@ core cycles after the end of that cycle.
      - Ignored. During the shots phase the frame drains, is read out with the shots taken and has status bit 0
        set.
    * - CONTROL.calibration_abort outside a calibration
-     - Ignored
+     - Ignored, and so is an abort taken after a time-out or the last build has begun the calibration's end. The
+       calibration then ends as it was ending, with FLAGS.calibration_timed_out set after a time-out and neither flag
+       after the last build.
+   * - CONTROL.calibration_abort taken in the cycle in which CAL_CONTROL.cal_timeout expires
+     - Both FLAGS.calibration_timed_out and FLAGS.calibration_aborted are set.
    * - Several CONTROL bits in one write
      - Each bit is judged against the state before the write.
    * - Write to an acquisition register during a frame or a calibration
@@ -786,8 +795,9 @@ core cycles after the end of that cycle.
      - Either may go first. A frame that has begun owns the uplink until its CRC, and readbacks leave in the order of
        their reads.
    * - Packets behind a read whose readback waits for the uplink
-     - The core may hold them in the downlink crossing FIFO, and one that finds it full is dropped and counted. You
-       send at most three packets behind an unanswered read to avoid this.
+     - The core may hold them in the downlink crossing FIFO, and one that finds it full is dropped and counted. The
+       waiting read holds no place there, so five packets fit behind it and the sixth is dropped. You send at most
+       three packets behind an unanswered read to avoid this.
    * - Packet arriving while the core domain is in reset
      - Dropped, not counted
    * - Packet that starts less than 100 ns after ``rst_n`` rises
@@ -809,29 +819,65 @@ core cycles after the end of that cycle.
        shot. The window's last open cycle is the RANGE_CYCLES-th cycle after the one at whose end that shot's
        ``laser_fire`` rises, and an abort in any earlier cycle of the shots phase has the same outcome.
    * - CONTROL.frame_abort that takes effect in the cycle after the last shot window's last open cycle
-     - Ignored. Every shot is taken and no window is open, so the frame completes in that cycle: it is read out
-       with status bit 0 clear, and ``frame_done`` rises 96 core cycles after the end of that cycle, as without
-       the abort.
+     - Ignored. Every shot is taken and no window is open, so the frame completes in that cycle and is read out
+       with status bit 0 clear, with ``frame_done`` as without the abort.
    * - FLAGS read taken 2 core cycles after a refused frame start, a refused CONTROL.calibration_start or a
-       CONTROL.calibration_abort during a calibration
+       CONTROL.calibration_abort that ends a calibration
      - The read shows the flag (start_refused, or calibration_aborted) set. Before release 2.1 it reads the flag
        clear, and a later read shows it.
+   * - FLAGS write taken 2 core cycles after a refused frame start, a refused CONTROL.calibration_start or a
+       CONTROL.calibration_abort that ends a calibration, clearing the flag that command sets
+     - The flag is cleared, because the write comes after that command. Before release 3.2 the flag stays set.
    * - Calibration abort or time-out while a line is being built
      - The line's table is finished. No build starts after the abort or time-out, and every line left unbuilt is
        flagged in CAL_INCOMPLETE.
-   * - A flag set in the cycle in which you clear it
-     - The flag stays set.
+   * - FLAGS.calibration_timed_out set by a time-out in the cycle in which you clear it
+     - The flag stays set. The other flags come from commands, and a clear after the command that sets one always
+       clears it.
    * - A link error counted in the cycle of a LINK_ERRORS write
      - Whether that error is counted is free.
 
 Differences between releases
 ============================
 
+You can tell the releases apart by ID. Its low byte reads 0x03 on a release 3.2 part, 0x02 on a release 2.1 to 3.1
+part and 0x01 on an earlier one. From release 3.0 on, the revision byte comes from tie cells that a change in
+Metal1 and Metal2 can step, so a later metal-only fix also steps the ID.
+
+Release 3.2 fixes three faults that every part of releases 1.0 to 3.1 carries. Releases 3.0 and 3.1 have the
+function of release 2.1.
+
+.. list-table:: Faults of releases 1.0 to 3.1
+   :header-rows: 1
+   :widths: 24 26 20 30
+
+   * - Case
+     - Outcome before release 3.2
+     - Outcome in release 3.2
+     - Way round on an earlier part
+   * - Two pulses on one channel whose trails come less than one core period apart (a long pulse, a low time of
+       a few nanoseconds, and a short pulse 8 cycles after the long one)
+     - One of the two returns is lost, depending on the phase of the sampling edges. It is counted in
+       lead_drop_count when the first trail is missed and not at all when the second is.
+     - Both returns are counted
+     - None. Counts in lead_drop_count show some of the losses.
+   * - A return whose lead falls in the last open cycles of a frame's last shot window and whose trail comes after
+       the window
+     - Counted nowhere
+     - Counted, and ``frame_done`` rises later (Wisenta-TDC specification, Acquisition)
+     - Set RANGE_CYCLES longer than the latest return you need by the widest pulse you expect
+   * - FLAGS write taken 2 core cycles after a refused frame start, a refused calibration start or a calibration
+       abort, clearing the flag that command sets
+     - The flag stays set
+     - The flag is cleared
+     - Send another register read between the command and the FLAGS write
+   * - ID
+     - 0x54444302 (0x54444301 before release 2.1)
+     - 0x54444303
+     - None needed
+
 Release 2.1 fixes four faults that every part of releases 1.0 to 2.0.1 carries. Each is reached with ordinary
-packets. You can tell the releases apart by ID, whose low byte reads 0x02 on a release 2.1 part. Release 3.0 has
-the function of release 2.1 on both of its dies, and its ID reads 0x54444302 too. From release 3.0 on, the
-revision byte comes from tie cells that a change in Metal1 and Metal2 can step, so a later metal-only fix also
-steps the ID.
+packets.
 
 .. list-table:: Faults of releases 1.0 to 2.0.1
    :header-rows: 1

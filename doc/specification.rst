@@ -60,7 +60,9 @@ Operation
 A session runs as follows.
 
 #. After ``rst_n`` rises, the core writes zero to all 512 bins of the eight banks in parallel (512 core cycles, about
-   4.4 us) and enters the banks-clear state, called idle below.
+   4.4 us) and enters the banks-clear state, called idle below. Idle begins 517 core cycles after the first
+   ``core_clk`` rising edge that samples ``rst_n`` high: 1 cycle for the reset synchronizer, 512 for the sweep and 4
+   for the last writes.
 #. You write the acquisition registers. You then preload the lead, trail and walk tables over the link, or preload the
    walk table and calibrate the lead and trail tables from ambient hits.
 #. You send a frame start. On each synchronized rising edge of ``shot_sync`` the chip fires ``laser_fire`` and opens a
@@ -127,12 +129,31 @@ position *p* from 0 to 62 it sets a marker as follows.
 The current front is the smallest marked position, the front nearest the input. The decoder keeps the front of the
 previous sample, reported or not, and reports the current one when the previous sample held none or held its front
 deeper than the current one. Old fronts only move deeper between samples, so a front is reported once, in the first
-sample that sees it, and a second front entering behind an old one is still reported when it arrives more than one
-period after the old one. Two fronts of one kind less than one period apart are reported once. In the plan review's
-case of a 65 ns pulse followed 3 ns later by a 2 ns pulse, the two trails are 5 ns apart, so one of the two events is
-lost, depending on the phase of the sampling edges, and counted as a dropped lead. No event is ever paired with the
-wrong front. A ones count is not used, because a line can hold a whole pulse. Fine code
-*p* means that the front has passed nodes 0 to *p* at the sampling edge.
+sample that sees it. A ones count is not used, because a line can hold a whole pulse. Fine code *p* means that the
+front has passed nodes 0 to *p* at the sampling edge.
+
+Leads of one channel are at least 8 cycles apart, so a lead line never holds two leads and that rule finds every
+lead. Trails can be far closer, because a long pulse may end a few nanoseconds before the next pulse begins. A trail
+that follows the previous one by less than one period lies deeper than the previous one did a sample earlier, or
+is first seen by the same sample, and the rule misses it. A trail is therefore also reported in three more cases.
+
+* The trail line reports its current front when *s[0]* was 1 in the previous sample and is 0 now, since ``hit``
+  has then fallen after the previous sampling edge.
+* When the previous sample held no trail and the current one holds two, the trail line also reports the deeper one
+  as an older second front (``second_valid``, ``second_code``).
+* ``channel_frontend`` takes the trail line's current front as new when the lead line reports a lead in the same
+  cycle and the trail code is the smaller, because that trail came after a new lead.
+
+Each case reports only a front that entered the line after the previous sampling edge, so no front is reported
+twice, and together they report every trail of pulses within the limits given under Events, at both corners. The
+decode of both fronts stays within its one cycle.
+
+A low time between two pulses narrows as it travels, by the 13 ps (fast) to 35 ps (slow) a tap by which the tap's
+fall is slower than its rise, so about 0.7 ns (fast) to 0.8 ns (slow) over the codes of one period. The next lead
+is marked only with two low nodes behind it (0.36 ns fast, 0.85 ns slow), which gives a shortest low time at the
+pad of about 1.0 ns at the fast corner and 1.6 ns at the slow one. The bench's line model counts both returns of
+the case above down to 1.00 ns (fast) and 1.58 ns (slow) at 8.51 ns, and 0.92 ns and 1.52 ns at 7.5 ns, and loses
+returns below. The limit under Events, 2 ns, leaves 0.4 ns of that.
 
 Events
 ======
@@ -175,15 +196,20 @@ The special cases are handled as follows. Every event counter of a channel (the 
 * A second lead while an event is open drops the open event and is counted in ``lead_drop_count``. The new lead opens
   an event.
 * A trail with no open lead is discarded and counted in ``orphan_trail_count``.
-* When a lead and a trail are reported in the same cycle and the trail code is the larger, the trail is the older
-  front. It closes the open event or is an orphan, and then the lead opens a new event. Otherwise the trail is the
-  younger front. An open event is dropped and counted, and the lead opens an event that the trail closes at once with
-  width 0.
-* While the channel is not accepting, no event is opened, an open lead is discarded without a count, and trails are
-  not counted.
+* Fronts reported in one cycle are taken oldest first, and the larger code is the older front. The older of two
+  trails comes first, then the lead and the nearer trail in the order of their codes. Each trail closes the open
+  event or is an orphan, and each lead opens an event, dropping and counting an open one, so a lead followed by a
+  nearer trail gives an event of width 0. When both trails close events in one cycle, the nearer trail's event
+  enters the FIFO first and the older trail's one cycle later, and an event that new fronts close in that later
+  cycle is lost and counted in ``lead_drop_count``. Only hits closer than the limits below can cause that.
+* After the last shot window of a frame, a channel whose event is open goes on taking trails, and the next trail
+  closes the event (Acquisition gives the limit). Leads are then not taken, and a trail with no open event is not
+  counted.
+* Otherwise, while the channel is not accepting, no event is opened, an open lead is discarded without a count,
+  and trails are not counted.
 
-Hits on one channel closer than 8 cycles (68 ns), and pulses narrower than 1 ns at the pad, are out of specification.
-They may be merged or dropped, but never corrupt another event.
+Hits on one channel closer than 8 cycles (68 ns), pulses narrower than 1 ns at the pad, and low times between two
+pulses under 2 ns at the pad, are out of specification. They may be merged or dropped, but never corrupt another event.
 
 FIFOs and arbiter
 =================
@@ -239,8 +265,8 @@ N = CAL_CONTROL.cal_log2_hits clamped into 10 to 15. You must keep the laser off
 LASER. The channels accept every front and the pipeline counts lead codes into bins 0 to 63 and trail codes into bins
 64 to 127 of the channel's bank. Each line counts its increments and is done when it reaches 2^N.
 
-Lines are built one at a time, lowest line number first (line 2\ *c* is the lead line and 2\ *c*\ +1 the trail line
-of channel *c*). After a done line's last increment is written, the engine reads its 64 bins through the side port,
+Lines are built one at a time as they become done, the lowest waiting line first (line 2\ *c* is the lead line
+and 2\ *c*\ +1 the trail line of channel *c*), so a build never waits for a lower line. After a done line's last increment is written, the engine reads its 64 bins through the side port,
 clearing each, and writes entry ``{channel, k}`` of the line's table for *k* = 0 to 63::
 
    t(k) = (period_ps * (2 * C(k-1) + n(k))) >> (N + 1)
@@ -252,9 +278,12 @@ the side reads always find free cycles.
 
 Calibration ends when every enabled line is done and built, on CONTROL.calibration_abort (which sets
 FLAGS.calibration_aborted), or when CAL_CONTROL.cal_timeout expires (units of 1024 cycles, 0 for none, setting
-FLAGS.calibration_timed_out). At every end the channels stop accepting, the FIFOs, arbiter and pipeline drain, the
-pending increments are written, and bins 0 to 127 of every bank are swept to zero (128 cycles). Only then is idle
-entered, so no event of the calibration reaches a later frame. A line that is not built keeps its old table and valid
+FLAGS.calibration_timed_out). At every end the channels stop accepting, the FIFOs, arbiter and pipeline drain in
+64 + 16 x EVENT_FIFO_DEPTH core cycles (96 at the chip's depth of 2), the pending increments are written, a line
+under build is finished, and bins 0 to 127 of every bank are swept to zero (128 cycles). Only then is idle entered,
+so no event of the calibration reaches a later frame. Idle begins 230 core cycles after the edge at which the end
+begins (the drain, 2 cycles of hand-over, the sweep and 4 cycles for the last writes), or, when a line is still
+being built as the drain ends, 133 cycles after that build ends. A line that is not built keeps its old table and valid
 flag, and its bit is set in CAL_INCOMPLETE. A line that is being built when an abort or time-out arrives is finished.
 No other build starts after that, so a line that reaches its 2^N hits during the drain is not built and is flagged.
 
@@ -264,17 +293,28 @@ Acquisition
 ``acquisition_control`` keeps the free-running 16-bit cycle counter, which starts at core reset. ``shot_sync`` passes
 a two-flop ``synchronizer``, so you must hold it high and low for at least 2 core cycles each. A rising edge fires
 when a frame is taking shots, no window is open, and fewer than SHOTS_PER_FRAME shots have been taken. ``laser_fire``
-then rises for LASER.fire_cycles cycles (0 acts as 1), the count at the fire is recorded as the fire stamp, and a shot
-window opens. It accepts leads whose stamp lies in [fire stamp, fire stamp + RANGE_CYCLES). An edge while a window is
-open is ignored and counted in ``shot_ignored_count``, and an edge at any other time is ignored without a count. With
-LASER.laser_en at 0 an edge still opens a window, but ``laser_fire`` stays low. ``laser_en`` follows LASER.laser_en.
+then rises for LASER.fire_cycles cycles (0 acts as 1) and a shot window opens. The fire stamp is the count at the
+``core_clk`` edge at which ``laser_fire`` rises, so a lead first seen by that edge has ``lead_coarse`` 0. The window
+accepts leads whose stamp lies in [fire stamp, fire stamp + RANGE_CYCLES), which are those first seen by that edge
+and the RANGE_CYCLES - 1 edges after it. A shot that fires while ``laser_fire`` is still high from the shot before,
+which needs LASER.fire_cycles above RANGE_CYCLES, holds ``laser_fire`` high until fire_cycles cycles after the later
+shot, with no new rising edge, so an edge-triggered laser fires once for both. Keep fire_cycles at or below
+RANGE_CYCLES to avoid it. An edge while a window is open is ignored and counted in ``shot_ignored_count``, and an
+edge at any other time is ignored without a count. With LASER.laser_en at 0 an edge still opens a window, but
+``laser_fire`` stays low. ``laser_en`` follows LASER.laser_en.
 Both laser outputs are low in reset and while ``test_mode`` is high.
 
 A frame has three phases.
 
 #. Shots. It starts with an accepted frame start, which clears every event, shot and drop counter.
 #. Drain. After SHOTS_PER_FRAME shots with the last window closed, or on CONTROL.frame_abort, the channels stop
-   accepting. The FIFOs, arbiter and pipeline drain in a fixed number of cycles, and the last increments are written.
+   taking leads. After the last window a channel whose event is open takes the next trail, which closes the event,
+   for up to 1024 cycles, since the width saturates at 1023 cycles. An event still open then, and every open
+   event of an aborted frame, is discarded without a count. The FIFOs, arbiter and pipeline drain in
+   64 + 16 x EVENT_FIFO_DEPTH core cycles (96 at the chip's depth of 2), enough for full FIFOs at one event every
+   other cycle, and the last increments are written. The drain count starts at the end of the last shots-phase
+   cycle and starts again in every cycle in which a channel still waits for a trail, so ``frame_done`` rises that
+   many cycles after the later of the two. A trail first seen by sampling edge *E* ends the wait at edge *E*\ +3.
 #. Readout. ``frame_done`` rises and the chip sends the histogram frame, reading banks 0 to 7 in bin order and writing
    zero behind each read. ``frame_done`` falls and idle is entered once the last word has been passed to the uplink.
    The frame takes at least 4,142 link cycles (82.8 us) at the pads.
@@ -1039,21 +1079,21 @@ Revision bits
 -------------
 
 The low byte of the ID register comes from eight kit tie cells, ``u_revision_tie_0`` to ``u_revision_tie_7`` in the
-register file, instantiated by name with ``dont_touch``, and ID reads 0x54444302. Beside each stands a tie cell of
+register file, instantiated by name with ``dont_touch``, and ID reads 0x54444303 (0x54444302 before release 3.2). Beside each stands a tie cell of
 the other polarity, ``u_revision_spare_<bit>``, whose output drives nothing. The change stays inside the ID's own
 read term. There is no model of the cells in the sources: sign-off models kit cells in RTL from their Liberty.
 
 Before legalization the flow fixes the gate that each bit drives on its nearest legal site, the bit's tie cell in the
 row above with its output pin over the gate's input pin, and the spare in the row above that, over the same pin.
-While the chip is routed, a Metal3 routing blockage covers each bit's three cells, so the router joins the tie cell
+While the chip is routed, a Metal3 routing blockage covers each bit's three cells and 2 um around them, so the router joins the tie cell
 to its gate with Metal1, Via1 and Metal2. A revision step then moves one straight Metal2 wire from the tie cell's
 pin to the spare's. ``make check-revision`` holds the 16 named cells, one load on each bit's pair, the pairs'
 places and the revision nets' layers in each die's final netlist and DEF.
 
-``make revision-trial`` steps the revision to 0x03 on the routed compact die. It moves bit 0's load to its spare,
+``make revision-trial`` steps the revision to 0x07 on the routed compact die. It moves bit 2's load to its spare,
 routes the two nets again under the same blockage with every other wire held, and takes the result through the
 final stages and the GDS. Its GDS layer check allows Metal1, Via1 and Metal2 alone and refuses a planted trial that
-also changes Metal3, and its routed netlist is proven equal to the RTL with the revision byte at 0x03. The trial is
+also changes Metal3, and its routed netlist is proven equal to the RTL with the revision byte at 0x07. The trial is
 not a release and has no sign-off.
 
 Decap cells and density

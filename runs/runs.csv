@@ -85,3 +85,5 @@ run,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2)
 34_release_3_1 tdc_chip_compact_133 on 14f22f9,signoff PASS --release (compact die),0.000,0.000,0.084,2,0,788246
 34_release_3_1 tdc_chip on 14f22f9,signoff PASS --release (frozen die),0.000,0.000,0.083,1,0,787515
 34_release_3_1 tdc_chip_compact on 14f22f9,signoff PASS --release (compact die),0.000,0.000,0.084,2,0,788246
+35_event_path_mends frozen die on 1a72163,final (record of four levels),0.000,0.000,0.040,1,0,785766
+35_event_path_mends compact die on 1a72163,final (record of four levels),0.000,0.000,0.088,1,0,780606

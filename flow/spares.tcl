@@ -110,20 +110,15 @@ foreach unit $units {
         foreach box $avoid { if {[inside $x $y $box]} { set clear 0 } }
         if {$clear} { lappend candidates $point }
     }
-    # A unit whose cells all hug its delay line takes points just east of the line's band instead,
-    # toward the core, where its decode logic lies
+    # A unit whose cells all lie among its delay line's rows takes points at its own cells there, so that
+    # its spares stay in its region; only the keep-out is avoided then
     if {[llength $candidates] < $groups} {
         set candidates {}
         foreach point $points {
             lassign $point x y
-            foreach box $avoid {
-                if {[inside $x $y $box]} { set x [expr {[lindex $box 2] + [ord::microns_to_dbu 1.0]}] }
-            }
-            set clear 1
-            foreach box $avoid { if {[inside $x $y $box]} { set clear 0 } }
-            if {$clear && [inside $x $y [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]} { lappend candidates [list $x $y] }
+            if {[inside $x $y $middle] && ![inside $x $y [lindex $avoid end]]} { lappend candidates $point }
         }
-        puts "Spares: $prefix takes points east of its line band"
+        puts "Spares: $prefix takes points among its line's rows"
     }
     if {[llength $candidates] < $groups} { utl::error FLW 983 "$prefix has too few cells clear of the lines and keep-out." }
 

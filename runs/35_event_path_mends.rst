@@ -80,7 +80,9 @@ Layout
 Both dies were built again from the RTL with the flow of 3.1. Three scripts needed changes on the new netlist:
 
 * ``flow/spares.tcl`` stopped on the compact die: the lead line of channel 5 now has so few decode cells that
-  none lies clear of its line band. A unit in that case takes points just east of its band.
+  none lies clear of its line band. Points just east of the band left the unit's region without a spare (CI's
+  spare check failed on it), so such a unit now takes points at its own cells among the line's rows; its spares
+  then stand in its region (1.4 per 100 cells) and in no row of the line.
 * ``checks/floorplan.tcl`` traced a scan chain into the ``frame_done`` pad, whose flop also feeds the chain, and
   stopped. The trace now passes by functional output pads.
 * The compact die's revision bit 2 net took Metal3 beside the gate's pin, outside the Metal3 blockage, which

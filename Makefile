@@ -224,14 +224,33 @@ $(REPORTS)/eco.checked: $(RESULTS)/5_eco.odb flow/check_route.tcl
 # An ECO names its own routed database and its check.
 ROUTED_ODB = $(RESULTS)/5_eco.odb
 ROUTED_CHECKED = $(REPORTS)/eco.checked
-$(FINAL)/tdc_chip.def: $(ROUTED_ODB) $(ROUTED_CHECKED) flow/final.tcl
+$(FINAL)/tdc_chip.def: $(ROUTED_ODB) $(ROUTED_CHECKED) flow/final.tcl flow/def_extract.tcl flow/def_joined.py flow/def_wire_order.py
 	@mkdir -p $(FINAL)
 	FINAL_DIR=$(FINAL) RESULTS_DIR=$(dir $(ROUTED_ODB)) RCX_RULES=$(RCX_RULES) $(LAYOUT_EXE) -no_init -exit -threads $(THREADS) \
 		flow/final.tcl > $(FINAL)/final.log 2>&1 || { tail -20 $(FINAL)/final.log; exit 1; }
 	grep "^Final:" $(FINAL)/final.log
+	$(MAKE) --no-print-directory def-joined
 	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT 1.12 PF/' $(FINAL)/tdc_chip.spef > $(FINAL)/tdc_chip_slow.spef
 	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT 0.88 PF/' $(FINAL)/tdc_chip.spef > $(FINAL)/tdc_chip_fast.spef
 	grep -q "C_UNIT 1.12 PF" $(FINAL)/tdc_chip_slow.spef && grep -q "C_UNIT 0.88 PF" $(FINAL)/tdc_chip_fast.spef
+
+# Join every net's wire as a reader of the DEF sees it: extract from the DEF, and where a net's pins
+# come out in more than one piece, move its paths after the statements that give their start points,
+# which keeps every shape; a net still split then fails the step
+.PHONY: def-joined
+def-joined:
+	DEF=$(FINAL)/tdc_chip.def SPEF=$(FINAL)/def_check.spef RCX_RULES=$(RCX_RULES) openroad -no_init -exit -threads $(THREADS) \
+		flow/def_extract.tcl > $(FINAL)/def_check.log 2>&1 || { tail -5 $(FINAL)/def_check.log; exit 1; }
+	python3 flow/def_joined.py $(FINAL)/def_check.spef > $(FINAL)/def_joined.txt; tail -n 1 $(FINAL)/def_joined.txt
+	nets=$$(sed -n 's/^DEF split: //p' $(FINAL)/def_joined.txt); \
+	if [ -n "$$nets" ]; then \
+		python3 flow/def_wire_order.py $(FINAL)/tdc_chip.def $$nets && \
+		DEF=$(FINAL)/tdc_chip.def SPEF=$(FINAL)/def_check.spef RCX_RULES=$(RCX_RULES) openroad -no_init -exit \
+			-threads $(THREADS) flow/def_extract.tcl > $(FINAL)/def_check.log 2>&1 && \
+		python3 flow/def_joined.py $(FINAL)/def_check.spef > $(FINAL)/def_joined.txt; tail -n 1 $(FINAL)/def_joined.txt; \
+		! grep -q "^DEF split:" $(FINAL)/def_joined.txt; \
+	fi
+	rm -f $(FINAL)/def_check.spef
 
 # Final timing, each mode at each corner on its own parasitics
 $(REPORTS)/final_timing.txt: $(FINAL)/tdc_chip.def flow/final_timing.tcl constraints/func.sdc constraints/shift.sdc

@@ -309,12 +309,14 @@ A frame has three phases.
 #. Shots. It starts with an accepted frame start, which clears every event, shot and drop counter.
 #. Drain. After SHOTS_PER_FRAME shots with the last window closed, or on CONTROL.frame_abort, the channels stop
    taking leads. After the last window a channel whose event is open takes the next trail, which closes the event,
-   for up to 1024 cycles, since the width saturates at 1023 cycles. An event still open then, and every open
-   event of an aborted frame, is discarded without a count. The FIFOs, arbiter and pipeline drain in
+   for about 1024 cycles, since the width saturates at 1023 cycles: with *L* the last edge that accepts a lead, a
+   trail first seen by edge *L*\ +1025 or earlier is taken. An event still open then, and every open event of an
+   aborted frame, is discarded without a count. The FIFOs, arbiter and pipeline drain in
    64 + 16 x EVENT_FIFO_DEPTH core cycles (96 at the chip's depth of 2), enough for full FIFOs at one event every
    other cycle, and the last increments are written. The drain count starts at the end of the last shots-phase
    cycle and starts again in every cycle in which a channel still waits for a trail, so ``frame_done`` rises that
-   many cycles after the later of the two. A trail first seen by sampling edge *E* ends the wait at edge *E*\ +3.
+   many cycles after the later of the two. At depth 2, after a last trail first seen by sampling edge *E*, it rises
+   at edge *E*\ +99, or at *L*\ +1122 if that is earlier, when the wait ends first.
 #. Readout. ``frame_done`` rises and the chip sends the histogram frame, reading banks 0 to 7 in bin order and writing
    zero behind each read. ``frame_done`` falls and idle is entered once the last word has been passed to the uplink.
    The frame takes at least 4,142 link cycles (82.8 us) at the pads.

@@ -87,3 +87,5 @@ run,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2)
 34_release_3_1 tdc_chip_compact on 14f22f9,signoff PASS --release (compact die),0.000,0.000,0.084,2,0,788246
 35_event_path_mends frozen die on 1a72163,final (record of four levels),0.000,0.000,0.040,1,0,785766
 35_event_path_mends compact die on 1a72163,final (record of four levels),0.000,0.000,0.088,1,0,780606
+36_release_3_2 tdc_chip_133 on 38cb033,signoff FAIL --release (frozen die; parasitics alone),0.000,0.000,0.040,1,0,785766
+36_release_3_2 tdc_chip_compact_133 on 38cb033,signoff FAIL --release (compact die; record alone),0.000,0.000,0.047,1,0,785445

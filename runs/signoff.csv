@@ -49,36 +49,36 @@ tdc_chip_133_eco2,timed_endpoints,44481
 tdc_chip_133_eco2,wire_length_um,2.13489e+06
 tdc_chip_compact,bench_burst_drain_cycles,8
 tdc_chip_compact,bench_events_per_1000_cycles,1000
-tdc_chip_compact,cell_area_um2,780606
+tdc_chip_compact,cell_area_um2,785445
 tdc_chip_compact,core_area_um2,2.0787e+06
 tdc_chip_compact,die_area_um2,4.59674e+06
 tdc_chip_compact,excepted_endpoints,19222
 tdc_chip_compact,exceptions,34
-tdc_chip_compact,hold_slack_ns,0.087721
+tdc_chip_compact,hold_slack_ns,0.046701
 tdc_chip_compact,max_delays_ns,68.51
 tdc_chip_compact,multicycles,-1
 tdc_chip_compact,period_ns,8.51
-tdc_chip_compact,power_mw,78.4223
+tdc_chip_compact,power_mw,78.7252
 tdc_chip_compact,setup_slack_ns,0
 tdc_chip_compact,synth_cells,32467
 tdc_chip_compact,timed_endpoints,44926
-tdc_chip_compact,wire_length_um,2.15345e+06
+tdc_chip_compact,wire_length_um,2.22203e+06
 tdc_chip_compact_133,bench_burst_drain_cycles,8
 tdc_chip_compact_133,bench_events_per_1000_cycles,1000
-tdc_chip_compact_133,cell_area_um2,780606
+tdc_chip_compact_133,cell_area_um2,785445
 tdc_chip_compact_133,core_area_um2,2.0787e+06
 tdc_chip_compact_133,die_area_um2,4.59674e+06
 tdc_chip_compact_133,excepted_endpoints,19222
 tdc_chip_compact_133,exceptions,34
-tdc_chip_compact_133,hold_slack_ns,0.087721
+tdc_chip_compact_133,hold_slack_ns,0.046701
 tdc_chip_compact_133,max_delays_ns,76.01
 tdc_chip_compact_133,multicycles,-1
 tdc_chip_compact_133,period_ns,7.5
-tdc_chip_compact_133,power_mw,83.4156
+tdc_chip_compact_133,power_mw,83.7431
 tdc_chip_compact_133,setup_slack_ns,0
 tdc_chip_compact_133,synth_cells,32467
 tdc_chip_compact_133,timed_endpoints,44926
-tdc_chip_compact_133,wire_length_um,2.15345e+06
+tdc_chip_compact_133,wire_length_um,2.22203e+06
 tdc_chip_eco2,bench_burst_drain_cycles,8
 tdc_chip_eco2,bench_events_per_1000_cycles,1000
 tdc_chip_eco2,cell_area_um2,788999

@@ -9,11 +9,9 @@ off the 7.5 ns pair, 7 threads each, in about 53 minutes. Every check passed on 
     SIGNOFF FAIL tdc_chip_compact_133 (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, levels
 
 The 8.51 ns pair (7 threads each) was still running when this record was written: ``tdc_chip`` had failed
-``parasitics`` on the same net and passed lock, design, size, placement, structure, antenna, grid, crossings,
-electrical, corners, slack, equiv, constrained, clocks, sdc, exceptions, routing, bench, coverage, macros and rtl;
-``tdc_chip_compact`` had passed the same 21 checks with parasitics and LVS in place of bench and coverage. Their
-power, IR, DRC, gate-level, mutant, fault, goal and record checks, and the run's own target checks and revision
-trial, had not finished and are not reported here. The own checks ran on run 35's layouts instead: on the frozen
+``parasitics`` on the same net and passed the 28 other checks that had ended (bench, coverage, mutants, gate-level
+runs, DRC, LVS, power, IR, slack and the rest), and ``tdc_chip_compact`` had passed 29. Their faults and record
+checks, and the run's own target checks and revision trial, had not finished and are not reported here. The own checks ran on run 35's layouts instead: on the frozen
 die, whose layout run 36 rebuilt byte for byte, the line delays (10.031 ns shortest), scan shift, four-state reset,
 pins with their planted swap, uplink budget, spares, reset trees, clocks and revision cells passed; on the compact
 die the line delays (10.042 ns), scan shift, four-state reset, pins, uplink budget, reset trees and clocks passed,

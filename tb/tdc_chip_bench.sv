@@ -561,7 +561,7 @@ module tdc_chip_bench;
   longint frame_done_rise_edge = 0;
 
   // First edge after a frame's last window, where one is due, and the edge of the last trail taken after it
-  localparam int FINISH_CYCLES = 1024;
+  localparam int FINISH_CYCLES = 1025;
   longint finish_edge = -1;
   longint finish_close_edge = -1;
   bit trace_fronts = 1'b0;
@@ -2924,6 +2924,7 @@ module tdc_chip_bench;
     set_range(LATE_RANGE);
     late_trail_frame(1, drain, "frame of one shot with late trails");
     late_trail_frame(2, drain, "frame of two shots with late trails");
+    trail_wait_end_frame(drain);
   endtask
 
   // Lead of channel c first seen c % 4 cycles before the window's last open cycle ends, and its trail the given
@@ -2995,6 +2996,53 @@ module tdc_chip_bench;
         for (int b = 0; b < BINS; b++)
           counted += frame[HEADER_WORDS + c * BINS + b];
         check_value(counted, shots, $sformatf("%s: returns of channel %0d counted", what, c));
+      end
+    end
+  endtask
+
+  // Frame whose open events get their trails at the end of the trail wait. With L the last edge that accepts a
+  // lead, channels 0 to 3 see their trail at edge L+1025, the last one taken, and channels 4 to 7 at L+1026, after
+  // the wait, so their events are discarded without a count. The drain then counts from the end of the wait,
+  // which comes before the last trail's event is pushed.
+  task automatic trail_wait_end_frame(longint drain);
+    longint fire;
+    longint last_open;
+    longint rise_before;
+    longint rise;
+    int events_before[CHANNELS];
+    word_queue_t frame;
+    write_register(REGISTER_SHOTS_PER_FRAME, 1);
+    start_frame();
+    rise_before = frame_done_rise_edge;
+    finish_close_edge = -1;
+    for (int c = 0; c < CHANNELS; c++)
+      events_before[c] = events_pushed[c];
+    fire_shot(fire);
+    finish_edge = fire + range_cycles;
+    last_open = fire + range_cycles - 1;
+    for (int c = 0; c < CHANNELS; c++) begin
+      schedule_edge(c, first_seen_ps(last_open - c % 4, tdc_line_cells_pkg::rise_ps), 1'b1);
+      schedule_edge(c, first_seen_ps(last_open + (c < 4 ? 1025 : 1026), tdc_line_cells_pkg::fall_ps), 1'b0);
+    end
+    wait_frame_done(rise_before, 1400, "trail wait end", rise);
+    $display("%s: trail wait end: last lead accepted at edge %0d, frame_done at edge %0d", stamp_text(), last_open,
+             rise);
+    check_value(finish_close_edge, last_open + 1025, "trail wait end: model edge of the last trail taken");
+    check_value(rise, last_open + 1026 + drain, "trail wait end: frame_done rise edge");
+    check_histogram_frame(1, 1'b0, "frame with trails at the end of the trail wait", frame);
+    for (int c = 0; c < CHANNELS; c++) begin
+      int want;
+      want = c < 4 ? 1 : 0;
+      check_value(events_pushed[c] - events_before[c], want,
+                  $sformatf("trail wait end: model events of channel %0d", c));
+      if (frame.size() == HISTOGRAM_WORDS) begin
+        longint counted;
+        counted = 0;
+        for (int k = 0; k < 5; k++)
+          counted += frame[HEADER_WORDS + CHANNELS * BINS + 5 * c + k];
+        for (int b = 0; b < BINS; b++)
+          counted += frame[HEADER_WORDS + c * BINS + b];
+        check_value(counted, want, $sformatf("trail wait end: returns and drops of channel %0d", c));
       end
     end
   endtask

@@ -454,10 +454,11 @@ The low byte of ID, 0x03 on release 3.2, comes from eight tie cells of the regis
 ``u_core.u_registers.u_revision_spare_<bit>``. The tie cell of each bit sits in the row above the gate that it
 drives, with its output pin over the gate's input pin, and the spare in the row above that, over the same pin. The
 tie cell's net runs on Metal1 and Metal2 alone. To step a bit in a metal-only fix, disconnect the gate's pin from the
-tie cell's net, connect it to the spare's, and route the two nets again on Metal1 and Metal2: the new wire is a
-straight Metal2 run over the tie cell to the spare's pin. Each tie cell, spare and gate lies under a Metal3
-blockage that reaches 2 um past them during routing. ``make DIE=compact revision-trial`` does this for bit 2 and
-gives ID 0x54444307 with Metal1, Via1 and Metal2 changed alone (run 36). A fix that also needs spare gates should
+tie cell's net, connect it to the spare's, and route the two nets again on Metal1 and Metal2. Wires of other nets
+that pass over the spare's pin on Metal2 may have to move aside on the same two layers. Each tie cell, spare and
+gate lies under a Metal3 blockage that reaches 2 um past them during routing. ``make DIE=compact revision-trial``
+does this for bit 2, moving two other nets' wires, and gives ID 0x54444307 with Metal1, Via1 and Metal2 changed
+alone (run 38). A fix that also needs spare gates should
 step the revision in the same change.
 
 Process monitor keep-out

@@ -1088,12 +1088,14 @@ read term. There is no model of the cells in the sources: sign-off models kit ce
 Before legalization the flow fixes the gate that each bit drives on its nearest legal site, the bit's tie cell in the
 row above with its output pin over the gate's input pin, and the spare in the row above that, over the same pin.
 While the chip is routed, a Metal3 routing blockage covers each bit's three cells and 2 um around them, so the router joins the tie cell
-to its gate with Metal1, Via1 and Metal2. A revision step then moves one straight Metal2 wire from the tie cell's
-pin to the spare's. ``make check-revision`` holds the 16 named cells, one load on each bit's pair, the pairs'
+to its gate with Metal1, Via1 and Metal2. A revision step routes the gate's pin to the spare instead, on the same
+layers. Other nets' Metal2 wires can pass over the spare's pin, since nothing reserves that track, so a step may
+also move a few of them on Metal1 and Metal2. ``make check-revision`` holds the 16 named cells, one load on each bit's pair, the pairs'
 places and the revision nets' layers in each die's final netlist and DEF.
 
-``make revision-trial`` steps the revision to 0x07 on the routed compact die. It moves bit 2's load to its spare,
-routes the two nets again under the same blockage with every other wire held, and takes the result through the
+``make revision-trial`` steps the revision to 0x07 on the routed compact die. It moves bit 2's load to its spare
+and routes the two nets again under the same blockage with every other wire held. Where the router leaves markers,
+it frees the nets that the markers name and routes again, for up to three rounds. The result is taken through the
 final stages and the GDS. Its GDS layer check allows Metal1, Via1 and Metal2 alone and refuses a planted trial that
 also changes Metal3, and its routed netlist is proven equal to the RTL with the revision byte at 0x07. The trial is
 not a release and has no sign-off.

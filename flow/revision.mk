@@ -61,7 +61,7 @@ revision-trial: $(TRIAL)/reports/trial_route.checked
 	$(MAKE) --no-print-directory check-revision-layers
 	python3 checks/revision_cells.py $(TRIAL)/final/tdc_chip.v $(TRIAL_REVISION)
 	$(MAKE) --no-print-directory trial-equivalence
-	@echo "revision-trial: revision $(TRIAL_REVISION) by one wire, on $(TRIAL_MASKS) alone, proven equal to its RTL"
+	@echo "revision-trial: revision $(TRIAL_REVISION) by bit $(TRIAL_BIT)'s load moved to its spare, on $(TRIAL_MASKS) alone, proven equal to its RTL"
 
 # Revision cells of the final netlist and layout, and their faults
 check-revision: final

@@ -1,7 +1,8 @@
 # Revision trial: step the revision byte by moving one wire
 
 # Move the load of one revision bit from its tie cell to the spare of the other polarity beside it,
-# and route the two nets again with every other wire held in place.
+# and route the two nets again with every other wire held in place, or with the few that block them
+# freed to move on Metal1 and Metal2.
 read_db $::env(START_ODB)
 set block [ord::get_db_block]
 set out $::env(TRIAL_DIR)
@@ -48,6 +49,30 @@ foreach net [list $from $to] {
 }
 global_route -end_incremental
 
+# Nets that the router's report names beside the two revision nets
+proc marker_nets {report keep} {
+    set names {}
+    set handle [open $report]
+    while {[gets $handle line] >= 0} {
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+        foreach source [regexp -all -inline {\S+} $sources] {
+            if {[regexp {^net:(.+)$} $source -> name] && $name ni $keep && $name ni $names} { lappend names $name }
+        }
+    }
+    close $handle
+    return $names
+}
+
+proc marker_count {report} {
+    set count 0
+    set handle [open $report]
+    while {[gets $handle line] >= 0} {
+        if {[string match "violation type:*" [string trim $line]]} { incr count }
+    }
+    close $handle
+    return $count
+}
+
 # Hold every other net's wires in place, so that the router moves no neighbour aside
 set held {}
 foreach net [$block getNets] {
@@ -57,6 +82,22 @@ foreach net [$block getNets] {
 }
 puts "Trial: held the wires of [llength $held] other nets"
 detailed_route -output_drc $out/trial_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Free the neighbours that the router names against the new wire, and route again. The Metal3
+# blockage stays over the revision cells, and the GDS layer check refuses any change above Metal2.
+set revision_names [list [$from getName] [$to getName]]
+for {set round 1} {$round <= 3 && [marker_count $out/trial_drc.rpt] > 0} {incr round} {
+    set names [marker_nets $out/trial_drc.rpt $revision_names]
+    if {$names eq ""} break
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "Trial: the router names net $name, which the block lacks" }
+        $net setWireType ROUTED
+    }
+    puts "Trial: round $round frees [llength $names] nets beside the revision nets: [join $names {, }]"
+    detailed_route -output_drc $out/trial_drc.rpt -droute_end_iter 64 -verbose 1
+}
+puts "Trial: [marker_count $out/trial_drc.rpt] router markers left"
 foreach net $held { $net setWireType ROUTED }
 unblock_revision_metal3 $block
 

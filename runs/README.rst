@@ -22,7 +22,7 @@ router's markers. Rows of stage ``cts`` are timed with placement estimates after
 Runs 01 to 03 used an early netlist of the chip with its final ports, pads, SRAMs and delay lines,
 taken while the rest of the RTL was being written; from run 04 on, the runs used the RTL itself.
 
-The pictures are drawn by ``make pictures`` in run 36 (commit 38cb033), the frozen die of release 3.2, and
+The pictures are drawn by ``make pictures`` in run 38 (commit 886764e), the frozen die of release 3.2, and
 ``place_compact.png``, ``route_compact.png`` and ``congestion_compact.png`` by ``make DIE=compact pictures`` in the
 same run, the compact die at 70%. The placement, clock and congestion pictures are scaled to 480 pixels a side.
 ``compact_60_congestion.png``, ``compact_65_congestion.png`` and ``compact_70_congestion.png`` are drawn by ``make

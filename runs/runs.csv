@@ -89,3 +89,11 @@ run,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2)
 35_event_path_mends compact die on 1a72163,final (record of four levels),0.000,0.000,0.088,1,0,780606
 36_release_3_2 tdc_chip_133 on 38cb033,signoff FAIL --release (frozen die; parasitics alone),0.000,0.000,0.040,1,0,785766
 36_release_3_2 tdc_chip_compact_133 on 38cb033,signoff FAIL --release (compact die; record alone),0.000,0.000,0.047,1,0,785445
+37_revision_trial_markers tdc_chip_133 on 03233b3,signoff PASS --release (frozen die; the revision trial failed),0.000,0.000,0.040,1,0,785766
+37_revision_trial_markers tdc_chip_compact_133 on 03233b3,signoff PASS --release (compact die; the revision trial failed),0.000,0.000,0.047,1,0,785445
+37_revision_trial_markers tdc_chip on 03233b3,signoff PASS --release (frozen die; the revision trial failed),0.000,0.000,0.040,1,0,785766
+37_revision_trial_markers tdc_chip_compact on 03233b3,signoff PASS --release (compact die; the revision trial failed),0.000,0.000,0.047,1,0,785445
+38_release_3_2 tdc_chip_133 on 886764e,signoff PASS --release (frozen die),0.000,0.000,0.040,1,0,785766
+38_release_3_2 tdc_chip_compact_133 on 886764e,signoff PASS --release (compact die),0.000,0.000,0.047,1,0,785445
+38_release_3_2 tdc_chip on 886764e,signoff PASS --release (frozen die),0.000,0.000,0.040,1,0,785766
+38_release_3_2 tdc_chip_compact on 886764e,signoff PASS --release (compact die),0.000,0.000,0.047,1,0,785445

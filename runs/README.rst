@@ -44,5 +44,6 @@ clean checkout, with its verdict in the stage column and the DRC count of the ki
 ``signoff.csv`` is written by that command's ``--record`` option from the run of commit bd67d61,
 and every later run is held to it. Its ``tdc_chip_eco1`` rows were written by a run of the ECO's
 checks with ``--record`` on the layout that run 19 then rebuilt. Its ``tdc_chip_eco2`` and ``tdc_chip_133_eco2`` rows were
-written by run 26, and its rows of the four levels of release 3.1 by run 33, from the checks whose figures are
-recorded (bench, size, placement, routing, power, slack, constrained and exceptions).
+written by run 26. Its rows of the four levels come from run 33 for the bench figures and from run 35 on release
+3.2's layouts for size, placement, routing, power, slack, constrained and exceptions, and the compact levels' rows
+of those checks again from run 36's compact layout.

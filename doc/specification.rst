@@ -281,10 +281,11 @@ FLAGS.calibration_aborted), or when CAL_CONTROL.cal_timeout expires (units of 10
 FLAGS.calibration_timed_out). At every end the channels stop accepting, the FIFOs, arbiter and pipeline drain in
 64 + 16 x EVENT_FIFO_DEPTH core cycles (96 at the chip's depth of 2), the pending increments are written, a line
 under build is finished, and bins 0 to 127 of every bank are swept to zero (128 cycles). Only then is idle entered,
-so no event of the calibration reaches a later frame. Idle begins 230 core cycles after the edge at which the end
-begins (the drain, 2 cycles of hand-over, the sweep and 4 cycles for the last writes), or, when a line is still
-being built as the drain ends, 133 cycles after that build ends. A line that is not built keeps its old table and valid
-flag, and its bit is set in CAL_INCOMPLETE. A line that is being built when an abort or time-out arrives is finished.
+so no event of the calibration reaches a later frame. Idle begins 198 + 16 x EVENT_FIFO_DEPTH core cycles (230 at
+the chip's depth of 2) after the edge at which the end begins (the drain, 2 cycles of hand-over, the sweep and 4
+cycles for the last writes), or, when a line is still being built as the drain ends, 133 cycles after that build
+ends. A line that is not built keeps its old table and valid flag, and its bit is set in CAL_INCOMPLETE. A line
+that is being built when an abort or time-out arrives is finished.
 No other build starts after that, so a line that reaches its 2^N hits during the drain is not built and is flagged.
 
 Acquisition
